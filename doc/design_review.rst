@@ -1,0 +1,109 @@
+=========================
+Argus-SF design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and got only the block's requirements and the plan. They worked concrete
+cases through it and recomputed its budgets. Each finding is listed below
+with its failing case, the fix and the test or run that covers it. Run names
+are those of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Core 5 evicts from set s on port 1 while its allocation to s goes on
+       port 0, and the allocation reaches the slice first, so the eviction
+       clears the new line's bits.
+     - serious
+     - Each slice applies requests in acceptance order over all ports,
+       through an order queue per slice. Two requester rules are stated in
+       the interface.
+     - order model, ``hazards``
+   * - R2
+     - An isolated lookup to an idle slice takes a response credit whose
+       return pulse arrives after the root gate has closed, so the slice
+       hangs after six such lookups.
+     - serious
+     - Credit counters and credit pulse flops run on the ungated clock, and a
+       link stage clocks its credit flop on the credit itself.
+     - ``isolated``, ``quarter``, credit check at the end of every run
+   * - R3
+     - A core reset while every root gate is closed reaches no slice flop, so
+       ``init_done`` stays 1 and the old filter bits survive.
+     - serious
+     - Every gate enable includes the synchronised reset held two cycles past
+       release. The sweep and ``init_done`` run on the ungated clock.
+     - ``reset_core``, ``reset_both``, four-state reset simulation
+   * - R4
+     - A core reset clears the snapshot acknowledge after a completed
+       snapshot, so the core sees a new request and overwrites the held
+       counters while they are read.
+     - serious
+     - A core reset loads the acknowledge from the synchronised request. Held
+       data changes only on a new request toggle. STATUS shows a core reset
+       since the last snapshot.
+     - ``reset_core``, ``registers``
+   * - R5
+     - A chain that ends in a lockup latch in S7 launches ``scan_out`` at the
+       falling edge and misses the 5.0 ns output delay by about 0.5 ns.
+     - serious
+     - Lockup latches start segments, and every top chain ends in a
+       rising-edge top flop near the west pins.
+     - sign-off timing in shift mode, scan shift simulation
+   * - R6
+     - The response credit loop of S0 is 7 cycles, so 6 credits allow only
+       857 lookups per 1,000 cycles.
+     - minor
+     - Slice queues and response buffers have 8 entries, and both loops are
+       derived in the specification.
+     - ``far_stream``, ``latency``
+   * - R7
+     - With a random slice per request, two queue heads meet on one slice in
+       59% of cycles and the block accepts about 3.2 requests per cycle.
+     - minor
+     - The full-load stream is defined so that the four ports address four
+       different slices. The random figure is stated as expected behaviour.
+     - ``full_load``, ``random_backpressure``
+   * - R8
+     - A top chain passes from ``clk_cfg`` to ``clk_core`` flops with the
+       clocks declared asynchronous in shift, so the path is untimed or fails
+       hold by about 200 ps.
+     - minor
+     - Both clocks come from the tester in phase and are timed as one pair,
+       with a lockup latch at the change of clock.
+     - sign-off timing in shift mode, scan shift simulation
+   * - R9
+     - The reserved-operation error had no home. In ``clk_cfg`` its 714 ps set
+       pulse is missed, and in ``clk_core`` a cfg reset cannot clear it.
+     - minor
+     - The flag is kept in ``clk_core``, crosses as a level and is cleared by
+       a handshake. Its reset domain is stated in the register table.
+     - ``registers``, ``reset_cfg``
+   * - R10
+     - The plan placed the SRAM's pins on a short edge, but every signal pin
+       sits on its 46.8 um west edge.
+     - minor
+     - Text corrected. The mirrored west column still faces its pins inwards.
+     - floorplan check
+
+2 Recomputed and unchanged
+==========================
+
+The review also recomputed the slice utilisation of 62%, the die of about
+1,030 x 172 um with 12 um channels, the 490 request pins over the centre, the
+312 link wires against 437 channel tracks, the port budgets, the one-cycle
+read-modify-write, the IR split of 2.4% at full load, the share of gated
+flops and the cell count per level. It also counted the port schedule,
+forwarding, update rate and the lookup latency of 8 cycles far and 6 near
+edge by edge. All of these hold. The pipeline model covers the schedule and
+forwarding, and the ``latency`` run measures the latency.

@@ -1,0 +1,557 @@
+==============================
+Argus-SF ports and registers
+==============================
+
+1 Function
+==========
+
+Argus-SF is a tagless snoop filter for one 16-core cluster. For each of the
+512 sets of a core's L2 and for each of four hash functions it keeps 16
+buckets of 16 sharer bits, one bit per core. Requesters send lookups,
+allocations and evictions on four request ports. A lookup returns a 16-bit
+probe vector on the response port with the same number, and updates return
+nothing. The probe is a superset of the cores that hold the line, provided
+the requesters keep the two rules of section 4.3.
+
+The filter is split over eight slices by address. Each slice applies the
+requests that address it in the order the block accepted them, over all four
+ports, so the state of the filter is always that of the accepted requests
+applied one at a time. Requests accepted in the same cycle count in port
+order, port 0 first.
+
+All request and response ports run on ``clk_core`` (1.4 GHz). The register
+port is APB3 on ``clk_cfg`` (100 MHz), which is asynchronous to ``clk_core``.
+
+2 Ports
+=======
+
+The top-level ports are listed below, with ``<p>`` standing for port number
+0 to 3. Budgets are the external delay of the port, taken from the clock edge
+at the block's pin, as given by the block's requirements.
+
+=====================  ===  =====  =================  =============  ==============
+Port                   Dir  Width  Clock              Edge           External delay
+=====================  ===  =====  =================  =============  ==============
+``clk_core``           in   1                         north, centre
+``rst_core_n``         in   1      asynchronous       north, centre
+``req<p>_valid``       in   1      clk_core           north, centre  285 ps
+``req<p>_data``        in   120    clk_core           north, centre  285 ps
+``req<p>_ready``       out  1      clk_core           north, centre  285 ps
+``rsp<p>_valid``       out  1      clk_core           south, centre  355 ps
+``rsp<p>_data``        out  28     clk_core           south, centre  355 ps
+``rsp<p>_ready``       in   1      clk_core           south, centre  355 ps
+``clk_cfg``            in   1                         west
+``rst_cfg_n``          in   1      asynchronous       west
+``cfg_psel``           in   1      clk_cfg            west           5.0 ns
+``cfg_penable``        in   1      clk_cfg            west           5.0 ns
+``cfg_pwrite``         in   1      clk_cfg            west           5.0 ns
+``cfg_paddr``          in   8      clk_cfg            west           5.0 ns
+``cfg_pwdata``         in   32     clk_cfg            west           5.0 ns
+``cfg_prdata``         out  32     clk_cfg            west           5.0 ns
+``cfg_pready``         out  1      clk_cfg            west           5.0 ns
+``cfg_pslverr``        out  1      clk_cfg            west           5.0 ns
+``test_mode``          in   1      static             west
+``scan_en``            in   1      clk_core in shift  west           5.0 ns
+``scan_in``            in   8      clk_core in shift  west           5.0 ns
+``scan_out``           out  8      clk_core in shift  west           5.0 ns
+=====================  ===  =====  =================  =============  ==============
+
+Every output is driven straight from a register. ``req<p>_ready`` does not
+depend on ``req<p>_valid``, and ``rsp<p>_ready`` passes through one level of
+logic to the output queue's head register and pointers. In functional mode
+``test_mode`` and ``scan_en`` must be held at 0.
+
+3 Payloads
+==========
+
+3.1 Request
+-----------
+
+The request payload ``req<p>_data`` has the fields below.
+
+=========  =======  =====  ==================================================
+Field      Bits     Width  Use
+=========  =======  =====  ==================================================
+``addr``   119:82   38     line address
+``core``   81:78    4      requesting core
+``op``     77:76    2      operation (section 4)
+``occ``    75:12    64     bucket occupancy vector, evictions only
+``tag``    11:0     12     returned with the response, lookups only
+=========  =======  =====  ==================================================
+
+The address is split as follows.
+
+==============  =====  ==========================================
+Address bits    Width  Use
+==============  =====  ==========================================
+``addr[2:0]``   3      slice (S0 to S7)
+``addr[8:3]``   6      set inside the slice
+``addr[37:9]``  29     hash input
+==============  =====  ==========================================
+
+Bit ``occ[16h+k]`` is the core's bit for bucket k of hash h. Fields that an
+operation does not use are ignored.
+
+3.2 Response
+------------
+
+The response payload ``rsp<p>_data`` has the fields below.
+
+=========  =======  =====  ==================================================
+Field      Bits     Width  Use
+=========  =======  =====  ==================================================
+``probe``  27:12    16     one bit per core, bit c for core c
+``tag``    11:0     12     tag of the lookup
+=========  =======  =====  ==================================================
+
+4 Operations
+============
+
+4.1 Operation codes
+-------------------
+
+The operations and their effect on the filter are listed below. Bucket
+``b_h`` is the bucket that hash h selects for the request's address
+(section 4.2). Each update acts on the set given by ``addr[8:3]`` in slice
+``addr[2:0]``.
+
+====  ==========  ===========================================================  ========
+Code  Operation   Effect                                                       Response
+====  ==========  ===========================================================  ========
+0     lookup      ``probe[c]`` = AND over h of bit c of bucket ``b_h``         yes
+1     allocate    bit ``core`` of bucket ``b_h`` is set, for every h           none
+2     evict       bit ``core`` of bucket k of hash h := ``occ[16h+k]``         none
+3     reserved    dropped, sets ``STATUS.reserved_error``                      none
+====  ==========  ===========================================================  ========
+
+An eviction rewrites the whole column of ``core`` in the set, for all four
+hashes and all 16 buckets, and does not use ``addr[37:9]``. The bits of other
+cores are never changed by an update. The probe includes the requester's own
+bit. When ``CTRL.broadcast`` is 1, every probe is ``16'hFFFF`` (section 6.4).
+
+A reserved operation is accepted like any other request. It does not reach
+the filter, takes no place in the order of any slice, produces no response
+and is not counted in ``LOOKUP_COUNT`` or ``UPDATE_COUNT``.
+
+4.2 Bucket selection
+--------------------
+
+Bit r of the bucket index ``b_h`` is the parity of ``HASH_MATRIX[h][r] &
+addr[37:9]``, for h and r from 0 to 3. The 16 rows are given in the
+specification, section 3.2. The probe of a lookup after an allocation of the
+same line by core c always has bit c set, and other lines can set it too.
+
+4.3 Requester rules
+-------------------
+
+The block keeps a correct superset only when the requesters follow two rules:
+
+1. The occupancy vector of an eviction covers the lines left in the set after
+   the fill that caused the eviction. A fill and the eviction of its victim
+   then give the same result in either order.
+2. A core presents its next update to a set only after the block has accepted
+   its previous update to that set, on whatever port.
+
+If rule 2 is broken by two updates of one core to one set in the same cycle,
+they are applied in port order.
+
+5 Transfers
+===========
+
+5.1 Handshake
+-------------
+
+A transfer takes place at a rising edge of ``clk_core`` at which both valid
+and ready are 1. ``req<p>_valid`` may rise or fall at any time, and the block
+does not need it held. Once ``rsp<p>_valid`` is 1, it stays 1 and
+``rsp<p>_data`` stays unchanged until the transfer takes place.
+
+5.2 Throughput
+--------------
+
+Each request port accepts one request per cycle while its input queue (4
+entries) has room. A slice takes one lookup per cycle, or one update every two
+cycles, mixed freely. The block accepts four requests per cycle on the
+full-load stream, in which port p at cycle t addresses slice (2p + t) mod 8
+and half the requests are updates. With slices drawn at random, requests wait
+behind the head of their input queue and the block accepts about 3.2 requests
+per cycle. This is expected behaviour. Each response port delivers up to one
+response per cycle.
+
+5.3 Latency
+-----------
+
+Latency is counted from the edge that accepts a lookup to the edge after
+which ``rsp<p>_valid`` is 1, without contention. It is 8 cycles for slices S0,
+S1, S6 and S7 and 6 cycles for S2 to S5. The specification's limit is 10
+cycles. With ``rsp<p>_ready`` held at 1 the response transfer takes place one
+edge later.
+
+Responses on one port return in acceptance order for lookups to the same
+slice. Responses from different slices can return in any order, and the tag
+tells them apart.
+
+5.4 Start-up
+------------
+
+The filter is cleared after every core reset. ``req<p>_ready`` stays 0 until
+every slice has cleared its banks, which takes about 70 ``clk_core`` cycles
+and at most 80 from the release of ``rst_core_n``. ``STATUS.init_done``
+follows.
+
+6 Registers
+===========
+
+The register port is APB3 with an 8-bit byte address and 32-bit data. The
+registers are listed below.
+
+=============  ====================  =======================================
+Address        Name                  Content
+=============  ====================  =======================================
+``0x00``       ``ID``                identification
+``0x04``       ``CTRL``              control
+``0x08``       ``STATUS``            status and error
+``0x0C``       ``SNAPSHOT``          counter snapshot
+``0x10 + 8p``  ``LOOKUP_COUNT[p]``   lookups accepted on port p
+``0x14 + 8p``  ``UPDATE_COUNT[p]``   updates accepted on port p
+=============  ====================  =======================================
+
+The bits of each register are listed below. RO bits ignore writes without
+error, and bits not listed read 0. The reset domain is the reset that sets
+the bit to its reset value.
+
+=================  ======  ===================  ======  ===========  ====================================================
+Register           Bits    Field                Access  Reset value  Reset domain
+=================  ======  ===================  ======  ===========  ====================================================
+``ID``             31:16   ``code``             RO      ``0x5346``   constant
+``ID``             15:8    ``version``          RO      ``0x01``     constant
+``ID``             7:0     ``buckets``          RO      ``16``       constant
+``CTRL``           0       ``broadcast``        RW      0            ``rst_cfg_n``
+``STATUS``         0       ``init_done``        RO      0            ``rst_core_n``
+``STATUS``         1       ``core_reset_seen``  RO      1            ``rst_core_n``
+``STATUS``         2       ``reserved_error``   RW1C    0            ``rst_core_n`` (not ``rst_cfg_n``)
+``STATUS``         3       ``snapshot_busy``    RO      0            ``rst_cfg_n`` and ``rst_core_n`` together
+``STATUS``         4       ``clear_busy``       RO      0            ``rst_cfg_n`` and ``rst_core_n`` together
+``SNAPSHOT``       0       ``start``, ``busy``  W1, RO  0            ``rst_cfg_n`` and ``rst_core_n`` together
+``LOOKUP_COUNT``   31:0    ``count``            RO      none         value of the last snapshot
+``UPDATE_COUNT``   31:0    ``count``            RO      none         value of the last snapshot
+=================  ======  ===================  ======  ===========  ====================================================
+
+The full ``ID`` value is ``0x53460110``. ``init_done`` is 1 when every slice
+has cleared its banks. ``core_reset_seen`` is 1 from a core reset until the
+next snapshot completes in the core clock domain. ``reserved_error`` is set
+by every accepted reserved operation and cleared as described in section 6.3.
+Reading ``SNAPSHOT`` returns ``busy`` in bit 0, the same value as
+``STATUS.snapshot_busy``.
+
+The counters are kept in the ``clk_core`` domain. Each is 32 bits wide,
+wraps, and is cleared by a core reset. ``LOOKUP_COUNT[p]`` counts lookups
+accepted on port p and ``UPDATE_COUNT[p]`` counts allocations and evictions.
+Reserved operations are not counted. The registers return the values of the
+last completed snapshot and are valid only while ``SNAPSHOT.busy`` reads 0.
+
+Every address not in the map, including addresses with ``cfg_paddr[1:0]``
+not zero, is unmapped. A read of an unmapped address returns 0 with
+``cfg_pslverr`` at 1, and a write to it is ignored with ``cfg_pslverr`` at 1.
+
+6.1 Transfer timing
+-------------------
+
+``cfg_pready``, ``cfg_prdata`` and ``cfg_pslverr`` come from registers.
+``cfg_pready`` rises at the edge that ends the setup phase and falls at the
+next edge, so every transfer has exactly one access cycle and no wait state.
+A write takes effect, and read data is loaded, at the edge at which
+``cfg_pready`` rises. ``cfg_prdata`` and ``cfg_pslverr`` are valid while
+``cfg_pready`` is 1. Back-to-back transfers take two ``clk_cfg`` cycles each.
+
+``cfg_pready`` is 0 while the register logic is in reset. A transfer whose
+setup phase falls inside the reset is completed once the logic leaves reset,
+with wait states until then.
+
+6.2 Counter snapshot
+--------------------
+
+Software takes a snapshot as follows:
+
+1. Read ``SNAPSHOT`` until ``busy`` is 0.
+2. Write 1 to ``SNAPSHOT`` bit 0. ``busy`` reads 1 from the edge at which the
+   write takes effect.
+3. Read ``SNAPSHOT`` until ``busy`` is 0, which takes at most 4 ``clk_cfg``
+   cycles while ``clk_core`` runs.
+4. Read ``STATUS`` and the eight counters.
+
+All eight counters are copied at the same ``clk_core`` edge. The copy holds
+every request accepted up to the first ``clk_core`` edge after the write takes
+effect, and none accepted at the fourth ``clk_core`` edge after it or later.
+A write of 1 to ``SNAPSHOT`` while ``busy`` is 1 is ignored. If
+``STATUS.core_reset_seen`` reads 1 in step 4, a core reset has happened since
+the last completed snapshot. In that case the counters may still hold the
+previous snapshot, and a new snapshot must be taken.
+
+6.3 Error clear
+---------------
+
+``reserved_error`` is kept in the ``clk_core`` domain, so a register reset
+does not clear it. Software clears it as follows:
+
+1. Read ``STATUS`` until ``clear_busy`` is 0.
+2. Write ``STATUS`` with bit 2 at 1. ``clear_busy`` reads 1 from the edge at
+   which the write takes effect. Other written bits are ignored.
+3. Read ``STATUS`` until ``clear_busy`` is 0, which takes at most 8
+   ``clk_cfg`` cycles while ``clk_core`` runs.
+
+A write of 1 to bit 2 while ``clear_busy`` is 1 is ignored. A write of 1 when
+the flag is already 0 still runs the clear. A change of ``init_done``,
+``core_reset_seen`` or ``reserved_error`` in the ``clk_core`` domain is seen
+by a ``STATUS`` read whose data is loaded 3 ``clk_cfg`` edges later or after.
+
+6.4 Broadcast
+-------------
+
+When ``CTRL.broadcast`` is 1, every response carries a probe of
+``16'hFFFF`` and keeps its tag. Updates still change the filter. The setting
+is applied where a response enters its output queue. Every lookup accepted
+after the edge at which the write to ``CTRL`` takes effect gets the new
+setting. A response presented on the port before that edge keeps the probe
+it has. Responses in between can carry either.
+
+7 Resets
+========
+
+7.1 Each reset alone
+--------------------
+
+The behaviour of each reset alone is listed below. Both resets are asserted
+asynchronously and released synchronously inside the block.
+
+===============  ================================================  ================================================
+Item             ``rst_core_n`` alone                              ``rst_cfg_n`` alone
+===============  ================================================  ================================================
+Minimum length   8 ``clk_core`` cycles                             4 ``clk_cfg`` cycles
+Filter           cleared by the sweep after release                unchanged
+Requests         in flight are lost, no responses return           continue
+Request ports    ``req<p>_ready`` 0 until the sweep ends           unchanged
+Response ports   ``rsp<p>_valid`` 0                                unchanged
+Counters         cleared                                           unchanged
+CTRL             unchanged                                         0
+STATUS           ``init_done`` 0, ``core_reset_seen`` 1,           ``reserved_error`` and ``init_done`` unchanged
+                 ``reserved_error`` 0
+Snapshot         a snapshot in progress completes, possibly with   a snapshot may start by itself and complete
+                 the previous values                               (section 8.4)
+Error clear      a clear in progress completes                     a clear in progress may or may not take effect
+Register port    continues                                         ``cfg_pready`` 0 during the reset
+===============  ================================================  ================================================
+
+The minimum lengths are derived in the specification, section 8.3. Shorter
+pulses are not supported. The filter is cleared by a core reset, so a core
+reset must come with the invalidation of every core's L2.
+
+7.2 Port behaviour at a reset
+-----------------------------
+
+``req<p>_ready`` is the AND of its register and the synchronised core
+reset, which falls as soon as ``rst_core_n`` is asserted. No request is
+therefore accepted at any edge while the core logic is in reset, the first
+edge after the assertion included. ``cfg_pready`` is gated the same way by the
+synchronised register-port reset. A response presented at the first
+``clk_core`` edge after ``rst_core_n`` is asserted can still be taken by the
+requester, and is correct for its lookup. From the second edge on,
+``rsp<p>_valid`` is 0.
+
+After ``rst_core_n`` is released, the first request can be accepted at the
+first edge at which ``req<p>_ready`` is 1 (section 5.4). After ``rst_cfg_n``
+is released, the register logic leaves reset within 3 ``clk_cfg`` edges, and
+a transfer started in the first cycle completes then.
+
+7.3 Both resets together
+------------------------
+
+The two resets can be asserted together, in either order and with any
+overlap. Each then has the effect listed for it alone. After both,
+``CTRL`` is 0, the counters are 0 and ``core_reset_seen`` is 1. One
+snapshot can start and complete by itself, as in section 8.4, and if it
+completes after the core reset it clears ``core_reset_seen`` and holds the
+counts since that reset.
+
+8 Concurrency
+=============
+
+8.1 Requests to one set or slice
+--------------------------------
+
+The outcome wherever requests meet on one set, one slice or one queue is
+listed below.
+
+=================================================  ================================================================
+Case                                               Outcome
+=================================================  ================================================================
+Several ports address one set in one cycle         applied in port order, port 0 first. A lookup sees the updates
+                                                   of lower-numbered ports in that cycle and not those of higher.
+Requests to one set in consecutive cycles          applied in acceptance order. A lookup sees every update
+                                                   accepted before it.
+Requests to different sets of one slice            applied in acceptance order. Results are as for separate
+                                                   slices, only the timing changes.
+Lookup against an allocation of the same line      the probe has the allocating core's bit if the allocation was
+                                                   accepted first. Otherwise the probe is computed without it.
+Fill against the eviction of its victim            same result in either order under rule 1 of section 4.3.
+Two updates of one core to one set, one cycle      applied in port order (this breaks rule 2).
+Reserved operation among other requests            no effect on them, on the filter or on their order.
+Responses to one port from one slice               returned in acceptance order.
+Responses to one port from different slices        order is free.
+Responses ready for one port in one cycle          taken round-robin over the slices, order is free.
+=================================================  ================================================================
+
+8.2 Back-pressure and blocking
+------------------------------
+
+A response port held at ``rsp<p>_ready`` = 0 fills its output queue (4
+entries). Responses for that port then wait at the head of each slice's
+response buffer (8 entries), and responses for other ports behind them wait
+too. A slice whose buffer credits are used up stops at its next lookup, and
+updates behind that lookup wait with it. Its request queue then fills, and
+request ports whose queue head addresses that slice stop accepting. No
+response is lost or reordered against the rules of section 8.1. The block
+makes progress only if every response port becomes ready without waiting for
+a request port to accept.
+
+Each input queue is in order. A request waiting for a slice that has no
+request credit holds back later requests of the same port to other slices.
+
+8.3 Register writes against traffic
+-----------------------------------
+
+The outcome of a register access that meets traffic is listed below.
+
+==================================================  ===========================================================
+Case                                                Outcome
+==================================================  ===========================================================
+Write to ``CTRL.broadcast``                         as in section 6.4
+Snapshot while requests are accepted                as in section 6.2, with all eight counters copied at one
+                                                    ``clk_core`` edge
+Reserved operation during an error clear            the flag ends at 1 if the operation is accepted at or after
+                                                    the ``clk_core`` edge that clears it, because a set wins
+                                                    over a clear in the same cycle. It ends at 0 if the
+                                                    operation was accepted before the clear was written.
+Write of 1 to ``SNAPSHOT`` or ``STATUS`` bit 2      ignored while the handshake is busy
+==================================================  ===========================================================
+
+An operation accepted between the write and the completion of the clear can
+leave the flag at either value, and the next ``STATUS`` read after
+``clear_busy`` reads 0 shows which.
+
+8.4 Handshakes against resets
+-----------------------------
+
+The outcome of a reset that meets a handshake between the clocks is listed
+below.
+
+==================================================  ===========================================================
+Case                                                Outcome
+==================================================  ===========================================================
+``rst_core_n`` during a snapshot                    the snapshot completes. The counters hold either the new
+                                                    copy or the previous one, and ``core_reset_seen`` reads 1
+                                                    unless the copy was made after the reset.
+``rst_core_n`` during an error clear                the clear completes and the flag is 0 until the next
+                                                    reserved operation.
+``rst_cfg_n`` during a snapshot                     ``busy`` can stay 1 while one snapshot completes by itself.
+``rst_cfg_n`` after a completed snapshot            one snapshot can start by itself and completes normally.
+                                                    Counters are valid once ``busy`` reads 0.
+``rst_cfg_n`` during an error clear                 the clear may or may not take effect. ``clear_busy`` can
+                                                    read 1 for up to 8 ``clk_cfg`` cycles after the reset.
+==================================================  ===========================================================
+
+9 Test ports
+============
+
+The modes are set by two ports, as listed below. A capture mode is not used.
+
+============  =============  ===========  ======================================
+Mode          ``test_mode``  ``scan_en``  Clocks
+============  =============  ===========  ======================================
+functional    0              0            ``clk_core`` 1.4 GHz, ``clk_cfg`` 100 MHz
+shift         1              1            both at 100 MHz from the tester, in phase
+============  =============  ===========  ======================================
+
+Every flop except the two reset synchronisers is on a scan chain. Chain k
+runs from ``scan_in[k]`` to ``scan_out[k]`` through the top and chain k of
+every slice. Chains invert in places, because the ASAP7 scan flop has an
+inverting output. The length and polarity of each chain are taken from the
+stitched netlist. In ``test_mode`` the reset ports drive the block's resets
+directly. Scan chains exist only in the netlist, and the RTL ties
+``scan_out`` to 0.
+
+10 Slice link
+=============
+
+10.1 Ports
+----------
+
+The slice link is internal. It joins the top's crossbars to each of the eight
+``sf_slice`` instances. The slice ports are listed below.
+
+===============  ===  =====  ===========  ======  ===================================
+Port             Dir  Width  Clock        Edge    Source or sink in the slice
+===============  ===  =====  ===========  ======  ===================================
+``clk_core``     in   1                   north   root clock gate and ungated flops
+``rst_n``        in   1      clk_core     north   reset flop, synchronous, active low
+``req_valid``    in   1      clk_core     north   slice input register
+``req_data``     in   76     clk_core     north   slice input register
+``req_credit``   out  1      clk_core     north   credit pulse flop
+``rsp_valid``    out  1      clk_core     south   probe register
+``rsp_data``     out  30     clk_core     south   probe register
+``rsp_credit``   in   1      clk_core     south   response credit counter
+``init_done``    out  1      clk_core     south   flop on the ungated clock
+``test_mode``    in   1      static       north   reset bypass
+``scan_en``      in   1      clk_core     north   clock gate test enable
+``scan_in``      in   8      clk_core     north   chain starts (lockup latches)
+``scan_out``     out  8      clk_core     south   chain ends
+===============  ===  =====  ===========  ======  ===================================
+
+10.2 Link payloads
+------------------
+
+The request word ``req_data`` has the fields below.
+
+===========  =======  =====  ==================================================
+Field        Bits     Width  Use
+===========  =======  =====  ==================================================
+``op``       75:74    2      0 lookup, 1 allocate, 2 evict
+``core``     73:70    4      requesting core
+``set``      69:64    6      ``addr[8:3]``
+``payload``  63:0     64     ``occ`` for an eviction, otherwise as below
+===========  =======  =====  ==================================================
+
+For a lookup or an allocation the payload has the fields below.
+
+===========  =======  =====  ==================================================
+Field        Bits     Width  Use
+===========  =======  =====  ==================================================
+zero         63:43    21     0
+``hash``     42:14    29     ``addr[37:9]``
+``tag``      13:2     12     request tag
+``port``     1:0      2      request port, returned with the response
+===========  =======  =====  ==================================================
+
+The response word ``rsp_data`` has ``probe`` in bits 29:14, ``tag`` in bits
+13:2 and ``port`` in bits 1:0. The slice never receives operation 3.
+
+10.3 Link protocol
+------------------
+
+The link uses credits in both directions. The top holds 8 request credits per
+slice, one per entry of the slice queue, and sends a request only when it has
+one. The slice returns one ``req_credit`` pulse of one cycle for every request
+it issues to its banks, including a request that bypasses the queue. The slice
+holds 8 response credits, one per entry of the top's response buffer for that
+slice, and issues a lookup only when it has one. The top returns one
+``rsp_credit`` pulse for every entry that leaves that buffer. Every credit
+count is at its reset value of 8 whenever the block is idle.
+
+``init_done`` is 0 from reset until the slice has written zeros to all 64
+words of its four banks. The slice accepts requests on the link while
+``init_done`` is 0 and issues them after it rises. The top does not send
+requests before ``init_done`` is 1 because its request ports are not ready.
+
+Slices S0, S1, S6 and S7 are far slices. Their link has one register stage in
+each direction, on valid, data and credit, which adds one cycle each way and
+no other change. S2 to S5 have no stage.

@@ -1,0 +1,646 @@
+========================
+Argus-SF specification
+========================
+
+1 Design
+========
+
+Argus-SF is a tagless snoop filter for a 16-core server cluster, built in
+ASAP7 for a core clock of 1.4 GHz (714 ps). It summarizes each core's private
+L2 (256 KB, 8-way, 512 sets) without storing tags. For every L2 set and each
+of four hash functions H0 to H3 it holds a grid of 16 buckets of 16 sharer
+bits, one bit per core. A lookup ANDs the four buckets that its address
+selects into a 16-bit probe vector, which is a superset of the cores that
+hold the line. An allocation sets the core's bit in those buckets. An
+eviction rewrites the core's column from a 64-bit occupancy vector that the
+core computes over the lines left in the set, so no update carries a tag.
+
+The block has two levels. The top ``argus_sf`` holds four request ports with
+input queues, a 4x8 request crossbar, an 8x4 response crossbar with output
+queues, and the register port. The hardened partition ``sf_slice`` is placed
+eight times. Each slice holds 64 sets in four 64x256 single-port SRAMs, one
+per hash, with one set's grid per word. The planned size is 8 x 32,000 +
+35,000 = 291,000 cells and 32 SRAMs.
+
+Every slice applies its requests in the order in which the block accepted
+them over all four ports, and requests accepted in the same cycle count in
+port order. The ports, registers and the outcome of every concurrent case
+are specified in the Argus-SF ports and registers document.
+
+2 Units
+=======
+
+The units of the top are listed below.
+
+===================  =====================================================================
+Unit                 Content
+===================  =====================================================================
+``sf_req_queue``     input queue of one request port, 4 x 120 bits
+``sf_req_xbar``      4x8 crossbar, per slice a credit counter and an order queue (16 x 2 bits)
+``sf_link_stage``    one register stage on a far link, per direction
+``sf_rsp_buffer``    response buffer of one slice at the centre, 8 x 30 bits
+``sf_rsp_xbar``      8x4 crossbar, one round-robin arbiter per response port
+``sf_rsp_queue``     output queue of one response port, 4 x 28 bits, registered head
+``sf_regs``          APB3 registers on ``clk_cfg``, snapshot and clear handshakes
+===================  =====================================================================
+
+The units of a slice are listed below.
+
+===================  =====================================================================
+Unit                 Content
+===================  =====================================================================
+``sf_slice_queue``   request queue, 8 x 76 bits
+``sf_hash``          four 4-bit bucket indices from the 29 hash bits
+``sf_slice_ctrl``    issue, port schedule, initial sweep, credits, root clock gate enable
+``sf_merge``         forward select, column merge, 1024-bit write-data register
+``sf_probe``         bucket select, AND, probe register (the slice output)
+===================  =====================================================================
+
+SRAMs, clock gates and synchronisers are reached only through the wrappers
+``sf_sram_64x256``, ``sf_clock_gate``, ``sf_sync`` and ``sf_reset_sync``.
+
+3 Filter layout
+===============
+
+3.1 Address and banks
+---------------------
+
+A request carries a 38-bit line address. Bits 2:0 select the slice, bits 8:3
+the set inside it, which is also the SRAM word address, and bits 37:9 are
+hashed. Bank h of a slice holds hash h's grid. Bucket k sits in word bits
+16k+15 to 16k, and core c is bit c of the bucket.
+
+3.2 Hash matrices
+-----------------
+
+Hash h gives a 4-bit bucket index whose bit r is the parity of row r of
+matrix h ANDed with ``addr[37:9]``. The rows are constants in ``sf_pkg`` and
+are listed below, as 29-bit values with bit 0 applied to ``addr[9]``.
+
+====  ==============  ==============  ==============  ==============
+Hash  Row 0           Row 1           Row 2           Row 3
+====  ==============  ==============  ==============  ==============
+H0    ``0x0342B2F5``  ``0x15AA6D07``  ``0x1B9CA748``  ``0x1941933F``
+H1    ``0x07F1D207``  ``0x1BE740F1``  ``0x1A67076C``  ``0x05C415F7``
+H2    ``0x0DBAA16D``  ``0x1D64C1A3``  ``0x192BCA8D``  ``0x0B63AA3A``
+H3    ``0x01874BB6``  ``0x1F152E0B``  ``0x15B5F049``  ``0x0E1C5563``
+====  ==============  ==============  ==============  ==============
+
+Each matrix has rank 4, so every bucket is reached by the same number of
+addresses. The 16 rows together also have rank 16, so the four indices of
+an address are independent over the hash input. Three addresses and their
+indices are given below as a check for reference models.
+
+================  =====  ===  ====================
+Address           Slice  Set  Buckets H0 to H3
+================  =====  ===  ====================
+``0x123456789A``  2      19   3, 14, 8, 10
+``0x0000000200``  0      0    11, 11, 7, 14
+``0x3FFFFFFFFF``  7      63   14, 13, 12, 6
+================  =====  ===  ====================
+
+3.3 Sizing parameter
+--------------------
+
+``BUCKETS`` is a constant in ``sf_pkg``, planned at 16 and accepted from 8 to
+16. It is never set by a parameter override, because the hardened partition
+is instantiated without overrides. At 8 buckets, hashes 0 and 1 share bank 0
+and hashes 2 and 3 share bank 1, so a slice has two SRAMs and the size drops
+by about a third. The count is taken at the first synthesis with 16 buckets.
+If it is far from 32,000 cells per slice, the planned size in section 13 is
+corrected. No logic is added to reach a size.
+
+4 Slice pipeline
+================
+
+4.1 Stages
+----------
+
+The stages of the slice are listed below, with edge n the edge at which the
+SRAMs sample the read address.
+
+====  =======  ===========================================================================
+Edge  Stage    Action
+====  =======  ===========================================================================
+n-1   input    link word into the slice input register, queued or passed to issue
+n     read     all four banks sample the set with ``ce`` high and ``we`` low
+n+1   merge    lookup: forward select, bucket select, AND into the probe register.
+               update: forward select, column merge of 4 x 256 bits into the write-data register
+n+2   write    all four banks sample the write-data register with ``ce`` and ``we`` high
+====  =======  ===========================================================================
+
+The issue candidate is the head of the slice queue, or the input register
+when the queue is empty. A candidate issues at edge e when the sweep is over,
+no write takes the port at e, and it is an update or a response credit is
+free. A lookup takes one response credit. Nothing passes the head.
+
+4.2 Port schedule
+-----------------
+
+Each bank has one port, which a read uses at its issue edge and an update's
+write uses two edges later. A read can issue at every edge that no write
+takes. A slice therefore takes one lookup per cycle or one update every two
+cycles, mixed freely. A run of two updates U1 and U2 to set A followed by two
+lookups L1 and L2 is scheduled as below.
+
+====  ============  ====================================================
+Edge  Port          Note
+====  ============  ====================================================
+n     read U1       ``rd_out`` holds the old word of A
+n+1   read U2       U1's merged word is in the write-data register
+n+2   write U1      L1 cannot issue here
+n+3   write U2      U2 merged U1's word by forwarding
+n+4   read L1       finds U2's word in the SRAM
+n+5   read L2
+====  ============  ====================================================
+
+4.3 Forwarding
+--------------
+
+A read at edge n+1 of the set whose merged word sits in the write-data
+register takes that word in place of ``rd_out``. This is the only hazard in
+the slice. A read at n+2 is not possible, and a read at n+3 or later finds
+the written word in the SRAM.
+
+The merge path runs from the SRAM clock to ``rd_out`` (218 ps, or 240 ps with
+the 10% derate for a macro with only a typical view), through a two-way
+forward select and a one-hot column select, to setup at the write-data
+register. After 21 ps uncertainty and 5% OCV this leaves about 400 ps of
+logic and wire for a 1,024-bit merge, which closes in one cycle so
+back-to-back updates to one set run at full rate.
+
+4.4 Initial sweep
+-----------------
+
+The SRAMs take no reset. After every core reset each slice writes zeros to
+the 64 words of all four banks, one word per cycle, and then raises
+``init_done``. The write data is forced to zero by an AND at the output of
+the write-data register, away from the merge path. ``req<p>_ready`` stays 0
+until every slice reports ``init_done``.
+
+5 Flow control and latency
+==========================
+
+5.1 Request path and order
+--------------------------
+
+At edge 0 a request is written into the input queue of its port, and its
+port number is pushed into the order queue of its slice. Several ports
+accepted in one cycle push in port order. Reserved operations are dropped at
+this edge and push nothing. At edge 1 the crossbar grants slice s to port p
+when p is at the head of the order queue of s, the head of input queue p
+addresses s, and s has a request credit. Both queue heads are then popped and
+the crossbar output register of s is loaded with the 76-bit link word.
+
+The oldest accepted request that has not left the top is always at the head
+of its input queue and of its slice's order queue, so the crossbar cannot
+deadlock. An order queue holds at most the 16 entries of the four input
+queues.
+
+5.2 Credit loops
+----------------
+
+Far slices (S0, S1, S6 and S7) have one link stage each way and near slices
+(S2 to S5) none. The request credit loop of a far slice is counted below,
+from the edge at which a credit is taken to the edge at which it can be taken
+again.
+
+====  ===========================  ===========================================
+Edge  Place                        Action
+====  ===========================  ===========================================
+1     crossbar output register     credit taken, request sent
+2     request link stage
+3     slice input register
+4     SRAM read                    entry leaves the queue, credit pulse flop set
+5     link stage credit flop
+6     top credit counter           count restored
+7     crossbar output register     credit taken again
+====  ===========================  ===========================================
+
+The request loop is 6 cycles. The response credit loop of a far slice is
+counted below in the same way.
+
+====  ===========================  ===========================================
+Edge  Place                        Action
+====  ===========================  ===========================================
+4     SRAM read                    response credit taken by a lookup
+5     probe register
+6     response link stage
+7     response buffer
+8     output queue head            entry leaves the buffer, credit pulse flop set
+9     link stage credit flop
+10    slice credit counter         count restored
+11    SRAM read                    credit taken again
+====  ===========================  ===========================================
+
+The response loop is 7 cycles. Both loops must hold more credits than cycles
+to sustain one request per cycle, so the slice queue and every response
+buffer have 8 entries. Near slices have loops of 4 and 5 cycles.
+
+Credit counters and the flops that send or receive credit pulses run on the
+ungated clock. The credit flop of a link stage is clocked by a gate enabled
+by the credit itself, so no credit is lost while a slice or stage is idle.
+Every count returns to its reset value of 8 whenever the block is idle.
+
+A lookup at the head of the slice queue waits for a response credit, and
+updates behind it wait too, so one slice keeps its order.
+
+5.3 Latency
+-----------
+
+The uncontended lookup latency to a far slice is counted below, from the
+edge that accepts the request.
+
+====  ===========================  ======================================
+Edge  Place                        Action
+====  ===========================  ======================================
+0     input queue                  request accepted
+1     crossbar output register     granted for the slice
+2     request link stage           far slices only
+3     slice input register
+4     SRAM                         read
+5     probe register               slice output
+6     response link stage          far slices only
+7     response buffer              centre
+8     output queue head register   ``rsp<p>_valid`` presented
+====  ===========================  ======================================
+
+Far slices take 8 cycles and near slices 6. The specification's limit is 10,
+which leaves two spare cycles for the far slices.
+
+5.4 Throughput
+--------------
+
+On the full-load stream port p at cycle t addresses slice (2p + t) mod 8.
+In any cycle the four ports then address four different slices, and each
+slice receives one request every two cycles. Half the requests are updates,
+which use the bank port for two cycles, so a slice is busy at most every
+cycle and the block accepts four requests per cycle. With a random slice per
+request, two queue heads address one slice in about 59% of cycles, and the
+block accepts about 3.2 requests per cycle.
+
+6 Clocks and clock gating
+=========================
+
+6.1 Clocks
+----------
+
+The clocks in each mode are listed below.
+
+============  ======================  ======================  =================
+Clock         Functional              Shift                   Source
+============  ======================  ======================  =================
+``clk_core``  714 ps (1.4 GHz)        10 ns                   north edge, centre
+``clk_cfg``   10 ns, asynchronous     10 ns, in phase         west edge
+============  ======================  ======================  =================
+
+Both clocks take 21 ps setup and 8 ps hold uncertainty and 5% OCV, with
+setup at SS (0.63 V, 100 C) and hold at SS and FF. In shift mode both
+clocks come from the tester in phase and are timed as one synchronous pair.
+No clock is divided.
+
+The clock tree of the top starts at ``clk_core`` on the north edge and runs as
+a balanced trunk along the north channel. It reaches every slice's clock pin
+at the slice's north edge, with the same arrival at all eight. Top registers
+that talk to a slice are balanced to the slice's internal insertion delay as
+its timing view gives it. Clock buffers are LVT or RVT. SLVT is kept for
+measured critical data paths.
+
+6.2 Clock gating
+----------------
+
+Clock gates are ASAP7 ICG cells behind ``sf_clock_gate``, with the test
+enable on ``scan_en``. The gates are listed below.
+
+==========================  ===============================================================
+Gate                        Enable
+==========================  ===============================================================
+slice root gate             input register valid, queue not empty, read stage valid, write
+                            pending, probe valid, sweep, reset held
+write-data register         update in the merge stage
+SRAM clock, per bank        ``ce``
+input queue storage         write enable
+crossbar output register    valid
+link stage data             valid in or valid out
+link stage credit flop      credit in or credit held
+response buffer storage     write enable
+output queue                load
+==========================  ===============================================================
+
+Every enable includes the synchronised reset, held two cycles past its
+release, so a reset reaches a block whose gates are closed. The slice input
+register, the slice reset flop, the reset hold counter, the sweep counter,
+``init_done``, credit counters, credit pulse flops, order queue control and
+the synchronisers run on the ungated clock. An estimated 96% of flops sit
+behind a gate, against the requirement of 92%.
+
+7 Clock-domain crossings
+========================
+
+The crossings between ``clk_cfg`` and ``clk_core`` are listed below.
+
+==========================  ===========  =========================================
+Signal                      Direction    Method
+==========================  ===========  =========================================
+``CTRL.broadcast``          cfg to core  two-flop ``sf_sync``
+STATUS bits                 core to cfg  two-flop ``sf_sync``
+snapshot request toggle     cfg to core  two-flop ``sf_sync``
+snapshot acknowledge        core to cfg  two-flop ``sf_sync``
+held counters (256 bits)    core to cfg  qualified by the acknowledge
+clear request, acknowledge  both         two-flop ``sf_sync``, four-phase
+==========================  ===========  =========================================
+
+The snapshot is a toggle handshake. It is idle when the request and
+acknowledge toggles are equal. The core copies the eight counters into held
+registers and then toggles the acknowledge, and the cfg side copies the held
+registers into its own read registers when it sees the acknowledge change.
+Held data is rewritten only on a new request toggle, so it is stable while
+the cfg side copies it.
+
+The reserved-operation error is kept in ``clk_core``, because a 714 ps set
+pulse would be missed by a synchroniser at 10 ns. It crosses to ``clk_cfg``
+as a level and is cleared by a four-phase handshake. A set and a clear in the
+same cycle leave the flag set.
+
+8 Resets
+========
+
+8.1 Structure
+-------------
+
+Each reset is asserted asynchronously and released through ``sf_reset_sync``
+in its own domain. The two reset synchronisers are the only flops with an
+asynchronous reset, because the ASAP7 scan flop has none. Every other flop
+has a synchronous reset or none. Each slice registers its ``rst_n`` once on
+the ungated clock. In ``test_mode`` the reset ports replace the synchronised
+resets and the slice reset flop.
+
+8.2 Each reset alone
+--------------------
+
+A core reset alone clears the queues, pipelines, credits, counters and the
+error flag, and runs the initial sweep again, so the filter is cleared. It
+loads the snapshot acknowledge from the synchronised request instead of
+clearing it, so a snapshot in progress completes, and sets
+``STATUS.core_reset_seen``. It clears the acknowledge of the error clear. The
+register port keeps running. After release, ``req<p>_ready`` rises when
+every slice has finished its sweep, about 70 cycles later.
+
+A cfg reset alone returns the registers and the cfg side of both handshakes
+to their defaults and leaves traffic running. It does not clear the error
+flag or the counters. When the snapshot acknowledge was 1, clearing the
+request starts one snapshot, which completes normally.
+
+8.3 Minimum reset lengths
+-------------------------
+
+A reset must last until every flop that it clears has taken it at a clean
+edge, and until every pulse or word that was launched before it took effect
+has drained into logic that is still in reset. The count below is for
+``rst_core_n`` in ``clk_core`` edges, numbered from the first edge after
+assertion, in the worst case.
+
+====  ==================================================================================
+Edge  Reached by the reset
+====  ==================================================================================
+1     may be missed, because the assertion arrives at any point in the cycle
+2     top flops, gated top flops (the gate latch passes the enable in the low phase)
+      and the slice reset flop
+3     slice flops on the ungated clock, and the registered reset hold of the root gate
+4     slice flops behind the root gate. A response launched at edge 3 reaches the far
+      link stage or the near response buffer, both still in reset. A credit pulse
+      launched at edge 2 has reached the top counter at edge 3 or 4.
+====  ==================================================================================
+
+The core-side synchronisers of the snapshot and clear requests have no
+reset. They run free and carry the cfg side's levels from edge 2 on, even
+from a random start, before the last load of the acknowledge at edge 4. No
+``clk_cfg`` cycle enters the count, because everything that the core reset
+leaves for the cfg side is a level that stays after the reset.
+
+``rst_core_n`` must therefore be low for 4 edges without counting the two
+edges that the synchroniser adds at release, which ``test_mode`` bypasses.
+The minimum is set at 8 ``clk_core`` cycles, which leaves a margin of 4
+cycles.
+
+For ``rst_cfg_n``, edge 1 may be missed and edge 2 reaches every cfg flop,
+gated or not. The cfg-side synchronisers of the two acknowledges carry the
+core side's levels from edge 3 on, from a random start, and the handshake
+flops loaded from them must take their last reset value at or after edge 3.
+No ``clk_core`` cycle enters the count, for the same reason as above.
+``rst_cfg_n`` must be low for 3 edges, and the minimum is set at 4
+``clk_cfg`` cycles.
+
+9 Test
+======
+
+9.1 Modes
+---------
+
+Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0 and mode ``shift``
+holds both at 1, by case analysis. The block has no capture mode of its own.
+
+9.2 Scan chains
+---------------
+
+Scan is full. Every flop except the reset synchronisers is a scan flop
+(ASAP7 SDFH, output QN, so chains invert in places). Each slice has eight
+balanced chains. The top has eight chains, and chain k runs from
+``scan_in[k]`` through the top's own segment, chain k of S0 to S7 in order,
+and a final top flop to ``scan_out[k]``. The segments of one chain are listed
+below.
+
+=================  ==================  ======================================
+Segment            Clock in shift      Start
+=================  ==================  ======================================
+top ``clk_core``   ``clk_core``        ``scan_in[k]``
+top ``clk_cfg``    ``clk_cfg``         lockup latch
+slice S0 to S7     slice clock pin     lockup latch, inside the slice
+end flop           ``clk_core``        lockup latch, near the west pins
+=================  ==================  ======================================
+
+A lockup latch starts every segment at a level or clock boundary. Every top
+chain ends in a rising-edge top flop near the west pins, so ``scan_out`` is
+launched by a flop with the full 5.0 ns before the output delay. Chains are
+stitched in the layout, and the RTL ties the scan outputs to 0.
+
+The chain lengths follow from the flop counts. A slice has about 1,900 flops
+(1,024 in the write-data register, 608 in the queue), or about 240 per chain.
+The top has about 6,200 flops, or about 780 per chain, so one top chain holds
+about 2,700 flops and shifts in about 27 us at 100 MHz.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The die is a 6:1 strip, because the space between the neighbouring blocks
+fixes it. Requests enter on the north long edge and responses leave on the
+south. The register port, scan, ``test_mode``, ``clk_cfg`` and ``rst_cfg_n``
+sit on the west edge. The outline is fixed after the first synthesis by the
+following method:
+
+1. The slice area is (cell area + tap area + 4 x 1,556 um2 of SRAM) / 0.62.
+2. The die height is the slice height plus two 12 um channels and a 1 um
+   margin at each edge.
+3. The die width is eight slice widths, the 60 um centre, eight 4 um gaps and
+   a 13 um margin at each end, and is six die heights.
+4. Steps 1 to 3 give a quadratic in the slice height, whose root is rounded
+   up to the 0.27 um row grid.
+
+The starting point is a cell area of 0.128 um2 per cell, which gives a slice
+of 114 x 146 um and a die of about 1,030 x 172 um. The cell count per slice
+that synthesis measures replaces the planned 32,000.
+
+10.2 Regions
+------------
+
+The regions are listed below, west to east.
+
+===============  ===================  ===========================================================
+Region           Size (um)            Content
+===============  ===================  ===========================================================
+S0 to S3         114 x 146 each       slices, R0, 4 um apart
+centre           60 x 146             input queues, crossbars, response buffers, output queues,
+                                      registers
+S4 to S7         114 x 146 each       slices, R0, 4 um apart
+north channel    12 x full length     request links and their stages, clock trunk
+south channel    12 x full length     response links and their stages, register and scan wires
+===============  ===================  ===========================================================
+
+Far link stages sit in the channels near the gaps between S1 and S2 and
+between S5 and S6.
+
+10.3 Slice layout
+-----------------
+
+Each SRAM is 33.25 x 46.8 um with all signal pins on its 46.8 um west edge on
+M4. A slice places its four SRAMs in two columns of two, along its west and
+east edges. The west column is mirrored, so both columns face their pins
+inwards. The queue and issue logic lie along the north edge, the merge and
+probe logic in the middle column (about 43 um wide), and the probe register
+at the south edge. The SRAMs take 93.6 um of the 146 um height.
+
+At the 0.128 um2 starting point the slice is 62% utilised, counting cells,
+taps and SRAMs over the slice core. At 0.09 to 0.10 um2 per cell, which is
+usual for ASAP7 logic of this kind, it would be about 56%, and the method of
+section 10.1 then shrinks the slice.
+
+10.4 Pins and channels
+----------------------
+
+The pin counts per edge are listed below.
+
+=====  ====  ===============================================================
+Edge   Pins  Content
+=====  ====  ===============================================================
+north  490   four request ports (4 x 122), ``clk_core``, ``rst_core_n``
+south  120   four response ports (4 x 30)
+west   97    APB3 (77), ``clk_cfg``, ``rst_cfg_n``, test and scan (18)
+=====  ====  ===============================================================
+
+The north pins sit above the centre on M5 (48 nm pitch). At two tracks per
+pin they take about 47 um of the 60 um centre.
+
+At the busiest point of the north channel, beside the centre, the four west
+links pass with 78 wires each (76 data, valid and credit), 312 in all. The
+channel holds 250 M4 and 187 M6 tracks over its 12 um, 437 in all, so the
+links use 71% of them. If global routing overflows there, the hash moves to
+the top and an eviction takes two link beats, so a link needs 46 wires.
+
+10.5 Slice link timing
+----------------------
+
+Every slice pin is registered inside the slice, so the link is one
+register-to-register path per cycle. Each slice pin is given an external
+delay of 450 ps, which leaves 714 - 450 - 21 = 243 ps inside the slice. The
+top side has 450 ps for the clock-to-output of its register and at most
+about 260 um of buffered wire to the far link stage or a near slice.
+
+11 Power grid and IR
+====================
+
+Slices route signals on M1 to M6 and carry M1 rails and M5 and M6 straps.
+Their supply pins are the M6 straps. The top routes signals on M1 to M7, adds
+M7 straps over the whole die and an M8 and M9 mesh used for power only. Bumps
+sit at a 50 um pitch over the whole outline, VDD and VSS alternating, about
+20 columns by 3 rows, and are the top's power sources on M9.
+
+Static IR drop scales with current, so the limit of 3% at 1.25 times
+full-load power is 3% / 1.25 = 2.4% at full-load power. The drops of the two
+levels add, and the limit is shared as below.
+
+=====  ==========  ============================================
+Level  Drop        Path
+=====  ==========  ============================================
+top    1.8%        bumps, M9, M8 and M7 to the slice M6 straps
+slice  0.6%        M6 and M5 straps, M1 rails
+total  2.4%        at full-load power
+=====  ==========  ============================================
+
+For analysis each SRAM is counted at 2.0 mW when accessed every cycle and
+0.05 mW when deselected. Full load is four ports each issuing every cycle,
+half updates, on the stream of section 5.4.
+
+12 Budgets
+==========
+
+The port budgets follow from the external delays. A request input has
+714 - 285 - 21 = 408 ps inside, about 380 ps after OCV and the register's
+setup. A response output has 714 - 355 - 21 = 338 ps inside, about 330 ps
+after OCV. Each input is driven by a BUFx2 cell and each output drives 10 fF.
+
+The main budgets are listed below.
+
+=====================  ===============================================  =====================================
+Item                   Target                                           Measured by
+=====================  ===============================================  =====================================
+clk_core setup         714 ps at SS, 21 ps uncertainty, 5% OCV          sign-off, flat timing script
+request ports          285 ps outside, about 380 ps inside              sign-off
+response ports         355 ps outside, about 330 ps inside              sign-off
+register port          5.0 ns outside (50% of 10 ns)                    sign-off
+slice link pins        450 ps outside, 243 ps inside                    slice sign-off, flat timing script
+lookup latency         at most 10 cycles (8 far, 6 near)                testbench figure
+                                                                        ``lookup_latency_cycles``
+throughput             4 requests per cycle at full load                testbench figure
+                                                                        ``requests_per_kcycle``, at least 4000
+idle power             at most 15% of full-load standard-cell power     power script
+quarter-load power     at most 35% (one port, quarter rate, lookups)    power script
+gated flops            at least 92% (96% planned)                       netlist script
+SLVT cells             at most 25%                                      netlist script
+slice utilisation      62%                                              floorplan script
+top channels           at most 12 um wide                               floorplan script
+static IR              top 1.8%, slice 0.6% at full load                sign-off
+=====================  ===============================================  =====================================
+
+13 Cell counts
+==============
+
+Cell counts are given in section 13 after the first synthesis. The planned
+values are listed below. The sign-off size check allows 1.5 times the count
+set for each level in its sign-off limits, 64,000 for the slice and 70,000
+for the top.
+
+=============  ===========  ======  ========
+Level          Cells        SRAMs   Flops
+=============  ===========  ======  ========
+``sf_slice``   32,000       4       1,900
+``argus_sf``   35,000       0       6,200
+block          291,000      32      21,400
+=============  ===========  ======  ========
+
+14 Protocol models
+==================
+
+The request order and the slice pipeline are checked by two Murphi models
+before the RTL. The order model has two ports, one core, one set and two
+lines, the smallest size at which requests collide. In it a message that a
+state does not expect is an error, and it checks that the filter is a
+superset of the L2 contents in every state and that nothing deadlocks. The
+pipeline model runs the slice cycle by cycle with its queue, the read,
+merge and write stages, the write-data register and the forwarding, and only
+the stalls and bypass of section 4. It checks the data and order of every
+update and lookup. Their findings and the cases that they leave out are
+given in this section once the models have run, and each counterexample
+becomes a testbench case.
