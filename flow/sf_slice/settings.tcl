@@ -1,0 +1,46 @@
+# ============================================================================
+# settings.tcl
+# Slice layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set vt_list      {R L}
+set vt_names     {R RVT L LVT SL SLVT}
+set sram_master  fakeram7_64x256
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The width follows from a 6:1 die of eight slices; the height from the cells
+set core_width          100.0
+set core_utilisation    0.62
+set site_width          0.054
+set row_height          0.27
+
+# Keep-out ring round each SRAM; the pin side is wider for pin access
+set sram_halo           1.08
+set sram_pin_halo       2.16
+
+set pin_layer_vertical  M3
+set min_routing_layer   M2
+set max_routing_layer   M6
+set tap_distance        25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width          0.018
+set m5_strap_width      0.12
+set m5_strap_pitch      5.4
+set m6_strap_width      0.288
+set m6_strap_pitch      5.4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.70
+set place_seed          1
+set setup_margin        0.0
