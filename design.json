@@ -1,0 +1,52 @@
+{
+  "top": "argus_sf",
+  "files": [
+    "rtl/sf_pkg.sv",
+    "rtl/sf_clock_gate.sv",
+    "rtl/sf_sync.sv",
+    "rtl/sf_reset_sync.sv",
+    "rtl/sf_sram_64x256.sv",
+    "rtl/sf_slice_queue.sv",
+    "rtl/sf_hash.sv",
+    "rtl/sf_slice_ctrl.sv",
+    "rtl/sf_merge.sv",
+    "rtl/sf_probe.sv",
+    "rtl/sf_slice.sv",
+    "rtl/sf_link_stage.sv",
+    "rtl/sf_req_queue.sv",
+    "rtl/sf_req_xbar.sv",
+    "rtl/sf_rsp_buffer.sv",
+    "rtl/sf_rsp_xbar.sv",
+    "rtl/sf_rsp_queue.sv",
+    "rtl/sf_counters.sv",
+    "rtl/sf_regs.sv",
+    "rtl/argus_sf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.714, "target_ns": 0.714},
+    {"port": "clk_cfg",  "period_ns": 10.0,  "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_cfg_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "argus_sf_tb",
+    "files": ["tb/sf_ref_model.sv", "tb/argus_sf_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=full_load"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/sf_ref_model.sv",
+  "macros": ["sf_slice", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/argus_sf/setup.tcl",
+    "sdc": ["constraints/argus_sf.func.sdc"]
+  },
+  "goal": {"figure": "bench_requests_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,67 @@
+# ============================================================================
+# pdn.tcl
+# Power grid from M1 rails to the M9 bump mesh
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Bump columns
+# ----------------------------------------------------------------------------
+
+# Each 16 um bump covers one VDD and one VSS strap on M9, 8 um apart, so that
+# the checkerboard of bumps finds its own net under every pad. The columns
+# are centred on the die, as bumps.tcl places them, and the pair sits 4 um
+# either side of each column.
+set bump_pitch   50.0
+set bump_size    16.0
+set die          [[ord::get_db_block] getDieArea]
+set core         [[ord::get_db_block] getCoreArea]
+set dbu          [[ord::get_db_block] getDbUnitsPerMicron]
+set die_width    [expr {[$die dx] / double($dbu)}]
+set core_west    [expr {[$core xMin] / double($dbu)}]
+set columns      [expr {int(($die_width - $bump_size) / $bump_pitch) + 1}]
+set first_column [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+
+set m9_width   1.600
+set m9_spacing [expr {8.0 - $m9_width}]
+set m9_pitch   [expr {$bump_pitch / 2}]
+set m9_offset  [expr {fmod($first_column - 4.0 - $core_west, $m9_pitch)}]
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.80 -offset 2.00
+add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 10.80 -offset 1.20
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.80 -offset 5.00
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.00
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset \
+  -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.080 0.080}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+
+# The slices bring their supply as M6 straps, so the M7 straps land on them.
+define_pdn_grid -macro -cells sf_slice -name slices -voltage_domains CORE \
+  -halo {0.540 0.270 0.540 0.270}
+
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.080 0.080}
+
+pdngen

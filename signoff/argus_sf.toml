@@ -1,0 +1,140 @@
+# ============================================================================
+# argus_sf.toml
+# Sign-off configuration of the argus_sf top level
+# ============================================================================
+
+include = ["signoff/argus_sf.limits.toml", "signoff/argus_sf.bumps.toml"]
+design  = "design.json"
+
+# Views built by the slice flow; an early run may point this elsewhere with -D
+[vars]
+build = "build"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "sf_slice"
+lef   = "$build/sf_slice/abstract/sf_slice.lef"
+gds   = "$build/sf_slice/final/sf_slice.gds"
+lib   = { slow = "$build/sf_slice/abstract/sf_slice_slow.lib", typical = "$build/sf_slice/abstract/sf_slice_typical.lib", fast = "$build/sf_slice/abstract/sf_slice_fast.lib" }
+model = ["rtl/sf_slice_queue.sv", "rtl/sf_hash.sv", "rtl/sf_slice_ctrl.sv", "rtl/sf_merge.sv", "rtl/sf_probe.sv", "rtl/sf_slice.sv"]
+
+# The Liberty copy carries the SRAM's access and standby power
+[[macro]]
+name  = "fakeram7_64x256"
+lib   = { slow = "$build/lib/fakeram7_64x256.lib", typical = "$build/lib/fakeram7_64x256.lib", fast = "$build/lib/fakeram7_64x256.lib" }
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/argus_sf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/argus_sf.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets in shift
+# ----------------------------------------------------------------------------
+
+# The functional ports carry nothing while shifting, so they take half of the
+# 10 ns tester period, as the scan ports do.
+[[timing.port]]
+name      = "req*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "rsp*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "cfg*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# The resets and test_mode are driven straight from the tester in shift.
+[[timing.port]]
+name      = "rst*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# In shift the reset ports drive every reset directly through the test
+# bypass of sf_reset_sync, and both clocks come from the tester in phase.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "test_mode hands the resets to the ports, held static while shifting"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "outside pin, released through the clk_core sf_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_cfg_n"]
+modes  = ["func"]
+reason = "outside pin, released through the clk_cfg sf_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.broadcast*", "u_regs.snap_req*", "u_regs.clr_req*"]
+reason = "CTRL.broadcast level and the snapshot and clear requests, each through sf_sync into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_counters.init_done*", "u_counters.core_reset_seen*", "u_counters.reserved_error*", "u_counters.snap_ack*", "u_counters.clr_ack*"]
+reason = "STATUS levels and the handshake acknowledges, each through sf_sync into clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.held_lookup*", "u_counters.held_update*"]
+reason = "held counters change only on a new snapshot request and are copied when the synchronised acknowledge toggles"
+
+# ----------------------------------------------------------------------------
+# Inserted logic
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=full_load"
+mode     = "func"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/argus_sf/synth/argus_sf.v"
+def   = "build/argus_sf/place/placed.def"
