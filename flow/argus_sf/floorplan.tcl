@@ -87,7 +87,8 @@ tapcell \
 
 set centre_x [expr {$die_width / 2}]
 
-place_pin -pin_name clk_core -layer M5 -location [list $centre_x $die_height] -pin_size {0.024 0.400}
+# The pin is placed by its centre, so it sits half its length inside the edge
+place_pin -pin_name clk_core -layer M5 -location [list $centre_x [expr {$die_height - 0.2}]] -pin_size {0.024 0.400}
 
 set_io_pin_constraint -region top:[expr {$centre_x - 1.0}]-[expr {$centre_x + 1.0}] \
   -pin_names {rst_core_n}
