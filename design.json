@@ -24,29 +24,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.714, "target_ns": 0.714},
-    {"port": "clk_cfg",  "period_ns": 10.0,  "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "argus_sf_tb",
-    "files": ["tb/sf_ref_model.sv", "tb/argus_sf_tb.sv"],
+    "files": [
+      "tb/sf_ref_model.sv",
+      "tb/argus_sf_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=full_load"]
+    "seconds": 6,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=full_load +seed=1",
+      "+test=idle +seed=1",
+      "+test=quarter +seed=1",
+      "+test=latency +seed=1",
+      "+test=random_backpressure +seed=1",
+      "+test=hazards +seed=3",
+      "+test=far_stream +seed=1",
+      "+test=isolated +seed=2",
+      "+test=reset_core +seed=4",
+      "+test=reset_cfg +seed=5",
+      "+test=reset_both +seed=6",
+      "+test=registers +seed=7"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/sf_ref_model.sv",
-  "macros": ["sf_slice", "fakeram7_64x256"],
+  "macros": [
+    "sf_slice",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/argus_sf/setup.tcl",
-    "sdc": ["constraints/argus_sf.func.sdc"]
+    "sdc": [
+      "constraints/argus_sf.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_requests_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_requests_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -12,8 +12,18 @@
     "rtl/sf_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 0.714, "target_ns": 0.714}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "argus_sf_tb",
     "files": [
@@ -33,13 +43,41 @@
     ],
     "inc": [],
     "instance": "dut.u_slice_0",
-    "plusargs": ["+test=full_load"]
+    "plusargs": [
+      "+test=full_load +seed=1",
+      "+test=idle +seed=1",
+      "+test=quarter +seed=1",
+      "+test=latency +seed=1",
+      "+test=random_backpressure +seed=1",
+      "+test=hazards +seed=3",
+      "+test=far_stream +seed=1",
+      "+test=isolated +seed=2",
+      "+test=reset_core +seed=4",
+      "+test=reset_cfg +seed=5",
+      "+test=reset_both +seed=6",
+      "+test=registers +seed=7"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 6
   },
   "spec": null,
   "model": null,
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "tools/flow.mk", "sdc": ["constraints/sf_slice.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "tools/flow.mk",
+    "sdc": [
+      "constraints/sf_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

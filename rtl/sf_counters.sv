@@ -107,18 +107,21 @@ module sf_counters
   end
 
   // Snapshot, toggle handshake
-  // Reset loads the acknowledge from the synchronised request rather than
-  // clearing it, so a reset alone never looks like a new request.
+  // The acknowledge follows the synchronised request on every edge, in reset
+  // too, so a reset alone never looks like a new request and an unknown start
+  // settles as soon as the request side has been reset.
   logic snap_new;
 
   assign snap_new = snap_req_sync != snap_ack;
 
   always_ff @(posedge clk) begin
+    snap_ack <= snap_req_sync;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      snap_ack        <= snap_req_sync;
       core_reset_seen <= 1'b1;
     end else if (snap_new) begin
-      snap_ack        <= snap_req_sync;
       core_reset_seen <= 1'b0;
     end
   end
