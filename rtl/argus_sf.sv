@@ -91,10 +91,20 @@ module argus_sf
   assign req_data   = {req3_data, req2_data, req1_data, req0_data};
   // Ready drops with the asynchronous reset, ahead of the first edge that
   // resets its register, so no request is taken while the logic is in reset.
-  assign req0_ready = req_ready[0] & core_rst_n;
-  assign req1_ready = req_ready[1] & core_rst_n;
-  assign req2_ready = req_ready[2] & core_rst_n;
-  assign req3_ready = req_ready[3] & core_rst_n;
+  // A synchroniser of its own keeps the wide reset tree off this output path.
+  logic ready_rst_n;
+
+  sf_reset_sync u_ready_reset (
+    .clk         (clk_core),
+    .rst_async_n (rst_core_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (ready_rst_n)
+  );
+
+  assign req0_ready = req_ready[0] & ready_rst_n;
+  assign req1_ready = req_ready[1] & ready_rst_n;
+  assign req2_ready = req_ready[2] & ready_rst_n;
+  assign req3_ready = req_ready[3] & ready_rst_n;
 
   assign rsp0_valid = rsp_valid[0];
   assign rsp1_valid = rsp_valid[1];
@@ -339,21 +349,21 @@ module argus_sf
   );
 
   // Response buffers
-  logic [SLICES-1:0]                    rsp_head_valid;
-  logic [SLICES-1:0][LINK_RSP_BITS-1:0] rsp_head_data;
-  logic [SLICES-1:0]                    rsp_head_pop;
+  logic [SLICES-1:0][PORTS-1:0]    rsp_head_request;
+  logic [SLICES-1:0][RSP_BITS-1:0] rsp_head_data;
+  logic [SLICES-1:0]               rsp_head_pop;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_rsp_buffer
     sf_rsp_buffer u_rsp_buffer (
-      .clk        (clk_core),
-      .rst_n      (core_rst_n),
-      .scan_en    (scan_en),
-      .rsp_valid  (buffer_valid[s]),
-      .rsp_data   (buffer_data[s]),
-      .rsp_credit (buffer_credit[s]),
-      .head_valid (rsp_head_valid[s]),
-      .head_data  (rsp_head_data[s]),
-      .pop        (rsp_head_pop[s])
+      .clk          (clk_core),
+      .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
+      .rsp_valid    (buffer_valid[s]),
+      .rsp_data     (buffer_data[s]),
+      .rsp_credit   (buffer_credit[s]),
+      .head_request (rsp_head_request[s]),
+      .head_data    (rsp_head_data[s]),
+      .pop          (rsp_head_pop[s])
     );
   end
 
@@ -371,15 +381,15 @@ module argus_sf
   );
 
   sf_rsp_xbar u_rsp_xbar (
-    .clk        (clk_core),
-    .rst_n      (core_rst_n),
-    .broadcast  (broadcast),
-    .head_valid (rsp_head_valid),
-    .head_data  (rsp_head_data),
-    .pop        (rsp_head_pop),
-    .can_accept (queue_can_accept),
-    .push       (queue_push),
-    .push_data  (queue_push_data)
+    .clk          (clk_core),
+    .rst_n        (core_rst_n),
+    .broadcast    (broadcast),
+    .head_request (rsp_head_request),
+    .head_data    (rsp_head_data),
+    .pop          (rsp_head_pop),
+    .can_accept   (queue_can_accept),
+    .push         (queue_push),
+    .push_data    (queue_push_data)
   );
 
   // Output queues

@@ -43,38 +43,34 @@ module sf_req_queue
   assign push_slice      = req_data[REQ_ADDR_LSB +: 3];
 
   // Pointers and occupancy
-  logic [1:0] write_ptr;
-  logic [1:0] read_ptr;
-  logic [2:0] count;
+  // The occupancy is a thermometer, so a push or a pop only shifts it, and
+  // push_valid is the last select before these flops.
+  logic [REQ_QUEUE_DEPTH-1:0] write_slot;
+  logic [1:0]                 read_ptr;
+  logic [REQ_QUEUE_DEPTH-1:0] filled;
+  logic [REQ_QUEUE_DEPTH-1:0] filled_push;
+  logic [REQ_QUEUE_DEPTH-1:0] filled_hold;
+
+  assign filled_push = pop ? filled : {filled[REQ_QUEUE_DEPTH-2:0], 1'b1};
+  assign filled_hold = pop ? {1'b0, filled[REQ_QUEUE_DEPTH-1:1]} : filled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      count     <= '0;
+      write_slot <= REQ_QUEUE_DEPTH'(1);
+      read_ptr   <= '0;
+      filled     <= '0;
+      req_ready  <= 1'b0;
     end else begin
-      write_ptr <= write_ptr + 2'(push_valid);
-      read_ptr  <= read_ptr + 2'(pop);
-      count     <= count + 3'(push_valid) - 3'(pop);
-    end
-  end
-
-  // Ready for the next cycle
-  // A pop in the next cycle is not counted, so req_valid only meets one
-  // gate before the ready register.
-  logic full_next;
-
-  assign full_next = ~pop & ((count == 3'd4) | ((count == 3'd3) & push_valid));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      req_ready <= 1'b0;
-    end else begin
-      req_ready <= init_done & ~full_next;
+      write_slot <= push_valid ? {write_slot[REQ_QUEUE_DEPTH-2:0], write_slot[REQ_QUEUE_DEPTH-1]} : write_slot;
+      read_ptr   <= pop ? read_ptr + 2'd1 : read_ptr;
+      filled     <= push_valid ? filled_push : filled_hold;
+      req_ready  <= init_done & ~(push_valid ? filled_push[REQ_QUEUE_DEPTH-1] : filled_hold[REQ_QUEUE_DEPTH-1]);
     end
   end
 
   // Storage, one gate per entry
+  // A reserved op is written too but leaves the pointer in place, which
+  // keeps the op decode out of the gate enables.
   logic [REQ_QUEUE_DEPTH-1:0][REQ_BITS-1:0] entry;
 
   for (genvar i = 0; i < REQ_QUEUE_DEPTH; i++) begin : g_entry
@@ -82,7 +78,7 @@ module sf_req_queue
     logic                entry_clk;
     logic [REQ_BITS-1:0] data_q;
 
-    assign write_enable = push_valid & (write_ptr == 2'(i));
+    assign write_enable = accept & write_slot[i];
 
     sf_clock_gate u_gate (
       .clk         (clk),
@@ -98,7 +94,7 @@ module sf_req_queue
     assign entry[i] = data_q;
   end
 
-  assign head_valid = count != 3'd0;
+  assign head_valid = filled[0];
   assign head_data  = entry[read_ptr];
 
 endmodule

@@ -6,19 +6,19 @@
 module sf_rsp_xbar
   import sf_pkg::*;
 (
-  input  logic                                 clk,
-  input  logic                                 rst_n,
-  input  logic                                 broadcast,
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            broadcast,
 
-  // Response buffer heads
-  input  logic [SLICES-1:0]                    head_valid,
-  input  logic [SLICES-1:0][LINK_RSP_BITS-1:0] head_data,
-  output logic [SLICES-1:0]                    pop,
+  // Response buffer heads, one request bit per output port
+  input  logic [SLICES-1:0][PORTS-1:0]    head_request,
+  input  logic [SLICES-1:0][RSP_BITS-1:0] head_data,
+  output logic [SLICES-1:0]               pop,
 
   // Output queues
-  input  logic [PORTS-1:0]                     can_accept,
-  output logic [PORTS-1:0]                     push,
-  output logic [PORTS-1:0][RSP_BITS-1:0]       push_data
+  input  logic [PORTS-1:0]                can_accept,
+  output logic [PORTS-1:0]                push,
+  output logic [PORTS-1:0][RSP_BITS-1:0]  push_data
 );
 
   logic [PORTS-1:0][SLICES-1:0] grant;
@@ -28,26 +28,45 @@ module sf_rsp_xbar
     logic [SLICES-1:0] request;
 
     for (genvar s = 0; s < SLICES; s++) begin : g_request
-      assign request[s] = head_valid[s] & (head_data[s][PORT_BITS-1:0] == PORT_BITS'(p));
+      assign request[s] = head_request[s][p];
     end
 
     // Round robin, lowest slice above the last grant first
+    // Both priority picks are formed side by side from the registered
+    // requests and mask, so no carry chain lies on the pop.
     logic [SLICES-1:0] higher;
     logic [SLICES-1:0] masked;
-    logic [SLICES-1:0] pick;
-    logic [SLICES-1:0] first;
+    logic [SLICES-1:0] first_masked;
+    logic [SLICES-1:0] first_request;
+    logic              any_masked;
 
     assign masked     = request & higher;
-    assign pick       = (masked != '0) ? masked : request;
-    assign first      = pick & (~pick + SLICES'(1));
-    assign grant[p]   = can_accept[p] ? first : '0;
-    assign push[p]    = grant[p] != '0;
+    assign any_masked = masked != '0;
+
+    always_comb begin
+      for (int s = 0; s < SLICES; s++) begin
+        first_masked[s]  = masked[s] & ((masked & ((SLICES'(1) << s) - SLICES'(1))) == '0);
+        first_request[s] = request[s] & ((request & ((SLICES'(1) << s) - SLICES'(1))) == '0);
+      end
+    end
+
+    assign grant[p] = can_accept[p] ? (any_masked ? first_masked : first_request) : '0;
+    assign push[p]  = can_accept[p] & (request != '0);
+
+    // Mask of the slices above the one granted
+    logic [SLICES-1:0] above;
+
+    always_comb begin
+      for (int s = 0; s < SLICES; s++) begin
+        above[s] = (grant[p] & ((SLICES'(1) << s) - SLICES'(1))) != '0;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         higher <= '1;
       end else if (push[p]) begin
-        higher <= ~(grant[p] | (grant[p] - SLICES'(1)));
+        higher <= above;
       end
     end
 
@@ -57,9 +76,7 @@ module sf_rsp_xbar
     always_comb begin
       selected = '0;
       for (int s = 0; s < SLICES; s++) begin
-        if (grant[p][s]) begin
-          selected = selected | head_data[s][LINK_RSP_BITS-1:PORT_BITS];
-        end
+        selected = selected | ({RSP_BITS{grant[p][s]}} & head_data[s]);
       end
     end
 
