@@ -398,7 +398,7 @@ Two updates of one core to one set, one cycle      applied in port order (this b
 Reserved operation among other requests            no effect on them, on the filter or on their order.
 Responses to one port from one slice               returned in acceptance order.
 Responses to one port from different slices        order is free.
-Responses ready for one port in one cycle          taken round-robin over the slices, order is free.
+Responses ready for one port from several slices   taken round-robin over the slices (section 8.3).
 =================================================  ================================================================
 
 8.2 Back-pressure and blocking
@@ -460,10 +460,20 @@ Case                                                Outcome
                                                     read 1 for up to 8 ``clk_cfg`` cycles after the reset.
 ==================================================  ===========================================================
 
+8.3 Response arbitration
+------------------------
+
+Each response port serves the slices round-robin. While k slices hold
+responses for port p, a slice is granted port p again only after every other
+of those k slices has been granted it once. The output queue of port p can
+hold up to four responses that were granted before the waiting set was
+formed, and these come first.
+
 9 Test ports
 ============
 
-The modes are set by two ports, as listed below. A capture mode is not used.
+The modes are set by two ports, as listed below. Capture (``test_mode`` at 1,
+``scan_en`` at 0) is not a timed mode.
 
 ============  =============  ===========  ======================================
 Mode          ``test_mode``  ``scan_en``  Clocks
@@ -477,7 +487,12 @@ runs from ``scan_in[k]`` to ``scan_out[k]`` through the top and chain k of
 every slice. Chains invert in places, because the ASAP7 scan flop has an
 inverting output. The length and polarity of each chain are taken from the
 stitched netlist. In ``test_mode`` the reset ports drive the block's resets
-directly. Scan chains exist only in the netlist, and the RTL ties
+directly. Three register stages of the reset path are then bypassed (the two
+stages of the ``clk_core`` reset synchroniser and the reset register in each
+slice), so with ``test_mode`` at 1 and ``scan_en`` at 0, ``req<p>_ready``
+rises exactly three ``clk_core`` cycles sooner after the release of
+``rst_core_n`` than it does in functional mode. This mode is used only to
+test the bypass. Scan chains exist only in the netlist, and the RTL ties
 ``scan_out`` to 0.
 
 10 Slice link
