@@ -97,6 +97,115 @@ check-floorplan-sf_slice: $(SLICE)/place/placed.odb
 .PHONY: floorplan-sf_slice place-sf_slice picture-sf_slice check-floorplan-sf_slice
 
 # ----------------------------------------------------------------------------
+# Slice scan, clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+# Each layout run keeps to four threads on its own cores
+PNR_CORES      ?= 12-15
+PIN            := taskset -c $(PNR_CORES)
+
+# The tree builder trades skew for slack unless bounded
+SLICE_CTS_ARGS ?= -max_skew 25
+
+SLICE_CORNERS  := flow/sf_slice/settings.tcl flow/sf_slice/read_corners.tcl constraints/sf_slice.func.sdc
+
+$(eval $(call stamp,$(SLICE)/scan.stamp,$(SLICE)/place/placed.odb flow/sf_slice/scan_stitch.tcl $(SLICE_COMMON),))
+$(eval $(call stamp,$(SLICE)/cts.stamp,$(SLICE)/scan/scan.odb flow/sf_slice/cts.tcl $(SLICE_CORNERS),$(SLICE_CTS_ARGS)))
+$(eval $(call stamp,$(SLICE)/route.stamp,$(SLICE)/cts/cts.odb flow/sf_slice/route.tcl $(SLICE_CORNERS),))
+$(eval $(call stamp,$(SLICE)/eco.stamp,$(SLICE)/route/route.odb flow/sf_slice/eco.tcl $(SLICE_CORNERS),))
+$(eval $(call stamp,$(SLICE)/finish.stamp,$(SLICE)/eco/eco.odb flow/sf_slice/finish.tcl $(SLICE_CORNERS),))
+$(eval $(call stamp,$(SLICE)/gds.stamp,$(SLICE)/final/final.def flow/sf_slice/gds_merge.py,))
+
+$(SLICE)/scan.stamp:   $(SLICE)/place/placed.odb
+$(SLICE)/cts.stamp:    $(SLICE)/scan/scan.odb
+$(SLICE)/route.stamp:  $(SLICE)/cts/cts.odb
+$(SLICE)/eco.stamp:    $(SLICE)/route/route.odb
+$(SLICE)/finish.stamp: $(SLICE)/eco/eco.odb
+$(SLICE)/gds.stamp:    $(SLICE)/final/final.def
+
+$(SLICE)/scan/scan.odb: $(SLICE)/scan.stamp
+	@mkdir -p $(@D)
+	DESIGN_DB=$(SLICE)/place/placed.odb SDC=$(SLICE_SDC) OUT_DIR=$(@D) \
+	  $(PIN) $(PNR) -exit flow/sf_slice/scan_stitch.tcl > $(@D)/scan.log 2>&1
+
+$(SLICE)/cts/cts.odb: $(SLICE)/cts.stamp
+	@mkdir -p $(@D)
+	DESIGN_DB=$(SLICE)/scan/scan.odb SDC=$(SLICE_SDC) OUT_DIR=$(@D) CTS_ARGS="$(SLICE_CTS_ARGS)" \
+	  $(PIN) $(PNR) -exit flow/sf_slice/cts.tcl > $(@D)/cts.log 2>&1
+
+$(SLICE)/route/route.odb: $(SLICE)/route.stamp
+	@mkdir -p $(@D)
+	DESIGN_DB=$(SLICE)/cts/cts.odb SDC=$(SLICE_SDC) OUT_DIR=$(@D) CLOCK_TREE_BUILT=1 \
+	  $(PIN) $(PNR) -exit flow/sf_slice/route.tcl > $(@D)/route.log 2>&1
+
+$(SLICE)/eco/eco.odb: $(SLICE)/eco.stamp
+	@mkdir -p $(@D)
+	DESIGN_DB=$(SLICE)/route/route.odb SDC=$(SLICE_SDC) OUT_DIR=$(@D) CLOCK_TREE_BUILT=1 \
+	  $(PIN) $(PNR) -exit flow/sf_slice/eco.tcl > $(@D)/eco.log 2>&1
+
+$(SLICE)/final/final.odb: $(SLICE)/finish.stamp
+	@mkdir -p $(@D)
+	DESIGN_DB=$(SLICE)/eco/eco.odb SDC=$(SLICE_SDC) OUT_DIR=$(@D) CLOCK_TREE_BUILT=1 \
+	  $(PIN) $(PNR) -exit flow/sf_slice/finish.tcl > $(@D)/finish.log 2>&1
+
+$(SLICE)/final/final.def $(SLICE)/final/final.v: $(SLICE)/final/final.odb
+
+$(SLICE)/final/sf_slice.gds: $(SLICE)/gds.stamp
+	$(PIN) klayout -zz -rd def=$(SLICE)/final/final.def -rd out=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  -r flow/sf_slice/gds_merge.py > $(SLICE)/final/gds.log 2>&1
+
+scan-sf_slice:   $(SLICE)/scan/scan.odb
+cts-sf_slice:    $(SLICE)/cts/cts.odb
+route-sf_slice:  $(SLICE)/route/route.odb
+eco-sf_slice:    $(SLICE)/eco/eco.odb
+finish-sf_slice: $(SLICE)/final/final.odb
+gds-sf_slice:    $(SLICE)/final/sf_slice.gds
+
+.PHONY: scan-sf_slice cts-sf_slice route-sf_slice eco-sf_slice finish-sf_slice gds-sf_slice
+
+# ----------------------------------------------------------------------------
+# Slice views, one run a corner
+# ----------------------------------------------------------------------------
+SLICE_VIEWS := $(SLICE)/views
+
+$(SLICE_VIEWS)/sf_slice_%.lib: $(SLICE)/final/final.odb flow/sf_slice/views.tcl
+	@mkdir -p $(@D)
+	DESIGN_DB=$(SLICE)/final/final.odb SDC=$(SLICE_SDC) OUT_DIR=$(@D) CORNER=$* \
+	  $(PIN) $(PNR) -exit flow/sf_slice/views.tcl > $(@D)/views_$*.log 2>&1
+
+$(SLICE_VIEWS)/sf_slice.lef: $(SLICE_VIEWS)/sf_slice_typical.lib
+
+views-sf_slice: $(SLICE_VIEWS)/sf_slice_slow.lib $(SLICE_VIEWS)/sf_slice_fast.lib \
+                $(SLICE_VIEWS)/sf_slice_typical.lib $(SLICE_VIEWS)/sf_slice.lef
+
+.PHONY: views-sf_slice
+
+# ----------------------------------------------------------------------------
+# Slice equivalence, final netlist against the RTL
+# ----------------------------------------------------------------------------
+# eqcheck refuses inputs in its working folder and paths through a link, so
+# it runs in the real folder with its inputs one level down. Scan is held
+# off and scan_out, rewired in the layout, leaves both designs.
+EQCHECK      ?= eqcheck
+SLICE_EQ     := $(SLICE)/eqcheck
+SLICE_EQ_LIB := $(foreach vt,$(SYNTH_VT),$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
+                $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+SLICE_EQ_RTL := rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(RTL))
+
+$(SLICE_EQ)/report.json: $(SLICE)/final/final.v tools/eqcheck_slice.yaml
+	@mkdir -p $(SLICE_EQ)/inputs
+	$(SYNTH) ref --top sf_slice $(addprefix --lib ,$(SLICE_EQ_LIB)) --remove-port scan_out \
+	  -o $(SLICE_EQ)/inputs/ref.v $(SLICE_EQ_RTL) > $(SLICE_EQ)/ref.log 2>&1
+	perl -0pe 's/,\s*scan_out\);/);/; s/output \[7:0\] scan_out;/wire [7:0] scan_out;/' \
+	  $(SLICE)/final/final.v > $(SLICE_EQ)/inputs/final.v
+	sed "s|LIBRARIES|[$(foreach lib,$(SLICE_EQ_LIB),'$(lib)',)]|; s|,]|]|" tools/eqcheck_slice.yaml > $(SLICE_EQ)/job.yaml
+	cd $$(realpath $(SLICE_EQ)) && $(PIN) $(EQCHECK) --config job.yaml > run.log 2>&1
+
+eqcheck-sf_slice: $(SLICE_EQ)/report.json
+
+.PHONY: eqcheck-sf_slice
+
+# ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
 signoff-design-sf_slice:
