@@ -11,7 +11,8 @@ design  = "designs/sf_slice.json"
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/sf_slice/synth/sf_slice.v"
-def   = "build/sf_slice/place/placed.def"
+def   = "build/sf_slice/final/final.def"
+gds   = "build/sf_slice/final/sf_slice.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -92,6 +93,7 @@ load_ff   = 10
 # The run-time Liberty copy carries the specified access and standby power
 [[macro]]
 name  = "fakeram7_64x256"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 model = ["tb/models/fakeram7_64x256.sv"]
 lib   = { slow = "build/lib/fakeram7_64x256.lib", typical = "build/lib/fakeram7_64x256.lib", fast = "build/lib/fakeram7_64x256.lib" }
 

@@ -87,8 +87,13 @@ tapcell \
 
 set centre_x [expr {$die_width / 2}]
 
-# The pin is placed by its centre, so it sits half its length inside the edge
-place_pin -pin_name clk_core -layer M5 -location [list $centre_x [expr {$die_height - 0.2}]] -pin_size {0.024 0.400}
+# The pin is placed by its centre, so it sits half its length inside the
+# edge, and on an M5 track to keep the router on its grid
+set m5_offset  0.012
+set m5_pitch   0.048
+set clock_x    [expr {$m5_offset + round(($centre_x - $m5_offset) / $m5_pitch) * $m5_pitch}]
+
+place_pin -pin_name clk_core -layer M5 -location [list $clock_x [expr {$die_height - 0.2}]] -pin_size {0.024 0.400}
 
 set_io_pin_constraint -region top:[expr {$centre_x - 1.0}]-[expr {$centre_x + 1.0}] \
   -pin_names {rst_core_n}

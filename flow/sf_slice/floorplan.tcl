@@ -147,9 +147,14 @@ pdngen
 set north_pins [get_ports {rst_n req_valid req_data[*] req_credit test_mode scan_en scan_in[*]}]
 set south_pins [get_ports {rsp_valid rsp_data[*] rsp_credit init_done scan_out[*]}]
 
-# The pin is placed by its centre, so it sits half its length inside the edge
+# The pin is placed by its centre, so it sits half its length inside the
+# edge, and on the middle M3 track to keep the router on its grid
+set m3_offset  0.009
+set m3_pitch   0.036
+set clock_x    [expr {$m3_offset + round(($core_width / 2 - $m3_offset) / $m3_pitch) * $m3_pitch}]
+
 place_pin -pin_name clk_core -layer $pin_layer_vertical \
-  -location [list [expr {$core_width / 2}] [expr {$core_height - 0.15}]] -pin_size {0.018 0.3}
+  -location [list $clock_x [expr {$core_height - 0.15}]] -pin_size {0.018 0.3}
 
 set_io_pin_constraint -pin_names $north_pins -region top:*
 # South pins stay between the SRAM columns, which reach the south edge

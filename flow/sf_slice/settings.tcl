@@ -43,4 +43,46 @@ set m6_strap_pitch      5.4
 # ----------------------------------------------------------------------------
 set place_density       0.70
 set place_seed          1
-set setup_margin        0.0
+# Flat timing across the levels reads a few ps worse than the slice alone
+set setup_margin        15
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+set thread_count        4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains         8
+set scan_band_height    5.4
+set lockup_master       DLLx1_ASAP7_75t_R
+set scan_out_master     BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer   BUFx12f_ASAP7_75t_L
+set clock_wire_layer    M5
+set sram_gate_master    ICGx4_ASAP7_75t_R
+set sram_gate_levels_up 2
+set hold_margin         10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set routing_adjustment  0.25
+set route_seed          1
+
+# ----------------------------------------------------------------------------
+# Routed changes
+# ----------------------------------------------------------------------------
+set port_buffer         BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# Plain fillers only, because decaps placed after routing can break spacing
+# to the wires
+set filler_masters      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
