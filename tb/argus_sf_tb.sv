@@ -14,10 +14,13 @@ module argus_sf_tb;
   localparam int CFG_RESET_CYCLES  = 4;
   localparam int SWEEP_CYCLES      = 64;
   localparam int READY_LIMIT       = 80;
+  localparam int BYPASS_STAGES     = 3;
   localparam int SNAPSHOT_POLLS    = 3;
   localparam int CLEAR_POLLS       = 5;
   localparam int TAG_FREE          = -1;
   localparam int TAG_PENDING       = SLICES;
+  localparam int HASH_POOL         = 64;
+  localparam int LINES_PER_SET     = 16;
   localparam longint WINDOW_OPEN   = 64'h7fff_ffff_ffff_ffff;
 
   // Requests that one port and slice can hold with that port's responses held back
@@ -43,11 +46,12 @@ module argus_sf_tb;
     forever #(5ns) clk_cfg = ~clk_cfg;
   end
 
-  logic                   rst_core_n;
-  logic                   rst_cfg_n;
+  logic                   rst_core_n = 1'b1;
+  logic                   rst_cfg_n  = 1'b1;
 
   // Both resets fall just after time 0, so the synchronisers see an assertion
-  // edge; a level held from time 0 would clear them only at their first edge.
+  // edge from any start state; a level held from time 0 would clear them only
+  // at their first clock edge.
   initial begin
     #(1ps);
     rst_core_n = 1'b0;
@@ -70,6 +74,7 @@ module argus_sf_tb;
   logic                   cfg_pready;
   logic                   cfg_pslverr;
 
+  logic                   test_mode = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   argus_sf dut (
@@ -109,7 +114,7 @@ module argus_sf_tb;
     .cfg_prdata  (cfg_prdata),
     .cfg_pready  (cfg_pready),
     .cfg_pslverr (cfg_pslverr),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     ('0),
     .scan_out    (scan_out)
@@ -176,6 +181,8 @@ module argus_sf_tb;
   expect_t        expected      [PORTS][SLICES][$];
   int             tag_owner     [PORTS][1 << TAG_BITS];
   int             outstanding;
+  bit             record_order = 1'b0;
+  int             served_slices [PORTS][$];
 
   // Core reset sequencing
   int             core_reset_request = 0;
@@ -183,6 +190,7 @@ module argus_sf_tb;
   longint         core_reset_cycle   = 0;
   longint         core_release_cycle = 0;
   bit             awaiting_ready     = 1'b1;
+  int             ready_latency      = 0;
 
   // Broadcast expectation, with a window in which either probe is allowed
   bit             broadcast_on    = 1'b0;
@@ -200,7 +208,7 @@ module argus_sf_tb;
   int unsigned    held_lookups    = 0;
   int unsigned    held_updates    = 0;
 
-  bit [HASH_IN-1:0] hash_pool [16];
+  bit [HASH_IN-1:0] hash_pool [HASH_POOL];
 
   // ==========================================================================
   // Reporting
@@ -252,6 +260,15 @@ module argus_sf_tb;
       return make_address(slice, pick(SETS), HASH_IN'(next_random()));
     end
     return make_address(slice, sets[pick(4)], hash_pool[pick(8)]);
+  endfunction
+
+  // Any set of the slice and one of many lines in it
+  function automatic address_t spread_address(int slice);
+    return make_address(slice, pick(SETS), hash_pool[pick(HASH_POOL)]);
+  endfunction
+
+  function automatic address_t stream_address(int slice);
+    return pick(2) == 0 ? pool_address(slice) : spread_address(slice);
   endfunction
 
   // Lookups take a tag that no outstanding response on the port carries
@@ -324,7 +341,7 @@ module argus_sf_tb;
     case (generator[port])
       GEN_STREAM: begin
         slice   = int'((2 * port + cycle) % SLICES);
-        address = pool_address(slice);
+        address = stream_address(slice);
         if ((((cycle >> 3) + port) & 1) == 0) begin
           request = lookup_request(port, address, pick(CORES));
         end else if (pick(2) == 0) begin
@@ -349,7 +366,7 @@ module argus_sf_tb;
         if (cycle != core_release_cycle && pick(100) >= request_rate[port]) begin
           return 1'b0;
         end
-        request = random_request(port, pool_address(pick(SLICES)));
+        request = random_request(port, stream_address(pick(SLICES)));
         return 1'b1;
       end
 
@@ -408,6 +425,9 @@ module argus_sf_tb;
     end
     entry = expected[port][slice].pop_front();
     outstanding--;
+    if (record_order) begin
+      served_slices[port].push_back(slice);
+    end
     tag_owner[port][tag] = TAG_FREE;
     if (entry.tag != tag) begin
       fail($sformatf("port %0d slice %0d: tag %03h returned ahead of %03h", port, slice, tag, entry.tag));
@@ -522,12 +542,13 @@ module argus_sf_tb;
       return;
     end
 
-    if (any_ready && cycle - core_release_cycle < SWEEP_CYCLES) begin
+    if (any_ready && cycle - core_release_cycle < SWEEP_CYCLES - (test_mode ? BYPASS_STAGES : 0)) begin
       fail($sformatf("request port ready %0d cycles after core reset", cycle - core_release_cycle));
     end
     if (every_ready) begin
       awaiting_ready = 1'b0;
       all_ready      = 1'b1;
+      ready_latency  = int'(cycle - core_release_cycle);
     end else if (cycle - core_release_cycle > READY_LIMIT) begin
       fail("request ports not ready after core reset");
       finish_bench();
@@ -611,6 +632,10 @@ module argus_sf_tb;
   // Test sequencing helpers
   // ==========================================================================
 
+  function automatic longint accepted_sum();
+    return accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3];
+  endfunction
+
   task automatic cycles(int count);
     repeat (count) @(posedge clk_core);
     cfg_aligned = 1'b0;
@@ -663,6 +688,36 @@ module argus_sf_tb;
     core_reset_request = length;
     cycles(1);
     while (rst_core_n !== 1'b1 || core_reset_request != 0) begin
+      cycles(1);
+    end
+  endtask
+
+  // Asserts rst_core_n a quarter period after a rising edge, with every port
+  // idle and ready. The first edge after it may still present a response.
+  task automatic core_reset_between_edges();
+    wait_ready();
+    @(posedge clk_core);
+    #(0.25ns * period_ns);
+    foreach (req_ready[p]) begin
+      if (req_ready[p] !== 1'b1) begin
+        fail($sformatf("port %0d: not ready before a core reset", p));
+      end
+    end
+
+    rst_core_n       = 1'b0;
+    core_reset_left  = CORE_RESET_CYCLES + 1;
+    core_reset_cycle = cycle + 1;
+    awaiting_ready   = 1'b1;
+    flush_after_core_reset();
+
+    #(0.125ns * period_ns);
+    foreach (req_ready[p]) begin
+      if (req_ready[p] !== 1'b0) begin
+        fail($sformatf("port %0d: ready still 1 an eighth of a cycle after rst_core_n fell%s",
+                       p, test_mode ? " in test mode" : ""));
+      end
+    end
+    while (rst_core_n !== 1'b1) begin
       cycles(1);
     end
   endtask
@@ -763,12 +818,17 @@ module argus_sf_tb;
     broadcast_until = cfg_done_cycle;
   endtask
 
-  // Asserts rst_cfg_n over CFG_RESET_CYCLES rising edges of clk_cfg and
-  // releases it at a falling edge, where the next transfer can start at once.
+  // Register reset from a falling edge of clk_cfg
   task automatic cfg_reset(bit immediate = 1'b0);
     if (!immediate && !cfg_aligned) begin
       @(negedge clk_cfg);
     end
+    hold_cfg_reset();
+  endtask
+
+  // Asserts rst_cfg_n over CFG_RESET_CYCLES rising edges of clk_cfg and
+  // releases it at a falling edge, where the next transfer can start at once.
+  task automatic hold_cfg_reset();
     broadcast_from  = cycle;
     broadcast_until = WINDOW_OPEN;
     broadcast_on    = 1'b0;
@@ -786,6 +846,37 @@ module argus_sf_tb;
     rst_cfg_n   = 1'b1;
     cfg_strict  = 1'b0;
     cfg_aligned = 1'b1;
+  endtask
+
+  // Asserts rst_cfg_n a quarter period into the access cycle of a read, while
+  // cfg_pready is 1; the transfer is abandoned with the reset.
+  task automatic cfg_reset_in_access();
+    if (!cfg_aligned) begin
+      @(negedge clk_cfg);
+    end
+    cfg_psel    = 1'b1;
+    cfg_penable = 1'b0;
+    cfg_pwrite  = 1'b0;
+    cfg_paddr   = REG_ID;
+    @(posedge clk_cfg);
+
+    #(2.5ns);
+    cfg_penable = 1'b1;
+    if (cfg_pready !== 1'b1) begin
+      fail("cfg_pready low in the access cycle before a register reset");
+    end
+    cfg_psel    = 1'b0;
+    cfg_penable = 1'b0;
+
+    fork
+      hold_cfg_reset();
+      begin
+        #(1ns);
+        if (cfg_pready !== 1'b0) begin
+          fail("cfg_pready still 1 after rst_cfg_n fell");
+        end
+      end
+    join
   endtask
 
   // Both resets at their minimum lengths, asserted within one clk_core cycle
@@ -864,8 +955,6 @@ module argus_sf_tb;
   task automatic check_credits();
     for (int half = 0; half < 2; half++) begin
       longint start_count [PORTS];
-      longint quiet_since;
-      longint last_total;
 
       for (int p = 0; p < PORTS; p++) begin
         int slice = 2 * p + half;
@@ -876,16 +965,7 @@ module argus_sf_tb;
         end
       end
 
-      quiet_since = cycle;
-      last_total  = -1;
-      while (cycle - quiet_since < 60) begin
-        longint total = accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3];
-        if (total != last_total) begin
-          last_total  = total;
-          quiet_since = cycle;
-        end
-        cycles(1);
-      end
+      settle();
 
       for (int p = 0; p < PORTS; p++) begin
         longint count = accepted_total[p] - start_count[p];
@@ -921,11 +1001,44 @@ module argus_sf_tb;
     $display("FIGURE steady_to_ns %0d", longint'(real'(to_cycle) * period_ns));
   endtask
 
+  // Port p sends its i-th request to slice (2p + i) mod 8, so the ports keep
+  // pace with each other.
+  task automatic fill_every_set();
+    int position [SLICES] = '{default: 0};
+
+    // Every core's column in every set
+    for (int i = 0; i < SLICES * SETS * CORES / PORTS; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int       slice   = (2 * p + i) % SLICES;
+        int       set     = position[slice] / CORES;
+        int       core    = position[slice] % CORES;
+        address_t address = make_address(slice, set, HASH_IN'(next_random()));
+        push(p, evict_request(address, core, random_word() | random_word()), cycle + 1);
+        position[slice]++;
+      end
+    end
+    drain();
+
+    // Many lines per set
+    position = '{default: 0};
+    for (int i = 0; i < SLICES * SETS * LINES_PER_SET / PORTS; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int       slice   = (2 * p + i) % SLICES;
+        int       set     = position[slice] / LINES_PER_SET;
+        address_t address = make_address(slice, set, HASH_IN'(next_random()));
+        push(p, lookup_request(p, address, pick(CORES)), cycle + 1);
+        position[slice]++;
+      end
+    end
+    drain();
+  endtask
+
   task automatic test_full_load();
     longint start;
     longint start_count;
     longint total;
 
+    fill_every_set();
     foreach (generator[p]) begin
       generator[p] = GEN_STREAM;
     end
@@ -1158,6 +1271,126 @@ module argus_sf_tb;
     drain();
   endtask
 
+  // Waits until no port has taken a request for 60 cycles
+  task automatic settle();
+    longint quiet_since = cycle;
+    longint last_total  = -1;
+
+    while (cycle - quiet_since < 60) begin
+      longint total = accepted_sum();
+      if (total != last_total) begin
+        last_total  = total;
+        quiet_since = cycle;
+      end
+      cycles(1);
+    end
+  endtask
+
+  // The first RSP_QUEUE_DEPTH responses were granted before the wait began.
+  // After them, a slice served twice must see every slice that still holds a
+  // response served in between.
+  task automatic check_rotation(int port);
+    int     count     [SLICES];
+    int     remaining [SLICES];
+    int     last      [SLICES] = '{default: -1};
+    int     total     = 0;
+    longint start     = accepted_total[port];
+
+    // A different number of responses held in each slice
+    ready_policy[port] = READY_LOW;
+    foreach (count[s]) begin
+      count[s]     = 2 + (3 * s + port) % 7;
+      remaining[s] = count[s];
+      total       += count[s];
+    end
+    for (int round = 0; round < RSP_BUFFER_DEPTH; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (round < count[s]) begin
+          push(port, lookup_request(port, spread_address(s), pick(CORES)), cycle + 1);
+        end
+      end
+    end
+    settle();
+    if (accepted_total[port] - start != total) begin
+      fail($sformatf("port %0d took %0d of %0d lookups with responses held",
+                     port, accepted_total[port] - start, total));
+    end
+
+    // Release and check the order of service
+    served_slices[port].delete();
+    record_order = 1'b1;
+    drain();
+    record_order = 1'b0;
+
+    foreach (served_slices[port][i]) begin
+      int slice = served_slices[port][i];
+      if (i >= RSP_QUEUE_DEPTH && last[slice] >= RSP_QUEUE_DEPTH) begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (s != slice && remaining[s] > 0 && last[s] < last[slice]) begin
+            fail($sformatf("port %0d: slice %0d served again at response %0d while slice %0d waited",
+                           port, slice, i, s));
+          end
+        end
+      end
+      last[slice] = i;
+      remaining[slice]--;
+    end
+  endtask
+
+  // The ports send to one slice in turn, one request per cycle, with every
+  // response held. Lookups fill the path up to the input queues, which then
+  // take 16 requests in 16 cycles, so the slice's order holds 16 rows.
+  task automatic order_stress(int slice);
+    localparam int FILL      = 8;
+    localparam int MIXED     = 6;
+    localparam int CAPACITY  = PORTS * (RSP_QUEUE_DEPTH + REQ_QUEUE_DEPTH)
+                             + RSP_BUFFER_DEPTH + SLICE_QUEUE_DEPTH;
+    address_t lines [4];
+    longint   start_total = accepted_sum();
+    longint   start       = cycle + 2;
+
+    foreach (lines[i]) begin
+      lines[i] = make_address(slice, 20 + i / 2, hash_pool[i]);
+    end
+    foreach (ready_policy[p]) begin
+      ready_policy[p] = READY_LOW;
+    end
+
+    // Lookups anywhere in the slice, then a mix on a few lines
+    for (int i = 0; i < FILL + MIXED; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        longint   at   = start + PORTS * i + p;
+        address_t line = lines[pick(4)];
+        int       core = PORTS * p + pick(4);
+        int       kind = pick(3);
+        if (i < FILL || kind == 0) begin
+          push(p, lookup_request(p, i < FILL ? spread_address(slice) : line, pick(CORES)), at);
+        end else if (kind == 1) begin
+          push(p, allocate_request(line, core), at);
+        end else begin
+          push(p, evict_request(line, core, evict_occupancy(line, core)), at);
+        end
+      end
+    end
+
+    settle();
+    if (accepted_sum() - start_total != CAPACITY) begin
+      fail($sformatf("slice %0d: %0d requests taken with responses held, expected %0d", slice,
+                     accepted_sum() - start_total, CAPACITY));
+    end
+    drain();
+  endtask
+
+  task automatic test_backpressure();
+    for (int p = 0; p < PORTS; p++) begin
+      check_rotation(p);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      order_stress(s);
+    end
+    run_random(5000);
+  endtask
+
   // Isolated requests with idle gaps, so that every gate closes in between
   task automatic test_isolated();
     for (int round = 0; round < 12; round++) begin
@@ -1299,7 +1532,30 @@ module argus_sf_tb;
   endtask
 
   task automatic test_reset_core();
+    int functional_latency;
+
     idle_reset(1'b0);
+
+    // Ready after release, functional and with the reset bypass
+    core_reset_between_edges();
+    wait_ready();
+    functional_latency = ready_latency;
+
+    test_mode = 1'b1;
+    core_reset_between_edges();
+    wait_ready();
+    if (functional_latency - ready_latency != BYPASS_STAGES) begin
+      fail($sformatf("ready %0d cycles after release in test mode, %0d in functional mode",
+                     ready_latency, functional_latency));
+    end
+
+    test_mode = 1'b0;
+    core_reset_between_edges();
+    wait_ready();
+    if (ready_latency != functional_latency) begin
+      fail($sformatf("ready %0d cycles after release, %0d before test mode",
+                     ready_latency, functional_latency));
+    end
 
     // Core resets in mid-traffic, while the register port keeps working
     for (int i = 0; i < 3; i++) begin
@@ -1365,6 +1621,8 @@ module argus_sf_tb;
     check_counters(PORTS, "counts across register resets");
 
     // A register reset while a snapshot and a clear are idle, then both run
+    cfg_reset_in_access();
+    expect_reg(REG_ID, {ID_CODE, ID_VERSION, 8'(BUCKETS)}, "ID after a reset in an access");
     cfg_reset();
     take_snapshot();
     check_counters(PORTS, "snapshot after a register reset");
@@ -1534,11 +1792,11 @@ module argus_sf_tb;
     outstanding = 0;
 
     case (test_name)
-      "full_load":           watchdog_cycles = 12_000;
+      "full_load":           watchdog_cycles = 20_000;
       "idle":                watchdog_cycles = 8_000;
       "quarter":             watchdog_cycles = 8_000;
       "latency":             watchdog_cycles = 10_000;
-      "random_backpressure": watchdog_cycles = 30_000;
+      "random_backpressure": watchdog_cycles = 40_000;
       "hazards":             watchdog_cycles = 40_000;
       "far_stream":          watchdog_cycles = 10_000;
       "isolated":            watchdog_cycles = 10_000;
@@ -1562,7 +1820,7 @@ module argus_sf_tb;
       "idle":                test_idle();
       "quarter":             test_quarter();
       "latency":             test_latency();
-      "random_backpressure": run_random(5000);
+      "random_backpressure": test_backpressure();
       "hazards":             test_hazards();
       "far_stream":          test_far_stream();
       "isolated":            test_isolated();
