@@ -5,9 +5,14 @@
 
 TOP       := $(BUILD)/argus_sf
 TOP_SDC   := constraints/argus_sf.func.sdc
-TOP_FLOW  := $(sort $(wildcard flow/argus_sf/*.tcl))
+TOP_FLOW  := $(addprefix flow/argus_sf/,setup.tcl layout.tcl floorplan.tcl scan_swap.tcl pdn.tcl place.tcl)
 SLICE_LEF ?= $(BUILD)/sf_slice/views/sf_slice.lef
 SLICE_LIB ?= $(BUILD)/sf_slice/views/sf_slice_slow.lib
+SLICE_VIEWS := $(dir $(SLICE_LEF))
+
+# The top's layout runs keep to four threads on cores of their own
+TOP_CORES ?= 8-11
+TOP_PIN   := taskset -c $(TOP_CORES)
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -19,11 +24,11 @@ $(TOP)/place.stamp: $(TOP)/synth/argus_sf.v $(SLICE_LEF) $(SLICE_LIB)
 $(TOP)/place/placed.odb: $(TOP)/place.stamp
 	@mkdir -p $(@D)
 	NETLIST=$(TOP)/synth/argus_sf.v SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) OUT_DIR=$(@D) \
-	  $(PNR) -exit flow/argus_sf/layout.tcl > $(@D)/layout.log 2>&1 || (tail -30 $(@D)/layout.log; exit 1)
+	  $(TOP_PIN) $(PNR) -exit flow/argus_sf/layout.tcl > $(@D)/layout.log 2>&1 || (tail -30 $(@D)/layout.log; exit 1)
 
 $(TOP)/place/placed.png: $(TOP)/place/placed.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/place/placed.def IMAGE=$@ \
-	  $(VIEWER) -exit flow/sf_slice/picture.tcl > $(TOP)/place/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/place/placed.def SLICE_LEF=$(SLICE_LEF) IMAGE=$@ \
+	  $(VIEWER) -exit flow/argus_sf/picture.tcl > $(TOP)/place/picture.log 2>&1
 
 place-argus_sf:   $(TOP)/place/placed.odb
 picture-argus_sf: $(TOP)/place/placed.png
@@ -40,3 +45,67 @@ signoff-early-argus_sf: $(TOP)/place/placed.odb $(SRAM_LIB_POWER)
 	$(SIGNOFF) run signoff/argus_sf.toml --early $(TOP)/place/placed.def --out $(BUILD)/signoff/argus_sf.early
 
 .PHONY: place-argus_sf picture-argus_sf bumps-argus_sf check-floorplan-argus_sf signoff-early-argus_sf
+
+# ----------------------------------------------------------------------------
+# Scan, clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+TOP_CTS_ARGS ?= -max_skew 25
+TOP_CORNERS  := flow/argus_sf/settings.tcl flow/argus_sf/read_corners.tcl $(TOP_SDC) \
+                $(SLICE_LEF) $(SLICE_VIEWS)sf_slice_slow.lib $(SLICE_VIEWS)sf_slice_fast.lib
+TOP_ENV       = SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS) OUT_DIR=$(@D)
+
+$(eval $(call stamp,$(TOP)/scan.stamp,$(TOP)/place/placed.odb flow/argus_sf/scan_stitch.tcl $(TOP_CORNERS),))
+$(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/scan/scan.odb flow/argus_sf/cts.tcl $(TOP_CORNERS),$(TOP_CTS_ARGS)))
+$(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/cts/cts.odb flow/argus_sf/route.tcl $(TOP_CORNERS),))
+$(eval $(call stamp,$(TOP)/eco.stamp,$(TOP)/route/route.odb flow/argus_sf/eco.tcl $(TOP_CORNERS),))
+$(eval $(call stamp,$(TOP)/finish.stamp,$(TOP)/eco/eco.odb flow/argus_sf/finish.tcl $(TOP_CORNERS),))
+$(eval $(call stamp,$(TOP)/gds.stamp,$(TOP)/final/final.def $(BUILD)/sf_slice/final/sf_slice.gds flow/argus_sf/gds_merge.py,))
+
+$(TOP)/scan.stamp:   $(TOP)/place/placed.odb
+$(TOP)/cts.stamp:    $(TOP)/scan/scan.odb
+$(TOP)/route.stamp:  $(TOP)/cts/cts.odb
+$(TOP)/eco.stamp:    $(TOP)/route/route.odb
+$(TOP)/finish.stamp: $(TOP)/eco/eco.odb
+$(TOP)/gds.stamp:    $(TOP)/final/final.def
+
+$(TOP)/scan/scan.odb: $(TOP)/scan.stamp
+	@mkdir -p $(@D)
+	DESIGN_DB=$(TOP)/place/placed.odb $(TOP_ENV) \
+	  $(TOP_PIN) $(PNR) -exit flow/argus_sf/scan_stitch.tcl > $(@D)/scan.log 2>&1
+
+$(TOP)/cts/cts.odb: $(TOP)/cts.stamp
+	@mkdir -p $(@D)
+	DESIGN_DB=$(TOP)/scan/scan.odb $(TOP_ENV) CTS_ARGS="$(TOP_CTS_ARGS)" \
+	  $(TOP_PIN) $(PNR) -exit flow/argus_sf/cts.tcl > $(@D)/cts.log 2>&1
+
+$(TOP)/route/route.odb: $(TOP)/route.stamp
+	@mkdir -p $(@D)
+	DESIGN_DB=$(TOP)/cts/cts.odb $(TOP_ENV) CLOCK_TREE_BUILT=1 \
+	  $(TOP_PIN) $(PNR) -exit flow/argus_sf/route.tcl > $(@D)/route.log 2>&1
+
+$(TOP)/eco/eco.odb: $(TOP)/eco.stamp
+	@mkdir -p $(@D)
+	DESIGN_DB=$(TOP)/route/route.odb $(TOP_ENV) CLOCK_TREE_BUILT=1 \
+	  $(TOP_PIN) $(PNR) -exit flow/argus_sf/eco.tcl > $(@D)/eco.log 2>&1
+
+$(TOP)/final/final.odb: $(TOP)/finish.stamp
+	@mkdir -p $(@D)
+	DESIGN_DB=$(TOP)/eco/eco.odb $(TOP_ENV) CLOCK_TREE_BUILT=1 \
+	  $(TOP_PIN) $(PNR) -exit flow/argus_sf/finish.tcl > $(@D)/finish.log 2>&1
+
+$(TOP)/final/final.def $(TOP)/final/final.v: $(TOP)/final/final.odb
+
+$(TOP)/final/argus_sf.gds: $(TOP)/gds.stamp
+	$(TOP_PIN) klayout -zz -rd def=$(TOP)/final/final.def -rd out=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd slice_lef=$(SLICE_LEF) \
+	  -rd slice_gds=$(BUILD)/sf_slice/final/sf_slice.gds \
+	  -r flow/argus_sf/gds_merge.py > $(TOP)/final/gds.log 2>&1
+
+scan-argus_sf:   $(TOP)/scan/scan.odb
+cts-argus_sf:    $(TOP)/cts/cts.odb
+route-argus_sf:  $(TOP)/route/route.odb
+eco-argus_sf:    $(TOP)/eco/eco.odb
+finish-argus_sf: $(TOP)/final/final.odb
+gds-argus_sf:    $(TOP)/final/argus_sf.gds
+
+.PHONY: scan-argus_sf cts-argus_sf route-argus_sf eco-argus_sf finish-argus_sf gds-argus_sf
