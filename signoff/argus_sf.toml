@@ -123,6 +123,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are put in after the floorplan"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches start each scan segment behind a change of clock or level"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
@@ -137,4 +142,5 @@ mode     = "func"
 
 [files]
 synth = "build/argus_sf/synth/argus_sf.v"
-def   = "build/argus_sf/place/placed.def"
+def   = "build/argus_sf/final/final.def"
+gds   = "build/argus_sf/final/argus_sf.gds"

@@ -105,3 +105,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are put in after synthesis"
+
+# ----------------------------------------------------------------------------
+# Allowed structures
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each scan chain starts with a lockup latch, transparent low, so a chain entered from another level or clock branch holds its data for half a cycle"

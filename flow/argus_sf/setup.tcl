@@ -6,6 +6,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set vt_list  [expr {[info exists ::env(VT_LIST)] ? $::env(VT_LIST) : {R L}}]
 
+set_thread_count 4
+
 # ----------------------------------------------------------------------------
 # Physical views
 # ----------------------------------------------------------------------------

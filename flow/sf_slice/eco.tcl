@@ -14,16 +14,22 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# Placement buffered every link input but these three, which drive logic
-# straight from the pin
+# Placement buffered every link input but these, which drive logic straight
+# from the pin
 global_route -start_incremental
 
-foreach port {req_valid rsp_credit rst_n} {
+set direct_ports {req_valid rsp_credit rst_n}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend direct_ports "scan_in\[$chain\]"
+}
+
+foreach port $direct_ports {
   set net [$block findNet $port]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered
+  set base [string map {\[ _ \] {}} $port]
+  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${base}_buffer -net_name ${base}_buffered
 }
 
 # The buffers cost the credit input its margin, so setup is repaired again

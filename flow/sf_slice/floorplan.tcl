@@ -126,10 +126,13 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 define_pdn_grid -name core_grid -pins M6
+# M2 doubles the rails, so that no via stack runs from M1 straight to M5
 add_pdn_stripe  -grid core_grid -layer M1 -width $rail_width -followpins
+add_pdn_stripe  -grid core_grid -layer M2 -width $rail_width -followpins
 add_pdn_stripe  -grid core_grid -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset 0.3
 add_pdn_stripe  -grid core_grid -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset 0.5
-add_pdn_connect -grid core_grid -layers {M1 M5}
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
 
 # The SRAM supply pins run east-west on M4, so M5 straps cross them

@@ -34,7 +34,8 @@ set tap_distance        25
 # ----------------------------------------------------------------------------
 set rail_width          0.018
 set m5_strap_width      0.12
-set m5_strap_pitch      5.4
+# Row ends beside the SRAM keep-outs need a strap within a few microns
+set m5_strap_pitch      2.7
 set m6_strap_width      0.288
 set m6_strap_pitch      5.4
 

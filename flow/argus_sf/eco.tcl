@@ -1,0 +1,38 @@
+# ============================================================================
+# eco.tcl
+# Top timing repair on the routed database
+# ============================================================================
+
+source [file dirname [info script]]/read_corners.tcl
+
+set out_dir [file normalize $::env(OUT_DIR)]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair and reroute
+# ----------------------------------------------------------------------------
+# Changed nets lose their wires and are routed again around the rest
+repair_routed_timing -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+
+write_db  $out_dir/eco.odb
+write_def $out_dir/eco.def
