@@ -336,8 +336,8 @@ Counters         cleared                                           unchanged
 CTRL             unchanged                                         0
 STATUS           ``init_done`` 0, ``core_reset_seen`` 1,           ``reserved_error`` and ``init_done`` unchanged
                  ``reserved_error`` 0
-Snapshot         a snapshot in progress completes, possibly with   a snapshot may start by itself and complete
-                 the previous values                               (section 8.4)
+Snapshot         a snapshot in progress completes, possibly with   no snapshot starts, one in progress may or
+                 the previous values                               may not complete (section 8.4)
 Error clear      a clear in progress completes                     a clear in progress may or may not take effect
 Register port    continues                                         ``cfg_pready`` 0 during the reset
 ===============  ================================================  ================================================
@@ -368,10 +368,8 @@ a transfer started in the first cycle completes then.
 
 The two resets can be asserted together, in either order and with any
 overlap. Each then has the effect listed for it alone. After both,
-``CTRL`` is 0, the counters are 0 and ``core_reset_seen`` is 1. One
-snapshot can start and complete by itself, as in section 8.4, and if it
-completes after the core reset it clears ``core_reset_seen`` and holds the
-counts since that reset.
+``CTRL`` is 0, the counters are 0 and ``core_reset_seen`` is 1. No
+snapshot starts by itself.
 
 8 Concurrency
 =============
@@ -398,7 +396,7 @@ Two updates of one core to one set, one cycle      applied in port order (this b
 Reserved operation among other requests            no effect on them, on the filter or on their order.
 Responses to one port from one slice               returned in acceptance order.
 Responses to one port from different slices        order is free.
-Responses ready for one port from several slices   taken round-robin over the slices (section 8.3).
+Responses ready for one port from several slices   taken round-robin over the slices (section 8.5).
 =================================================  ================================================================
 
 8.2 Back-pressure and blocking
@@ -453,14 +451,15 @@ Case                                                Outcome
                                                     unless the copy was made after the reset.
 ``rst_core_n`` during an error clear                the clear completes and the flag is 0 until the next
                                                     reserved operation.
-``rst_cfg_n`` during a snapshot                     ``busy`` can stay 1 while one snapshot completes by itself.
-``rst_cfg_n`` after a completed snapshot            one snapshot can start by itself and completes normally.
-                                                    Counters are valid once ``busy`` reads 0.
+``rst_cfg_n`` during a snapshot                     the snapshot may or may not be taken. ``busy`` reads 1
+                                                    until the acknowledge has returned.
+``rst_cfg_n`` after a completed snapshot            no snapshot starts. The counters read as unknown until the
+                                                    next snapshot completes.
 ``rst_cfg_n`` during an error clear                 the clear may or may not take effect. ``clear_busy`` can
                                                     read 1 for up to 8 ``clk_cfg`` cycles after the reset.
 ==================================================  ===========================================================
 
-8.3 Response arbitration
+8.5 Response arbitration
 ------------------------
 
 Each response port serves the slices round-robin. While k slices hold

@@ -388,8 +388,9 @@ every slice has finished its sweep, about 70 cycles later.
 
 A cfg reset alone returns the registers and the cfg side of both handshakes
 to their defaults and leaves traffic running. It does not clear the error
-flag or the counters. When the snapshot acknowledge was 1, clearing the
-request starts one snapshot, which completes normally.
+flag or the counters. The core side follows a request toggle made by the
+cfg reset without taking a snapshot, because it sees the synchronised cfg
+reset as well, so ``core_reset_seen`` keeps its value.
 
 8.3 Minimum reset lengths
 -------------------------

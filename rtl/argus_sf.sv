@@ -426,6 +426,7 @@ module argus_sf
     .lookup_accept   (lookup_accept),
     .update_accept   (update_accept),
     .reserved_accept (reserved_accept),
+    .cfg_rst_n       (cfg_rst_n),
     .snap_req        (snap_req),
     .snap_ack        (snap_ack),
     .clr_req         (clr_req),

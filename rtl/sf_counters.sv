@@ -20,6 +20,7 @@ module sf_counters
   input  logic [PORTS-1:0]       reserved_accept,
 
   // Handshakes with the register port
+  input  logic                   cfg_rst_n,
   input  logic                   snap_req,
   output logic                   snap_ack,
   input  logic                   clr_req,
@@ -30,16 +31,17 @@ module sf_counters
   output logic [PORTS-1:0][31:0] held_update
 );
 
-  // Requests from clk_cfg
+  // Requests and reset state from clk_cfg
   logic snap_req_sync;
   logic clr_req_sync;
+  logic cfg_active;
 
   sf_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_sync (
     .clk      (clk),
-    .async_in ({snap_req, clr_req}),
-    .sync_out ({snap_req_sync, clr_req_sync})
+    .async_in ({snap_req, clr_req, cfg_rst_n}),
+    .sync_out ({snap_req_sync, clr_req_sync, cfg_active})
   );
 
   // Registered events
@@ -109,10 +111,11 @@ module sf_counters
   // Snapshot, toggle handshake
   // The acknowledge follows the synchronised request on every edge, in reset
   // too, so a reset alone never looks like a new request and an unknown start
-  // settles as soon as the request side has been reset.
+  // settles as soon as the request side has been reset. A toggle made by the
+  // register side's own reset is followed without a snapshot.
   logic snap_new;
 
-  assign snap_new = snap_req_sync != snap_ack;
+  assign snap_new = (snap_req_sync != snap_ack) & cfg_active;
 
   always_ff @(posedge clk) begin
     snap_ack <= snap_req_sync;
