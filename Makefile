@@ -17,27 +17,61 @@ include mk/model.mk
 # ----------------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------------
-.PHONY: help ci sim signoff-function flow checks
+.PHONY: help ci sim signoff
 
 help:
 	@echo "make ci          what continuous integration runs"
-	@echo "make sim         every testbench run in the simulator"
-	@echo "make flow        both levels through the furthest stage in CI"
+	@echo "make sim         every testbench run in two-state simulation"
+	@echo "make sim-poppy-all   the same runs in four-state simulation"
+	@echo "make signoff     whole sign-off of the slice, then the top"
 	@echo "make model       the protocol models (outside CI)"
 
 sim: sim-all
 
-# Testbench, lock and design at both levels
-signoff-function:
-	$(SIGNOFF) run signoff/sf_slice.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/sf_slice.function
-	$(SIGNOFF) run signoff/argus_sf.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/argus_sf.function
+# ----------------------------------------------------------------------------
+# Function at both levels
+# ----------------------------------------------------------------------------
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-CI_FUNCTION_CHECKS ?= lock,design,bench
+ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function
 
-# Layout of both levels
-flow: place-sf_slice place-argus_sf
+# ----------------------------------------------------------------------------
+# Slice layout, through routing, GDS, views and equivalence
+# ----------------------------------------------------------------------------
+# Routing, slack and the constraints are judged by sign-off, so a router DRC
+# marker, negative slack or an unconstrained endpoint fails unless pending
+# lists it.
+SLICE_LAYOUT_CHECKS ?= placement,macros,grid,structure,routing,slack,electrical,clocks,constrained,sdc,exceptions
 
-# Placed-design rules and early sign-off of both levels
-checks: check-floorplan-sf_slice check-floorplan-argus_sf signoff-early-sf_slice signoff-early-argus_sf
+ci-slice: gds-sf_slice views-sf_slice eqcheck-sf_slice check-floorplan-sf_slice signoff-early-sf_slice $(SRAM_LIB_POWER)
+	$(SIGNOFF) run signoff/sf_slice.toml --only $(SLICE_LAYOUT_CHECKS) --out $(BUILD)/signoff/sf_slice.layout
 
-ci: signoff-function flow checks
+# ----------------------------------------------------------------------------
+# Top layout, as far as it reaches
+# ----------------------------------------------------------------------------
+ci-top: place-argus_sf check-floorplan-argus_sf signoff-early-argus_sf bumps-argus_sf
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# Gated flops and SLVT cells over the block: the top once, the slice eight times
+SHARE_NETLISTS = $(TOP)/synth/argus_sf.v $(SLICE)/final/final.v:8
+
+ci-share: $(TOP)/synth/argus_sf.v $(SLICE)/final/final.odb
+	python3 scripts/netlist_share.py --min-gated 92 --max-slvt 25 $(SHARE_NETLISTS)
+
+# Each own check must fail on a bad input
+ci-own-checks: $(SLICE)/final/final.odb $(TOP)/place/placed.odb
+	bash tests/run_bad_inputs.sh
+
+.PHONY: ci-slice ci-top ci-share ci-own-checks
+
+ci: ci-function-sf_slice ci-function-argus_sf ci-slice ci-top ci-share ci-own-checks
+
+# ----------------------------------------------------------------------------
+# Whole sign-off, outside CI
+# ----------------------------------------------------------------------------
+signoff: gds-sf_slice views-sf_slice $(SRAM_LIB_POWER)
+	$(SIGNOFF) run signoff/sf_slice.toml --out $(BUILD)/signoff/sf_slice
+	$(SIGNOFF) run signoff/argus_sf.toml --out $(BUILD)/signoff/argus_sf

@@ -55,6 +55,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 # ----------------------------------------------------------------------------
 write_timing_model -library_name sf_slice_$corner $out_dir/sf_slice_$corner.lib
 
+# Obstructions follow the drawn shapes, because a blanket obstruction over
+# every layer buries the edge pins and the top's router finds no access
 if {$corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/sf_slice.lef
+  write_abstract_lef $out_dir/sf_slice.lef
 }

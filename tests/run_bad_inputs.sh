@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_bad_inputs.sh
+# Own checks against inputs that must fail
+# ============================================================================
+set -uo pipefail
+
+build=${BUILD:-build}
+scratch=$build/bad_inputs
+mkdir -p "$scratch"
+failures=0
+
+# expect_fail NAME TEXT COMMAND...: the command must exit non-zero and print TEXT
+expect_fail() {
+  local name=$1 text=$2
+  shift 2
+  if "$@" > "$scratch/$name.log" 2>&1; then
+    echo "FAIL $name: the check passed a bad input"
+    failures=$((failures + 1))
+  elif ! grep -q -- "$text" "$scratch/$name.log"; then
+    echo "FAIL $name: the check failed without '$text'"
+    failures=$((failures + 1))
+  else
+    echo "ok   $name"
+  fi
+}
+
+# Slice floorplan: a layout with SRAMs, pins and keep-outs out of place
+expect_fail slice_floorplan "check_floorplan: " \
+  env DEF=tests/cases/sf_slice_bad_floorplan.def openroad -exit flow/check_floorplan.tcl
+
+# Top floorplan: one slice turned upside down
+sed -E 's/^(\s*- u_slice_3 sf_slice \+ [A-Z]+ \( -?[0-9]+ -?[0-9]+ \)) N ;/\1 FS ;/' \
+  "$build/argus_sf/place/placed.def" > "$scratch/top_flipped.def"
+expect_fail top_floorplan "u_slice_3 is MX" \
+  env DEF="$scratch/top_flipped.def" SLICE_LEF="$build/sf_slice/views/sf_slice.lef" \
+  openroad -exit flow/check_floorplan_top.tcl
+
+# Gated flops: the slice netlist with its clock gates turned into buffers
+sed 's/ICGx\([0-9]\)/BUFx\1/g' "$build/sf_slice/final/final.v" > "$scratch/ungated.v"
+expect_fail gated_flops "below 92" \
+  python3 scripts/netlist_share.py --min-gated 92 "$scratch/ungated.v"
+
+# SLVT share: every cell of the slice netlist renamed to its SLVT flavour
+sed 's/_ASAP7_75t_[RL]\b/_ASAP7_75t_SL/g' "$build/sf_slice/final/final.v" > "$scratch/all_slvt.v"
+expect_fail slvt_share "above 25" \
+  python3 scripts/netlist_share.py --max-slvt 25 "$scratch/all_slvt.v"
+
+if [ "$failures" -ne 0 ]; then
+  echo "bad inputs: $failures checks did not fail as they must"
+  exit 1
+fi
+echo "bad inputs: every check failed as it must"
