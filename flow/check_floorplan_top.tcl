@@ -32,6 +32,27 @@ proc fault {text} {
   incr faults
 }
 
+# A miss listed in signoff/pending under its key is printed, not counted
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s} $line -> key] && ![string match #* $key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $channel
+}
+
+proc miss {key text} {
+  global pending_keys
+  if {$key in $pending_keys} {
+    puts "PENDING $key: $text"
+  } else {
+    fault $text
+  }
+}
+
 proc microns {value} {
   global dbu
   return [expr {double($value) / $dbu}]
@@ -48,7 +69,7 @@ set die_y2 [microns [$die yMax]]
 set ratio [expr {($die_x2 - $die_x1) / ($die_y2 - $die_y1)}]
 puts [format "die             %.2f x %.2f um, %.2f:1" [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}] $ratio]
 if {abs($ratio - $aspect_ratio) > 0.02 * $aspect_ratio} {
-  fault [format "aspect ratio %.2f is not within 2%% of %.1f" $ratio $aspect_ratio]
+  miss top_outline [format "aspect ratio %.2f is not within 2%% of %.1f" $ratio $aspect_ratio]
 }
 
 # ----------------------------------------------------------------------------

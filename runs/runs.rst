@@ -1,0 +1,47 @@
+===========
+Run records
+===========
+
+1 Table of runs
+===============
+
+Every run that decided something is listed below, in order. Slack is at the
+slow corner for setup and the worst corner for hold, in ps. Area is the
+placed design area with the SRAMs, in um2. A dash marks a figure that the run
+did not produce.
+
+=====================  ========  ================  ======  ========  ======  ========  =====  =======  ==========================
+Run                    Level     Stage reached     WNS     TNS       Hold    Overflow  DRC    Area     Record
+=====================  ========  ================  ======  ========  ======  ========  =====  =======  ==========================
+slice_place_1          sf_slice  placement         +39.3   0         +2.7    \-        \-     7,546    ``slice_place_1.rst``
+top_place_1            argus_sf  global route      -4.4    -23.9     \-      170       \-     \-       ``top_place_1.rst``
+slice_route_1          sf_slice  routed, ECO       0       0         +7.9    0         1      7,837    ``slice_route_1.rst``
+sf_slice_signoff_1     sf_slice  whole sign-off    0       0         -0.5    0         36     7,948    ``sf_slice_signoff_1.rst``
+slice_route_3          sf_slice  routed, ECO       0       0         +8.4    0         0      7,948    ``sf_slice_signoff_1.rst``
+sf_slice_signoff_3     sf_slice  whole sign-off    0       0         +8.4    0         0      7,948    ``sf_slice_signoff_1.rst``
+top_cts_1              argus_sf  detailed route    -330.6  -68,343   +2.3    4,004     \-     \-       ``top_cts_1.rst``
+share_1                block     synthesis         \-      \-        \-      \-        \-     \-       section 2
+=====================  ========  ================  ======  ========  ======  ========  =====  =======  ==========================
+
+Setup slack of 0 on the routed slice is the scan input's lockup latch, which
+borrows time. The hold and setup figures of the sign-off runs are the
+sign-off command's own, the others are the flow's. The area of
+``slice_place_1`` is before hold repair. ``top_cts_1`` reached global route
+after the clock tree, and its detailed route stopped because no slice pin
+could be reached (section 3 of its record).
+
+2 Own checks
+============
+
+The gated-flop and SLVT shares of the block, run ``share_1``, were counted
+by ``scripts/netlist_share.py`` over the top's synthesized netlist and eight
+copies of the slice's final netlist.
+
+===========================  =========  =========
+Figure                       Limit      Measured
+===========================  =========  =========
+Gated flops                  >= 92 %    96.7 %
+SLVT cells                   <= 25 %    0 %
+===========================  =========  =========
+
+The top's share comes from its synthesized netlist, before its own layout.
