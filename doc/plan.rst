@@ -494,6 +494,12 @@ The starting point is a cell area of 0.128 um2 per cell, which gives a slice
 of 114 x 146 um and a die of about 1,030 x 172 um. The cell count per slice
 that synthesis measures replaces the planned 32,000.
 
+The first synthesis gave 7,504 cells, 7,546 um2 with the SRAMs, so the slice
+core is 100.0 x 121.8 um at 62.2% (run ``slice_place_1``). With the end
+margins of step 3, the die is 908.0 x 145.5 um, which is 6.24:1. Without
+them it would be 884.0 x 145.5 um, 6.07:1. The outline is not yet at 6:1,
+and is listed as open.
+
 10.2 Regions
 ------------
 
@@ -618,18 +624,27 @@ static IR              top 1.8%, slice 0.6% at full load                sign-off
 13 Cell counts
 ==============
 
-Cell counts are given in section 13 after the first synthesis. The planned
-values are listed below. The sign-off size check allows 1.5 times the count
-set for each level in its sign-off limits, 64,000 for the slice and 70,000
-for the top.
+The cells of each level were counted at the first synthesis at full size,
+with ``BUCKETS`` at 16, and again at the latest synthesis. The counts are
+listed below with the plan's estimates. The sign-off size check allows 1.5
+times the count set for each level in its sign-off limits, 64,000 for the
+slice and 70,000 for the top.
 
-=============  ===========  ======  ========
-Level          Cells        SRAMs   Flops
-=============  ===========  ======  ========
-``sf_slice``   32,000       4       1,900
-``argus_sf``   35,000       0       6,200
-block          291,000      32      21,400
-=============  ===========  ======  ========
+=============  ==========  ==============  ==============  ======  ========
+Level          Planned     First count     Latest count    SRAMs   Flops
+=============  ==========  ==============  ==============  ======  ========
+``sf_slice``   32,000      7,504           7,500           4       1,872
+``argus_sf``   35,000      17,470          18,944          0       7,214
+block          291,000     77,502          78,944          32      22,190
+=============  ==========  ==============  ==============  ======  ========
+
+The slice is a quarter of the estimate. Its merge logic is an AND-OR per bit
+behind a two-way forward select, a few cells per bit where the estimate had
+assumed tens, and the queues and registers are as planned. The planned size
+of the block is therefore about 79,000 cells and 32 SRAMs. ``BUCKETS`` stays
+at 16, because nothing calls for less. Nothing was added to reach a size.
+The routed slice holds about 12,200 instances with its taps, clock tree and
+2,200 hold buffers (run ``slice_route_3``).
 
 14 Protocol models
 ==================
