@@ -9,7 +9,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and got only the block's requirements and the plan. They worked concrete
 cases through it and recomputed its budgets. Each finding is listed below
 with its failing case, the fix and the test or run that covers it. Run names
-are those of the testbench.
+are those of the testbench, and every named testbench run passes. A cover
+that has not yet run is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +44,8 @@ are those of the testbench.
      - serious
      - Every gate enable includes the synchronised reset held two cycles past
        release. The sweep and ``init_done`` run on the ungated clock.
-     - ``reset_core``, ``reset_both``, four-state reset simulation
+     - ``reset_core``, ``reset_both``, and every run in four-state
+       simulation from unknown flops
    * - R4
      - A core reset clears the snapshot acknowledge after a completed
        snapshot, so the core sees a new request and overwrites the held
@@ -59,7 +61,9 @@ are those of the testbench.
      - serious
      - Lockup latches start segments, and every top chain ends in a
        rising-edge top flop near the west pins.
-     - sign-off timing in shift mode, scan shift simulation
+     - sign-off timing in shift mode at the slice (passed, run
+       ``sf_slice_signoff_3``); at the top and the scan shift simulation
+       not yet run
    * - R6
      - The response credit loop of S0 is 7 cycles, so 6 credits allow only
        857 lookups per 1,000 cycles.
@@ -81,7 +85,8 @@ are those of the testbench.
      - minor
      - Both clocks come from the tester in phase and are timed as one pair,
        with a lockup latch at the change of clock.
-     - sign-off timing in shift mode, scan shift simulation
+     - sign-off timing in shift mode at the top and the scan shift
+       simulation, neither run yet
    * - R9
      - The reserved-operation error had no home. In ``clk_cfg`` its 714 ps set
        pulse is missed, and in ``clk_core`` a cfg reset cannot clear it.
@@ -94,7 +99,7 @@ are those of the testbench.
        sits on its 46.8 um west edge.
      - minor
      - Text corrected. The mirrored west column still faces its pins inwards.
-     - floorplan check
+     - slice floorplan check, which fails on a mirrored-column error
 
 2 Recomputed and unchanged
 ==========================
