@@ -19,6 +19,7 @@ slice_route_1          sf_slice  routed, ECO       0       0         +7.9    0  
 sf_slice_signoff_1     sf_slice  whole sign-off    0       0         -0.5    0         36     7,948    ``sf_slice_signoff_1.rst``
 slice_route_3          sf_slice  routed, ECO       0       0         +8.4    0         0      7,948    ``sf_slice_signoff_1.rst``
 sf_slice_signoff_3     sf_slice  whole sign-off    0       0         +8.4    0         0      7,948    ``sf_slice_signoff_1.rst``
+top_place_2            argus_sf  placement         0       0         \-      \-        \-     \-       section 3
 top_cts_1              argus_sf  detailed route    -330.6  -68,343   +2.3    4,004     \-     \-       ``top_cts_1.rst``
 share_1                block     synthesis         \-      \-        \-      \-        \-     \-       section 2
 =====================  ========  ================  ======  ========  ======  ========  =====  =======  ==========================
@@ -45,3 +46,15 @@ SLVT cells                   <= 25 %    0 %
 ===========================  =========  =========
 
 The top's share comes from its synthesized netlist, before its own layout.
+
+3 Top placement with the slice views
+====================================
+
+Run ``top_place_2`` placed the top at full size from the routed slice's
+views, on the strip of 908.0 x 145.5 um, in a clean checkout at the commit
+that records the cell counts. The flow reported no negative setup slack
+with ideal clocks (worst group: the asynchronous reset inputs, +656 ps). The
+picture is ``pictures/argus_sf_placed.png``: the eight slices in one row,
+the centre with the queues and crossbars, and the channels above and below.
+The placed floorplan check passed with the outline listed as open, and early
+sign-off passed lock, placement, sdc, constrained and exceptions.
