@@ -12,6 +12,7 @@ export TMPDIR ?= /tmp
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/sim.mk
+include tools/scan.mk
 include mk/model.mk
 
 # ----------------------------------------------------------------------------
@@ -25,6 +26,7 @@ help:
 	@echo "make sim-poppy-all   the same runs in four-state simulation"
 	@echo "make signoff     whole sign-off of the slice, then the top"
 	@echo "make model       the protocol models (outside CI)"
+	@echo "make scan-shift-sf_slice   scan chains of the slice netlist shift as traced"
 
 sim: sim-all
 
@@ -61,13 +63,16 @@ SHARE_NETLISTS = $(TOP)/synth/argus_sf.v $(SLICE)/final/final.v:8
 ci-share: $(TOP)/synth/argus_sf.v $(SLICE)/final/final.odb
 	python3 scripts/netlist_share.py --min-gated 92 --max-slvt 25 $(SHARE_NETLISTS)
 
+# Scan chains of the final slice netlist shift as traced, and a broken copy fails
+ci-scan: scan-shift-sf_slice
+
 # Each own check must fail on a bad input
 ci-own-checks: $(SLICE)/final/final.odb $(TOP)/place/placed.odb
 	bash tests/run_bad_inputs.sh
 
-.PHONY: ci-slice ci-top ci-share ci-own-checks
+.PHONY: ci-slice ci-top ci-share ci-scan ci-own-checks
 
-ci: ci-function-sf_slice ci-function-argus_sf ci-slice ci-top ci-share ci-own-checks
+ci: ci-function-sf_slice ci-function-argus_sf ci-slice ci-top ci-share ci-scan ci-own-checks
 
 # ----------------------------------------------------------------------------
 # Whole sign-off, outside CI
