@@ -1,0 +1,72 @@
+# ============================================================================
+# power.mk
+# Workload power ratios of the routed slice
+# ============================================================================
+
+POWER_DIR      ?= $(BUILD)/power
+POWER_TOP      := power_top
+POWER_WRAPPER  := $(POWER_DIR)/$(POWER_TOP).sv
+POWER_BENCH    := $(POWER_DIR)/verilator/$(POWER_TOP)
+
+.PHONY: power-ratios
+
+# ----------------------------------------------------------------------------
+# Dumping top
+# ----------------------------------------------------------------------------
+# The bench writes no file, so a top made here holds it and dumps the slice
+# over the window named at run time. The file is replaced only on a change
+# of text, so that an edit elsewhere in this file rebuilds no bench.
+define POWER_WRAPPER_TEXT
+module $(POWER_TOP);
+  argus_sf_tb argus_sf_tb ();
+
+  string  dump_file;
+  longint from_ns;
+  longint to_ns;
+
+  initial begin
+    if ($$value$$plusargs("dump_file=%s", dump_file)) begin
+      void'($$value$$plusargs("dump_from_ns=%d", from_ns));
+      void'($$value$$plusargs("dump_to_ns=%d", to_ns));
+      $$dumpfile(dump_file);
+      #(from_ns * 1ns);
+      $$dumpvars(0, argus_sf_tb.dut.u_slice_0);
+      #((to_ns - from_ns) * 1ns);
+      $$dumpoff;
+    end
+  end
+endmodule
+endef
+export POWER_WRAPPER_TEXT
+
+$(POWER_WRAPPER): tools/power.mk
+	mkdir -p $(@D)
+	printf '%s\n' "$$POWER_WRAPPER_TEXT" > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Bench with dumping
+# ----------------------------------------------------------------------------
+$(POWER_BENCH): $(SIM_SOURCES) tb/files.f $(POWER_WRAPPER)
+	mkdir -p $(@D)
+	verilator --binary --timing --trace-vcd -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module $(POWER_TOP) -j $(SIM_THREADS) -Mdir $(@D) \
+	  -o $(POWER_TOP) $(SIM_SOURCES) $(POWER_WRAPPER) > $(@D)/build.log 2>&1 \
+	  || (tail -40 $(@D)/build.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Ratios
+# ----------------------------------------------------------------------------
+POWER_ANALYZER ?= sta -no_init -no_splash -exit
+POWER_SCOPE    ?= argus_sf_tb/dut/u_slice_0
+POWER_SEED     ?= 1
+POWER_VT       ?= RVT LVT SLVT
+POWER_KIT_LIB  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+POWER_LIBERTY  := $(foreach vt,$(POWER_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(sort $(wildcard $(POWER_KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))) \
+                  $(SRAM_LIB_POWER)
+
+power-ratios: $(POWER_BENCH) $(SLICE)/final/final.odb $(SRAM_LIB_POWER)
+	python3 scripts/power_ratios.py --bench $(POWER_BENCH) --analyzer "$(POWER_ANALYZER)" \
+	  --netlist $(SLICE)/final/final.v --spef $(SLICE)/final/final.spef --sdc $(SLICE_SDC) \
+	  --liberty $(POWER_LIBERTY) --scope $(POWER_SCOPE) --seed $(POWER_SEED) \
+	  --period-ns $(SIM_PERIOD) --out $(POWER_DIR)
