@@ -13,6 +13,7 @@ include tools/flow.mk
 include tools/flow_top.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/power.mk
 include mk/model.mk
 
 # ----------------------------------------------------------------------------
@@ -27,6 +28,7 @@ help:
 	@echo "make signoff     whole sign-off of the slice, then the top"
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make scan-shift-sf_slice   scan chains of the slice netlist shift as traced"
+	@echo "make power-ratios  idle and quarter-rate power over full load, routed slice"
 
 sim: sim-all
 
@@ -66,13 +68,16 @@ ci-share: $(TOP)/synth/argus_sf.v $(SLICE)/final/final.odb
 # Scan chains of the final slice netlist shift as traced, and a broken copy fails
 ci-scan: scan-shift-sf_slice
 
+# Idle and quarter-rate standard-cell power over full load, routed slice
+ci-power: power-ratios
+
 # Each own check must fail on a bad input
 ci-own-checks: $(SLICE)/final/final.odb $(TOP)/place/placed.odb
 	bash tests/run_bad_inputs.sh
 
-.PHONY: ci-slice ci-top ci-share ci-scan ci-own-checks
+.PHONY: ci-slice ci-top ci-share ci-scan ci-power ci-own-checks
 
-ci: ci-function-sf_slice ci-function-argus_sf ci-slice ci-top ci-share ci-scan ci-own-checks
+ci: ci-function-sf_slice ci-function-argus_sf ci-slice ci-top ci-share ci-scan ci-power ci-own-checks
 
 # ----------------------------------------------------------------------------
 # Whole sign-off, outside CI
