@@ -47,6 +47,24 @@ SLVT cells                   <= 25 %    0 %
 
 The top's share comes from its synthesized netlist, before its own layout.
 
+Run ``power_1`` measured the routed slice (instance ``u_slice_0``) at the
+typical corner with its extracted parasitics and each workload's activity
+over its steady window, by ``scripts/power_ratios.py``. The SRAMs are
+counted at the specification's figures, so the totals are estimates.
+
+===========  ==========  ==========  ==========  ==========
+Workload     Total mW    SRAM mW     Cells mW    Of full
+===========  ==========  ==========  ==========  ==========
+full_load    10.092      6.050       4.043       100 %
+idle         0.402       0.200       0.202       5.0 %
+quarter      0.738       0.444       0.293       7.3 %
+===========  ==========  ==========  ==========  ==========
+
+66.0 % of the slice's pins carry simulated activity, and the analysis
+estimates the rest. Run ``scan_shift_1`` shifted random streams through the
+eight chains of the routed slice: each holds 234 flops behind one lockup
+latch, and each shifted as traced.
+
 3 Top placement with the slice views
 ====================================
 
