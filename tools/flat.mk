@@ -1,0 +1,23 @@
+# ============================================================================
+# flat.mk
+# Flat timing of the top with its slices
+# ============================================================================
+
+FLAT_DIR     ?= $(BUILD)/flat
+FLAT_CORES   ?= 4-7
+FLAT_INPUTS  := $(TOP)/final/final.v $(TOP)/final/final.spef $(SLICE)/final/final.v $(SLICE)/final/final.spef $(SRAM_LIB_POWER)
+
+.PHONY: flat-timing
+
+# Each corner in a session of its own; both are run before the verdict
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for corner in slow fast; do \
+	  CORNER=$$corner MODE=func OUT_DIR=$(FLAT_DIR)/func_$$corner \
+	  TOP_NETLIST=$(TOP)/final/final.v TOP_SPEF=$(TOP)/final/final.spef \
+	  SLICE_NETLIST=$(SLICE)/final/final.v SLICE_SPEF=$(SLICE)/final/final.spef \
+	  SRAM_LIB=$(SRAM_LIB_POWER) \
+	    taskset -c $(FLAT_CORES) $(PNR) -exit flow/flat_timing.tcl > $(FLAT_DIR)/func_$$corner.log 2>&1 || status=1; \
+	  grep -h '^FIGURE\|^FAIL' $(FLAT_DIR)/func_$$corner.log; \
+	done; \
+	[ $$status -eq 0 ] && echo "flat_timing: pass" || { echo "flat_timing: fail"; exit 1; }
