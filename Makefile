@@ -14,6 +14,7 @@ include tools/flow_top.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/power.mk
+include tools/flat.mk
 include mk/model.mk
 
 # ----------------------------------------------------------------------------
