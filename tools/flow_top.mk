@@ -14,17 +14,24 @@ SLICE_VIEWS := $(dir $(SLICE_LEF))
 TOP_CORES ?= 8-11
 TOP_PIN   := taskset -c $(TOP_CORES)
 
+# The router's repairs buffer nets over and into the slices against
+# neighbours' noise, for which sign-off sets no limit; those buffers filled
+# the channels. Its setup repair also removes lone port buffers, which
+# sign-off wants on every port. Both settings are kept in the database from
+# placement on.
+TOP_PNR_SETTINGS ?= set_signoff_parts -noise_cures 0; set_opt_config -keep_port_buffers 1
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-$(eval $(call stamp,$(TOP)/place.stamp,$(TOP)/synth/argus_sf.v $(TOP_SDC) $(TOP_FLOW) $(SLICE_LEF) $(SLICE_LIB),))
+$(eval $(call stamp,$(TOP)/place.stamp,$(TOP)/synth/argus_sf.v $(TOP_SDC) $(TOP_FLOW) $(SLICE_LEF) $(SLICE_LIB),$(TOP_PNR_SETTINGS)))
 
 $(TOP)/place.stamp: $(TOP)/synth/argus_sf.v $(SLICE_LEF) $(SLICE_LIB)
 
 $(TOP)/place/placed.odb: $(TOP)/place.stamp
 	@mkdir -p $(@D)
 	NETLIST=$(TOP)/synth/argus_sf.v SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) OUT_DIR=$(@D) \
-	  $(TOP_PIN) $(PNR) -exit flow/argus_sf/layout.tcl > $(@D)/layout.log 2>&1 || (tail -30 $(@D)/layout.log; exit 1)
+	  PNR_SETTINGS="$(TOP_PNR_SETTINGS)" $(TOP_PIN) $(PNR) -exit flow/argus_sf/layout.tcl > $(@D)/layout.log 2>&1 || (tail -30 $(@D)/layout.log; exit 1)
 
 $(TOP)/place/placed.png: $(TOP)/place/placed.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/place/placed.def SLICE_LEF=$(SLICE_LEF) IMAGE=$@ \
@@ -52,7 +59,8 @@ signoff-early-argus_sf: $(TOP)/place/placed.odb $(SRAM_LIB_POWER)
 TOP_CTS_ARGS ?= -max_skew 25
 TOP_CORNERS  := flow/argus_sf/settings.tcl flow/argus_sf/read_corners.tcl $(TOP_SDC) \
                 $(SLICE_LEF) $(SLICE_VIEWS)sf_slice_slow.lib $(SLICE_VIEWS)sf_slice_fast.lib
-TOP_ENV       = SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS) OUT_DIR=$(@D)
+TOP_ENV       = SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS) OUT_DIR=$(@D) \
+                PNR_SETTINGS="$(TOP_PNR_SETTINGS)"
 
 $(eval $(call stamp,$(TOP)/scan.stamp,$(TOP)/place/placed.odb flow/argus_sf/scan_stitch.tcl $(TOP_CORNERS),))
 $(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/scan/scan.odb flow/argus_sf/cts.tcl $(TOP_CORNERS),$(TOP_CTS_ARGS)))
