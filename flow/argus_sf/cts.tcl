@@ -199,7 +199,6 @@ set ::clock_tree_built 1
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-set_false_path -setup -to [get_pins -quiet */SI]
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement

@@ -97,8 +97,14 @@ place_pin -pin_name clk_core -layer M5 -location [list $clock_x [expr {$die_heig
 
 set_io_pin_constraint -region top:[expr {$centre_x - 1.0}]-[expr {$centre_x + 1.0}] \
   -pin_names {rst_core_n}
-set_io_pin_constraint -region top:$centre_west-$centre_east \
-  -pin_names [get_ports {req*}]
+# Each request port takes a quarter of the centre's north edge, port 0 to the
+# west, so that its input queue gathers under its own pins
+set port_width [expr {($centre_east - $centre_west) / 4}]
+for {set port 0} {$port < 4} {incr port} {
+  set port_west [expr {$centre_west + $port * $port_width}]
+  set_io_pin_constraint -region top:$port_west-[expr {$port_west + $port_width}] \
+    -pin_names [get_ports "req${port}_*"]
+}
 set_io_pin_constraint -region bottom:$centre_west-$centre_east \
   -pin_names [get_ports {rsp*}]
 set_io_pin_constraint -region left:0-[expr {$die_height / 2}] \
@@ -134,15 +140,21 @@ proc guide_region {block name box patterns} {
 
 # Core reset synchroniser
 # It sits under the reset pin at the north centre, so that the synchronised
-# reset spreads from the middle of the die to both ends.
+# reset spreads from the middle of the die to both ends. The placer keeps all
+# other cells out of a region, so the box holds the two flops and no more.
+set reset_box_width  4.0
+set reset_box_height [expr {4 * $row_height}]
 guide_region $block core_reset \
-  [list [expr {$centre_x - 10.0}] [expr {$slice_y + $slice_height / 2}] [expr {$centre_x + 10.0}] [expr {$die_height - $core_inset}]] \
+  [list [expr {$centre_x - $reset_box_width / 2}] [expr {$die_height - $core_inset - $reset_box_height}] \
+        [expr {$centre_x + $reset_box_width / 2}] [expr {$die_height - $core_inset}]] \
   {u_core_reset.*}
 
 # Far link stages
 # Request stages of S0, S1, S6 and S7 go to the north channel, response stages
-# to the south channel, each over the S1-S2 or S5-S6 gap, so that a far link
-# is split near its midpoint.
+# to the south channel, each near the S1-S2 or S5-S6 gap, so that a far link
+# is split near its midpoint. The response stages lie on the centre's side of
+# the gap, because their second half ends in the buffer's count and clock
+# gate logic rather than at a register.
 set stage_reach 30.0
 set west_gap    [expr {$slice_x(2) - $slice_gap / 2}]
 set east_gap    [expr {$slice_x(6) - $slice_gap / 2}]
@@ -158,8 +170,20 @@ guide_region $block north_east_stages \
   [list [expr {$east_gap - $stage_reach}] $north_low [expr {$east_gap + $stage_reach}] $north_high] \
   {g_link?6?.g_far.u_req_link.* g_link?7?.g_far.u_req_link.*}
 guide_region $block south_west_stages \
-  [list [expr {$west_gap - $stage_reach}] $south_low [expr {$west_gap + $stage_reach}] $south_high] \
+  [list $west_gap $south_low [expr {$west_gap + 2 * $stage_reach}] $south_high] \
   {g_link?0?.g_far.u_rsp_link.* g_link?1?.g_far.u_rsp_link.*}
 guide_region $block south_east_stages \
-  [list [expr {$east_gap - $stage_reach}] $south_low [expr {$east_gap + $stage_reach}] $south_high] \
+  [list [expr {$east_gap - 2 * $stage_reach}] $south_low $east_gap $south_high] \
   {g_link?6?.g_far.u_rsp_link.* g_link?7?.g_far.u_rsp_link.*}
+
+# Channel blockages
+# The north channel between the far request stages and the centre carries
+# the links of all four western or eastern slices. Cells that the placer pulls
+# out of the centre towards the pins crowd its horizontal tracks, so global
+# placement keeps out of it; buffers and legalisation may still use it.
+foreach {west east} [list [expr {$west_gap + $stage_reach}] $centre_west $centre_east [expr {$east_gap - $stage_reach}]] {
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($west * $dbu)}] [expr {round($north_low * $dbu)}] \
+    [expr {round($east * $dbu)}] [expr {round($north_high * $dbu)}]]
+  $blockage setSoft
+}

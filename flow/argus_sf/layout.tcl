@@ -9,6 +9,11 @@ file mkdir $results_dir
 
 source $flow_dir/setup.tcl
 
+# Router settings from the make rules
+if {[info exists ::env(PNR_SETTINGS)]} {
+  eval $::env(PNR_SETTINGS)
+}
+
 # ----------------------------------------------------------------------------
 # Floorplan, scan flops and power grid
 # ----------------------------------------------------------------------------

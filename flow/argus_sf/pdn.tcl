@@ -64,4 +64,52 @@ define_pdn_grid -macro -cells sf_slice -name slices -voltage_domains CORE \
 
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.080 0.080}
 
+# ----------------------------------------------------------------------------
+# Core straps clear of the slices
+# ----------------------------------------------------------------------------
+# The slice abstract leaves gaps in its M5 and M6 obstructions, and the core
+# grid would run straps through them and end them under M7 straps in
+# overlapping via arrays. Obstructions cover the slices, all but their own M6
+# supply straps, while the grid is built, and go again afterwards so that
+# signal routes may still use the gaps.
+set block       [ord::get_db_block]
+set tech        [[ord::get_db] getTech]
+set strap_clear 0.200
+set strap_rows  {}
+foreach mterm [[[ord::get_db] findMaster sf_slice] getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend strap_rows [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+set strap_rows [lsort -integer -index 0 $strap_rows]
+set clear      [expr {round($strap_clear * $dbu)}]
+
+set strap_blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sf_slice"} continue
+  set box [$inst getBBox]
+  lappend strap_blockages [odb::dbObstruction_create $block [$tech findLayer M5] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set low [$box yMin]
+  foreach row $strap_rows {
+    lassign $row bottom top
+    set high [expr {[$box yMin] + $bottom - $clear}]
+    if {$high > $low} {
+      lappend strap_blockages [odb::dbObstruction_create $block [$tech findLayer M6] [$box xMin] $low [$box xMax] $high]
+    }
+    set low [expr {[$box yMin] + $top + $clear}]
+  }
+  if {[$box yMax] > $low} {
+    lappend strap_blockages [odb::dbObstruction_create $block [$tech findLayer M6] [$box xMin] $low [$box xMax] [$box yMax]]
+  }
+}
+
 pdngen
+
+foreach obstruction $strap_blockages {
+  odb::dbObstruction_destroy $obstruction
+}

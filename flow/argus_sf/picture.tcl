@@ -13,8 +13,14 @@ read_lef $::env(SLICE_LEF)
 read_def $::env(DEF)
 
 # A region given as x0 y0 x1 y1 in um draws that part alone
+set options {}
 if {[info exists ::env(AREA)]} {
-  save_image -width 1600 -area $::env(AREA) $::env(IMAGE)
-} else {
-  save_image -width 1600 $::env(IMAGE)
+  lappend options -area $::env(AREA)
 }
+
+# CELLS=1 leaves out wires and straps, which else hide the cells' spread
+if {[info exists ::env(CELLS)]} {
+  lappend options -display_option {Layers/* false} -display_option {Nets/* false}
+}
+
+save_image -width 1600 {*}$options $::env(IMAGE)

@@ -38,6 +38,11 @@ foreach {corner process} {slow SS fast FF} {
 # ----------------------------------------------------------------------------
 read_db $::env(DESIGN_DB)
 
+# Router settings from the make rules
+if {[info exists ::env(PNR_SETTINGS)]} {
+  eval $::env(PNR_SETTINGS)
+}
+
 # Port budgets count from the mean register arrival once a tree stands
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set ::clock_tree_built 1
@@ -45,11 +50,15 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 read_sdc $::env(SDC)
 
 # The flow times scan_en free so that shift paths get hold repair. Sign-off
-# holds scan_en constant in both modes, so its own paths are left out, and
-# shift paths run at the tester's 10 ns, so scan inputs are held to hold only.
+# holds scan_en constant in both modes, so its own paths are left out. Scan
+# inputs keep their setup check, which sign-off applies in function mode too.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-set_false_path -setup -to [get_pins -quiet */SI]
+
+# Sign-off reads hold from the slices' outputs into the top up to 40 ps worse
+# than the router's timing does, so the slices' early clock-to-output is
+# derated by that much for repair alone.
+set_timing_derate -early 0.65 -cell_delay [get_cells u_slice_*]
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

@@ -123,8 +123,8 @@ proc end_clear_of_synchronisers {order} {
 # Tied scan pins
 # ----------------------------------------------------------------------------
 # The RTL ties every slice scan_in low and drives each scan_out buffer from a
-# tie. The slice ties go; the port buffers' tie later holds the tail flops'
-# data inputs low.
+# tie. The slice ties go; the port buffers' tie later holds the head and tail
+# flops' data inputs low.
 set slices {}
 for {set index 0} {$index < $slice_count} {incr index} {
   lappend slices [$block findInst u_slice_$index]
@@ -194,11 +194,11 @@ set core_shares [split_evenly [dict get $domain_flops clk_core] $scan_chains]
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
-# Chain k: scan_in[k], its clk_cfg share, its clk_core share, chain k of each
-# slice west to east, and a tail flop beside scan_out[k]. A lockup latch on
-# the launching clock, open while that clock is low, starts every segment
-# behind a change of clock or level, so that a later clock on the far side
-# cannot take the new bit a cycle early.
+# Chain k: scan_in[k], a head flop, its clk_cfg share, its clk_core share,
+# chain k of each slice west to east, and a tail flop beside scan_out[k]. A
+# lockup latch on the launching clock, open while that clock is low, starts
+# every segment behind a change of clock or level, so that a later clock on
+# the far side cannot take the new bit a cycle early.
 set core_clock [$block findNet clk_core]
 set scan_en    [$block findNet scan_en]
 
@@ -229,6 +229,18 @@ foreach input $inputs cfg_share $cfg_shares core_share $core_shares {
   set previous [odb::dbNet_create $block scan_in_buffered_$k]
   [$buffer findITerm Y] connect $previous
 
+  # A head flop on clk_core takes the port first: the port's budget counts
+  # from clk_core, and into a clk_cfg flop it would meet the crossing bound,
+  # which ignores the clock tree's latency
+  set head [new_cell $scan_end_master scan_head_$k [expr {$x + 2.0}] $y]
+  [$head findITerm CLK] connect $core_clock
+  [$head findITerm D]   connect $tie_net
+  [$head findITerm SE]  connect $scan_en
+  [$head findITerm SI]  connect $previous
+  set previous [odb::dbNet_create $block scan_head_$k]
+  [$head findITerm QN] connect $previous
+  set previous [lockup scan_lockup_head_$k $core_clock $previous [expr {$x + 3.0}] $y]
+
   set cfg_order [end_clear_of_synchronisers [tour $cfg_share $x $y]]
   set previous  [stitch $cfg_order $previous]
   set last      [lindex $cfg_order end]
@@ -254,13 +266,13 @@ foreach input $inputs cfg_share $cfg_shares core_share $core_shares {
     incr index
   }
 
-  # The tail's own latch sits at the last slice, whose output it catches
-  lassign [box_centre [[[lindex $slices end] findITerm "scan_out\[$k\]"] getBBox]] x y
-  set previous [lockup scan_lockup_tail_$k $core_clock $previous $x [expr {$y - 1.0}]]
-
+  # The tail's own latch sits beside the tail flop, as the slices' latches
+  # do at their inputs, so that the wire from the last slice lies ahead of it
   set port_buffer [lindex $port_buffers $k]
   lassign [box_centre [$port_buffer getBBox]] x y
-  set tail [new_cell $scan_tail_master scan_tail_$k [expr {$x + 1.0}] $y]
+  set previous [lockup scan_lockup_tail_$k $core_clock $previous [expr {$x + 2.0}] $y]
+
+  set tail [new_cell $scan_end_master scan_tail_$k [expr {$x + 1.0}] $y]
   [$tail findITerm CLK] connect $core_clock
   [$tail findITerm D]   connect $tie_net
   [$tail findITerm SE]  connect $scan_en
@@ -270,7 +282,7 @@ foreach input $inputs cfg_share $cfg_shares core_share $core_shares {
   [$port_buffer findITerm A] connect $net
 
   puts [format "Scan: chain %d, %d clk_cfg and %d clk_core flops, %d slices, %d lockup latches" \
-    $k [llength $cfg_order] [llength $core_order] [llength $slices] [expr {2 + [llength $slices]}]]
+    $k [llength $cfg_order] [llength $core_order] [llength $slices] [expr {3 + [llength $slices]}]]
 }
 
 global_connect

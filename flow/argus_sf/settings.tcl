@@ -20,9 +20,9 @@ set thread_count  4
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-set scan_chains       8
-set lockup_master     DLLx1_ASAP7_75t_R
-set scan_tail_master  SDFHx1_ASAP7_75t_R
+set scan_chains      8
+set lockup_master    DLLx1_ASAP7_75t_R
+set scan_end_master  SDFHx1_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree
