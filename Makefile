@@ -55,7 +55,14 @@ ci-slice: gds-sf_slice views-sf_slice eqcheck-sf_slice check-floorplan-sf_slice 
 # ----------------------------------------------------------------------------
 # Top layout, as far as it reaches
 # ----------------------------------------------------------------------------
-ci-top: place-argus_sf check-floorplan-argus_sf signoff-early-argus_sf bumps-argus_sf
+# The top's layout checks, own scripts included, pass only where the pending
+# list holds their misses
+TOP_LAYOUT_CHECKS ?= placement,macros,grid,structure,routing,slack,electrical,clocks,constrained,sdc,exceptions
+
+ci-top: place-argus_sf check-floorplan-argus_sf signoff-early-argus_sf bumps-argus_sf gds-argus_sf $(SRAM_LIB_POWER)
+	$(SIGNOFF) run signoff/argus_sf.toml --only $(TOP_LAYOUT_CHECKS) --out $(BUILD)/signoff/argus_sf.layout
+	bash scripts/pending_gate.sh scan_shift_argus_sf $(MAKE) -s scan-shift-argus_sf
+	bash scripts/pending_gate.sh flat_timing $(MAKE) -s flat-timing
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -83,6 +90,6 @@ ci: ci-function-sf_slice ci-function-argus_sf ci-slice ci-top ci-share ci-scan c
 # ----------------------------------------------------------------------------
 # Whole sign-off, outside CI
 # ----------------------------------------------------------------------------
-signoff: gds-sf_slice views-sf_slice $(SRAM_LIB_POWER)
+signoff: gds-sf_slice views-sf_slice gds-argus_sf $(SRAM_LIB_POWER)
 	$(SIGNOFF) run signoff/sf_slice.toml --out $(BUILD)/signoff/sf_slice
 	$(SIGNOFF) run signoff/argus_sf.toml --out $(BUILD)/signoff/argus_sf

@@ -46,6 +46,12 @@ sed 's/_ASAP7_75t_[RL]\b/_ASAP7_75t_SL/g' "$build/sf_slice/final/final.v" > "$sc
 expect_fail slvt_share "above 25" \
   python3 scripts/netlist_share.py --max-slvt 25 "$scratch/all_slvt.v"
 
+# Pending gate: a listed check that passes, and an unlisted one that fails
+expect_fail pending_listed_pass "still lists it" \
+  bash scripts/pending_gate.sh flat_timing true
+expect_fail pending_unlisted_fail "broken check" \
+  bash scripts/pending_gate.sh no_such_row sh -c 'echo broken check; exit 1'
+
 if [ "$failures" -ne 0 ]; then
   echo "bad inputs: $failures checks did not fail as they must"
   exit 1

@@ -23,7 +23,7 @@ proc clock_buffer {master name x y input_net {net ""}} {
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
   if {$net eq ""} {
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_y]
     $net setSigType CLOCK
   }
   [$inst findITerm Y] connect $net

@@ -40,6 +40,7 @@ proc output_net {iterm name} {
   return $net
 }
 
+# New nets never take the name of a cell, which netlist readers reject
 proc new_cell {master name x y} {
   global db block dbu
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -207,7 +208,7 @@ proc lockup {name clock_net data_net x y} {
   set latch [new_cell $lockup_master $name $x $y]
   [$latch findITerm D]   connect $data_net
   [$latch findITerm CLK] connect $clock_net
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_q]
   [$latch findITerm Q] connect $net
   return $net
 }
@@ -237,7 +238,7 @@ foreach input $inputs cfg_share $cfg_shares core_share $core_shares {
   [$head findITerm D]   connect $tie_net
   [$head findITerm SE]  connect $scan_en
   [$head findITerm SI]  connect $previous
-  set previous [odb::dbNet_create $block scan_head_$k]
+  set previous [odb::dbNet_create $block scan_head_${k}_q]
   [$head findITerm QN] connect $previous
   set previous [lockup scan_lockup_head_$k $core_clock $previous [expr {$x + 3.0}] $y]
 
@@ -277,7 +278,7 @@ foreach input $inputs cfg_share $cfg_shares core_share $core_shares {
   [$tail findITerm D]   connect $tie_net
   [$tail findITerm SE]  connect $scan_en
   [$tail findITerm SI]  connect $previous
-  set net [odb::dbNet_create $block scan_tail_$k]
+  set net [odb::dbNet_create $block scan_tail_${k}_q]
   [$tail findITerm QN] connect $net
   [$port_buffer findITerm A] connect $net
 
