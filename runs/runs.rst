@@ -21,6 +21,8 @@ slice_route_3          sf_slice  routed, ECO       0       0         +8.4    0  
 sf_slice_signoff_3     sf_slice  whole sign-off    0       0         +8.4    0         0      7,948    ``sf_slice_signoff_1.rst``
 top_place_2            argus_sf  placement         0       0         \-      \-        \-     \-       section 3
 top_cts_1              argus_sf  detailed route    -330.6  -68,343   +2.3    4,004     \-     \-       ``top_cts_1.rst``
+top_route_1            argus_sf  GDS               0.0     0         +7.4    0         16     \-       ``top_cts_1.rst``
+flat_1                 block     flat timing       -111.3  \-        +7.8    \-        \-     \-       ``top_cts_1.rst``
 share_1                block     synthesis         \-      \-        \-      \-        \-     \-       section 2
 =====================  ========  ================  ======  ========  ======  ========  =====  =======  ==========================
 
