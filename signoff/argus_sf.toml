@@ -63,6 +63,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# In function the scan ports carry nothing and are held to half a period.
+[[timing.port]]
+name      = "scan*"
+modes     = ["func"]
+input_ns  = [0.0, 0.357]
+output_ns = [0.0, 0.357]
+
 # The resets and test_mode are driven straight from the tester in shift.
 [[timing.port]]
 name      = "rst*"
@@ -122,6 +129,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are put in after the floorplan"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_penable", "cfg_pwdata[1]", "cfg_pwdata[3]", "cfg_pwdata[4]", "cfg_pwdata[5]",
+          "cfg_pwdata[6]", "cfg_pwdata[7]", "cfg_pwdata[8]", "cfg_pwdata[9]", "cfg_pwdata[10]",
+          "cfg_pwdata[11]", "cfg_pwdata[12]", "cfg_pwdata[13]", "cfg_pwdata[14]", "cfg_pwdata[15]",
+          "cfg_pwdata[16]", "cfg_pwdata[17]", "cfg_pwdata[18]", "cfg_pwdata[19]", "cfg_pwdata[20]",
+          "cfg_pwdata[21]", "cfg_pwdata[22]", "cfg_pwdata[23]", "cfg_pwdata[24]", "cfg_pwdata[25]",
+          "cfg_pwdata[26]", "cfg_pwdata[27]", "cfg_pwdata[28]", "cfg_pwdata[29]", "cfg_pwdata[30]",
+          "cfg_pwdata[31]"]
+reason = "the register map writes only bits 0 and 2, and every transfer takes one access cycle with pready raised from psel alone, so PENABLE and the other write-data bits are not needed"
 
 [[allow]]
 what   = "latch"
