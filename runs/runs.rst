@@ -22,6 +22,8 @@ sf_slice_signoff_3     sf_slice  whole sign-off    0       0         +8.4    0  
 top_place_2            argus_sf  placement         0       0         \-      \-        \-     \-       section 3
 top_cts_1              argus_sf  detailed route    -330.6  -68,343   +2.3    4,004     \-     \-       ``top_cts_1.rst``
 top_route_1            argus_sf  GDS               0.0     0         +7.4    0         16     \-       ``top_cts_1.rst``
+top_route_2            argus_sf  GDS               0       0         0       0         0      \-       section 4
+flat_2                 block     flat timing       -114.4  \-        +7.4    \-        \-     \-       section 4
 flat_1                 block     flat timing       -111.3  \-        +7.8    \-        \-     \-       ``top_cts_1.rst``
 share_1                block     synthesis         \-      \-        \-      \-        \-     \-       section 2
 =====================  ========  ================  ======  ========  ======  ========  =====  =======  ==========================
@@ -78,3 +80,21 @@ picture is ``pictures/argus_sf_placed.png``: the eight slices in one row,
 the centre with the queues and crossbars, and the channels above and below.
 The placed floorplan check passed with the outline listed as open, and early
 sign-off passed lock, placement, sdc, constrained and exceptions.
+
+4 Top routing in a clean checkout
+=================================
+
+Run ``top_route_2`` built both levels from a clean checkout with the CI
+command, through the top's GDS, and judged the top's layout by sign-off
+(``excerpts/argus_sf_layout_2.txt``). Placement, grid, macros, electrical,
+clocks, constrained and exceptions passed, and routing found no marker, so
+the 16 markers of ``top_route_1`` did not recur. Slack passed in function
+mode at every corner. In shift mode it failed at every corner on three
+paths: ``rst_cfg_n`` to ``cfg_pready`` (-310 ps at SS), removal of
+``rst_core_n`` at the ready reset synchroniser (-84 ps) and hold from
+``clr_req`` into its synchroniser (-200 ps). Structure failed on 31 unread
+register-port inputs and sdc on the scan ports' function-mode budgets,
+which the configuration now lists. The flat timing of this layout with the
+slices (``flat_2``) read -114.4 ps at the slow corner. The picture is
+``pictures/argus_sf_routed.png``. The flow's figures in the table are the
+router's, and its hold of 0 is the flow's repaired value.
