@@ -1,6 +1,6 @@
-=======================
+========================
 Slice routing, first run
-=======================
+========================
 
 1 Run
 =====
