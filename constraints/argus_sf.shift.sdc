@@ -29,6 +29,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode: scan flops take the chain and clock gates are held open
 set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the tester holds both resets released while it shifts, so the
+# reset ports reach no register or output through the test bypass
+set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n}]
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads
