@@ -98,3 +98,15 @@ which the configuration now lists. The flat timing of this layout with the
 slices (``flat_2``) read -114.4 ps at the slow corner. The picture is
 ``pictures/argus_sf_routed.png``. The flow's figures in the table are the
 router's, and its hold of 0 is the flow's repaired value.
+
+5 Shift mode with the resets held
+=================================
+
+Run ``top_route_3`` judged the same layout as ``top_route_2`` after the
+shift-mode constraints were given case analysis on both reset ports, which
+the tester holds released while it shifts. The misses on ``rst_cfg_n`` to
+``cfg_pready`` and on removal at the ready reset synchroniser were gone.
+One miss remains at every corner: hold from ``u_regs.clr_req`` (``clk_cfg``)
+into its ``clk_core`` synchroniser, -200 ps at SS on 3 endpoints, where the
+two tester clocks, in phase at their ports, arrive apart at the registers.
+Every other layout check of the run passed.
