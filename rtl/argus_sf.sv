@@ -421,6 +421,7 @@ module argus_sf
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .slice_init_done (slice_init_done),
     .init_done       (init_done),
     .lookup_accept   (lookup_accept),

@@ -9,6 +9,7 @@ module sf_counters
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
+  input  logic                   test_mode,
 
   // Slice status
   input  logic [SLICES-1:0]      slice_init_done,
@@ -31,17 +32,29 @@ module sf_counters
   output logic [PORTS-1:0][31:0] held_update
 );
 
-  // Requests and reset state from clk_cfg
+  // Requests from clk_cfg
   logic snap_req_sync;
   logic clr_req_sync;
-  logic cfg_active;
 
   sf_sync #(
-    .WIDTH (3)
+    .WIDTH (2)
   ) u_sync (
     .clk      (clk),
-    .async_in ({snap_req, clr_req, cfg_rst_n}),
-    .sync_out ({snap_req_sync, clr_req_sync, cfg_active})
+    .async_in ({snap_req, clr_req}),
+    .sync_out ({snap_req_sync, clr_req_sync})
+  );
+
+  // Register side's reset state
+  // The state falls asynchronously with the register side's reset, ahead of
+  // the clk_cfg edge that resets the request toggle, so a toggle made by that
+  // reset never passes the synchroniser while the state still reads active.
+  logic cfg_active;
+
+  sf_reset_sync u_cfg_active (
+    .clk         (clk),
+    .rst_async_n (cfg_rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (cfg_active)
   );
 
   // Registered events
