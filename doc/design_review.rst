@@ -100,6 +100,44 @@ that has not yet run is marked so.
      - minor
      - Text corrected. The mirrored west column still faces its pins inwards.
      - slice floorplan check, which fails on a mirrored-column error
+   * - R11
+     - Core 3 misses lines A and B of one L2 set, and both allocations are
+       accepted. A's fill replaces V, and the eviction's vector, taken from
+       the lines in the L2, leaves out B. B's bits are cleared, and a lookup
+       of B skips core 3 while B is being filled.
+     - serious
+     - Requester rule 1 now has the allocation accepted before its fill can
+       complete, and the vector cover every line allocated and not yet
+       evicted, fills in flight included. The block is unchanged.
+     - ``inflight_fill``, which also shows the loss under the old vector in
+       the reference model
+   * - R12
+     - The dispatch holds port 0 until a port 1 response arrives, which waits
+       in slice 0's buffer behind a port 0 response. Or an agent takes its
+       next probe only after its allocation is accepted, while its own
+       lookups fill the path and hold ``req0_ready`` low. Both hang.
+     - serious
+     - A flow-control rule is added. Every response port eventually accepts
+       each response without waiting for a request or for another port, and
+       an agent that must wait reserves room for its outstanding lookups. The
+       hang needs an agent that breaks the rule, so the block is unchanged.
+     - ``response_stall``
+   * - R13
+     - After an odd number of snapshots both toggles are 1. A core reset sets
+       ``core_reset_seen``, and a register reset alone then returns the
+       request toggle to 0. Taken as a request, this would rewrite the held
+       counters and clear ``core_reset_seen``.
+     - minor
+     - The core side follows a toggle made by the register reset without a
+       snapshot. The specification now says that the counters keep the last
+       snapshot and ``core_reset_seen`` its value, and that both agree when a
+       snapshot was in flight. The register reset's state used to share one
+       two-flop synchroniser with the toggles, so metastability could pass
+       the toggle a cycle ahead of the state, which zero-delay simulation
+       cannot show. The state now comes from a reset synchroniser in
+       ``clk_core`` with asynchronous assertion, which falls before the
+       toggle can pass its synchroniser.
+     - ``reset_cfg_after_snapshot``
 
 2 Recomputed and unchanged
 ==========================

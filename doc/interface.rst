@@ -146,11 +146,18 @@ same line by core c always has bit c set, and other lines can set it too.
 
 The block keeps a correct superset only when the requesters follow two rules:
 
-1. The occupancy vector of an eviction covers the lines left in the set after
-   the fill that caused the eviction. A fill and the eviction of its victim
-   then give the same result in either order.
+1. The allocation of a line is presented, and accepted by the block, before
+   the fill of that line can complete. The occupancy vector of an eviction
+   covers every other line of the core in that set that has been allocated
+   and not yet evicted, including lines whose fill is still in flight. A fill
+   and the eviction of its victim then give the same result in either order.
 2. A core presents its next update to a set only after the block has accepted
    its previous update to that set, on whatever port.
+
+A vector built only from the lines that the L2 already holds leaves out a
+line whose fill is in flight. The eviction then clears that line's bit in
+every bucket that holds no other line of the core, and a lookup of the line
+misses the core that is filling it.
 
 If rule 2 is broken by two updates of one core to one set in the same cycle,
 they are applied in port order.
@@ -165,6 +172,14 @@ A transfer takes place at a rising edge of ``clk_core`` at which both valid
 and ready are 1. ``req<p>_valid`` may rise or fall at any time, and the block
 does not need it held. Once ``rsp<p>_valid`` is 1, it stays 1 and
 ``rsp<p>_data`` stays unchanged until the transfer takes place.
+
+Every response port must eventually accept each response presented to it,
+without waiting for a request to be accepted on any port or for a response
+on another port. A requester that cannot take responses until such an event
+must first reserve room for the responses of all its outstanding lookups.
+A response that cannot leave holds back the responses behind it and, in the
+end, the request ports (section 8.2), so a requester that breaks this rule
+can wait for the block while the block waits for it.
 
 5.2 Throughput
 --------------
@@ -409,8 +424,7 @@ too. A slice whose buffer credits are used up stops at its next lookup, and
 updates behind that lookup wait with it. Its request queue then fills, and
 request ports whose queue head addresses that slice stop accepting. No
 response is lost or reordered against the rules of section 8.1. The block
-makes progress only if every response port becomes ready without waiting for
-a request port to accept.
+cannot deadlock while every response port keeps the rule of section 5.1.
 
 Each input queue is in order. A request waiting for a slice that has no
 request credit holds back later requests of the same port to other slices.
@@ -452,9 +466,12 @@ Case                                                Outcome
 ``rst_core_n`` during an error clear                the clear completes and the flag is 0 until the next
                                                     reserved operation.
 ``rst_cfg_n`` during a snapshot                     the snapshot may or may not be taken. ``busy`` reads 1
-                                                    until the acknowledge has returned.
-``rst_cfg_n`` after a completed snapshot            no snapshot starts. The counters read as unknown until the
-                                                    next snapshot completes.
+                                                    until the acknowledge has returned. The counters then show
+                                                    either the new copy with ``core_reset_seen`` at 0, or the
+                                                    previous snapshot with ``core_reset_seen`` unchanged.
+``rst_cfg_n`` after a completed snapshot            no snapshot starts, whatever the toggles hold, and also
+                                                    after a core reset. The counters keep the last completed
+                                                    snapshot and ``core_reset_seen`` keeps its value.
 ``rst_cfg_n`` during an error clear                 the clear may or may not take effect. ``clear_busy`` can
                                                     read 1 for up to 8 ``clk_cfg`` cycles after the reset.
 ==================================================  ===========================================================

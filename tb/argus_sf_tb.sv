@@ -12,6 +12,7 @@ module argus_sf_tb;
   localparam int NEAR_LATENCY      = 6;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int CFG_RESET_CYCLES  = 4;
+  localparam real CFG_PERIOD_NS    = 10.0;
   localparam int SWEEP_CYCLES      = 64;
   localparam int READY_LIMIT       = 80;
   localparam int BYPASS_STAGES     = 3;
@@ -43,7 +44,7 @@ module argus_sf_tb;
   // The register clock starts at an odd offset, so its edges drift against clk_core
   initial begin
     #(3.217ns);
-    forever #(5ns) clk_cfg = ~clk_cfg;
+    forever #(0.5ns * CFG_PERIOD_NS) clk_cfg = ~clk_cfg;
   end
 
   logic                   rst_core_n = 1'b1;
@@ -147,8 +148,15 @@ module argus_sf_tb;
   typedef struct {
     int     tag;
     probe_t probe;
+    probe_t holders;
     longint accepted;
   } expect_t;
+
+  typedef enum int {
+    CFG_TRIAL_IDLE,
+    CFG_TRIAL_SNAPSHOT,
+    CFG_TRIAL_CLEAR
+  } cfg_trial_t;
 
   reference_model model;
   string          test_name = "registers";
@@ -209,6 +217,22 @@ module argus_sf_tb;
   int unsigned    held_updates    = 0;
 
   bit [HASH_IN-1:0] hash_pool [HASH_POOL];
+
+  // Cores that hold or are filling each directed line
+  bit             track_holders = 1'b0;
+  address_t       tracked_line    [$];
+  probe_t         tracked_holders [$];
+
+  // Ports of the lookups accepted for one slice, in acceptance order
+  int             logged_slice = -1;
+  int             lookup_log [$];
+
+  int             exposed_sets    = 0;
+  int             snapshots_taken = 0;
+  int             snapshots_lost  = 0;
+
+  // Set only to see a directed run fail on a wrong expectation
+  bit             break_expectation = 1'b0;
 
   // ==========================================================================
   // Reporting
@@ -298,7 +322,10 @@ module argus_sf_tb;
     return make_request(address, pick(CORES), OP_RESERVED, random_word(), pick(1 << TAG_BITS));
   endfunction
 
-  // A core's remaining lines, a full clear or noise
+  // A core's remaining lines, a full clear or noise. Random traffic keeps no
+  // L2 contents, so these vectors follow no requester rule. Such runs compare
+  // each probe with the reference model exactly, and the superset is checked
+  // only on the directed lines of inflight_fill.
   function automatic occupancy_t evict_occupancy(address_t address, int core);
     int choice = pick(4);
     if (choice == 0) begin
@@ -397,16 +424,61 @@ module argus_sf_tb;
     probe_t   probe   = model.apply(port, request);
     expect_t  entry;
 
+    if (track_holders) begin
+      update_holders(request);
+    end
     accepted_total[port]++;
     if (request_op(request) != OP_LOOKUP) begin
       return;
     end
     entry.tag      = request_tag(request);
     entry.probe    = probe;
+    entry.holders  = holders_of(address);
     entry.accepted = cycle;
+    if (slice == logged_slice) begin
+      lookup_log.push_back(port);
+    end
     expected[port][slice].push_back(entry);
     tag_owner[port][entry.tag] = slice;
     outstanding++;
+  endfunction
+
+  function automatic int tracked_index(address_t address);
+    foreach (tracked_line[i]) begin
+      if (tracked_line[i] == address) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic probe_t holders_of(address_t address);
+    int line = tracked_index(address);
+    return line < 0 ? '0 : tracked_holders[line];
+  endfunction
+
+  // A directed eviction names its victim in the tag field, which the block
+  // ignores for updates.
+  function automatic void update_holders(request_t request);
+    int line;
+    case (request_op(request))
+      OP_ALLOCATE: begin
+        line = tracked_index(request_address(request));
+        if (line >= 0) begin
+          tracked_holders[line][request_core(request)] = 1'b1;
+        end
+      end
+
+      OP_EVICT: begin
+        line = request_tag(request);
+        if (line < tracked_line.size()) begin
+          tracked_holders[line][request_core(request)] = 1'b0;
+        end
+      end
+
+      default: begin
+      end
+    endcase
   endfunction
 
   function automatic void consume(int port, logic [RSP_BITS-1:0] data);
@@ -441,6 +513,10 @@ module argus_sf_tb;
         && !(probe == other && entry.accepted <= broadcast_until && cycle >= broadcast_from)) begin
       fail($sformatf("port %0d slice %0d tag %03h: probe %04h, expected %04h (accepted %0d, CTRL changed %0d to %0d)",
                      port, slice, tag, probe, primary, entry.accepted, broadcast_from, broadcast_until));
+    end
+    if ((probe & entry.holders) != entry.holders) begin
+      fail($sformatf("port %0d slice %0d tag %03h: probe %04h leaves out holders %04h",
+                     port, slice, tag, probe, entry.holders));
     end
 
     latency = int'(cycle - entry.accepted - 1);
@@ -915,6 +991,7 @@ module argus_sf_tb;
     end
     held_lookups = model.lookup_count[0];
     held_updates = model.update_count[0];
+    model.snapshot();
   endtask
 
   task automatic clear_error();
@@ -1762,6 +1839,368 @@ module argus_sf_tb;
   endtask
 
   // ==========================================================================
+  // Directed review cases
+  // ==========================================================================
+
+  // Presents a request and returns once the block has accepted it
+  task automatic send(int port, request_t request);
+    push(port, request, cycle + 1);
+    while (pending[port].size() > 0 || (presented[port] && !taken[port])) begin
+      cycles(1);
+    end
+    cycles(1);
+  endtask
+
+  function automatic int track_line(address_t address);
+    tracked_line.push_back(address);
+    tracked_holders.push_back('0);
+    return tracked_line.size() - 1;
+  endfunction
+
+  // A new line of the set whose bucket differs from those of the given lines
+  // in at least one hash, so that a vector built without it clears its bit
+  function automatic address_t exposed_line(int slice, int set, address_t others [$]);
+    forever begin
+      address_t line = make_address(slice, set, HASH_IN'(next_random()));
+      for (int h = 0; h < HASHES; h++) begin
+        bit shared = 1'b0;
+        foreach (others[i]) begin
+          shared |= bucket_index(h, others[i]) == bucket_index(h, line);
+        end
+        if (!shared && tracked_index(line) < 0) begin
+          return line;
+        end
+      end
+    end
+  endfunction
+
+  task automatic probe_lines(address_t lines [$], int avoid_port, longint at);
+    foreach (lines[i]) begin
+      int port = (avoid_port + 1 + pick(PORTS - 1)) % PORTS;
+      int core = pick(CORES);
+      push(port, lookup_request(port, lines[i], core), at + pick(4));
+    end
+  endtask
+
+  // Core 3 holds V, W and R in one L2 set and misses A and B there. Both
+  // allocations are accepted before A's fill replaces V, and B's fill then
+  // replaces W. The first eviction must cover B while B's fill is in flight,
+  // which a vector of the lines present in the L2 would not.
+  task automatic inflight_trial(int slice, int set);
+    localparam int CORE = 3;
+    int         sharer = 4 + pick(CORES - 4);
+    address_t   line_v;
+    address_t   line_w;
+    address_t   line_r;
+    address_t   line_a;
+    address_t   line_b;
+    int         index_v;
+    int         index_w;
+    occupancy_t rule_vector;
+    occupancy_t present_vector;
+    probe_t     old_probe;
+    address_t   none [$];
+    int         port;
+
+    line_v  = exposed_line(slice, set, none);
+    line_w  = exposed_line(slice, set, '{line_v});
+    line_r  = exposed_line(slice, set, '{line_v, line_w});
+    line_a  = exposed_line(slice, set, '{line_v, line_w, line_r});
+    line_b  = exposed_line(slice, set, '{line_v, line_w, line_r, line_a});
+    index_v = track_line(line_v);
+    index_w = track_line(line_w);
+    void'(track_line(line_r));
+    void'(track_line(line_a));
+    void'(track_line(line_b));
+
+    // Resident lines, and a sharer of R and A
+    send(pick(PORTS), allocate_request(line_v, CORE));
+    send(pick(PORTS), allocate_request(line_w, CORE));
+    send(pick(PORTS), allocate_request(line_r, CORE));
+    send(pick(PORTS), allocate_request(line_r, sharer));
+    send(pick(PORTS), allocate_request(line_a, sharer));
+    drain();
+
+    // Misses A and B, with B looked up as its allocation is accepted
+    send(pick(PORTS), allocate_request(line_a, CORE));
+    port = pick(PORTS);
+    probe_lines('{line_b, line_b, line_b}, port, cycle + 1);
+    send(port, allocate_request(line_b, CORE));
+
+    // A's fill replaces V. In the reference model a vector of the lines
+    // present in the L2 clears core 3 from B's probe.
+    rule_vector    = occupancy_of('{line_w, line_r, line_a, line_b});
+    present_vector = occupancy_of('{line_w, line_r, line_a});
+    old_probe      = model.probe_with_column(line_b, CORE, present_vector);
+    if (old_probe[CORE] === 1'b0) begin
+      exposed_sets++;
+    end else begin
+      fail($sformatf("slice %0d set %0d: a vector without B keeps core %0d in B's probe %04h",
+                     slice, set, CORE, old_probe));
+    end
+    if (model.probe_with_column(line_b, CORE, rule_vector) != model.probe(line_b)) begin
+      fail($sformatf("slice %0d set %0d: the vector that covers B changes B's probe", slice, set));
+    end
+    port = pick(PORTS);
+    probe_lines('{line_b, line_b, line_a, line_v}, port, cycle + 1);
+    send(port, make_request(line_a, CORE, OP_EVICT, break_expectation ? present_vector : rule_vector,
+                            index_v));
+
+    // B's fill replaces W
+    port = pick(PORTS);
+    probe_lines('{line_b, line_w, line_r}, port, cycle + 1);
+    send(port, make_request(line_b, CORE, OP_EVICT, occupancy_of('{line_r, line_a, line_b}), index_w));
+    drain();
+
+    probe_lines('{line_v, line_w, line_r, line_a, line_b}, pick(PORTS), cycle + 1);
+    drain();
+  endtask
+
+  task automatic test_inflight_fill();
+    localparam int TRIALS = 32;
+    bit used [SLICES][SETS];
+
+    track_holders = 1'b1;
+    for (int i = 0; i < TRIALS; i++) begin
+      int slice = i % SLICES;
+      int set   = pick(SETS);
+      while (used[slice][set]) begin
+        set = pick(SETS);
+      end
+      used[slice][set] = 1'b1;
+      inflight_trial(slice, set);
+    end
+    track_holders = 1'b0;
+    $display("inflight_fill: %0d sets, B's probe without core 3 under a vector of resident lines in %0d",
+             TRIALS, exposed_sets);
+  endtask
+
+  // Port 0 stops taking responses while ports 0 and 1 look up one slice. Port
+  // 0's output queue takes its first four, the fifth waits at the head of the
+  // slice's response buffer, and port 1's responses behind it wait with it.
+  // Here `waiting` counts port 0's responses up to the one that waits.
+  task automatic stall_round(int slice, int length);
+    localparam int LOOKUPS = 2 * PATH_CAPACITY;
+    longint start_consumed [2];
+    longint low_since = -1;
+    int     waiting   = break_expectation ? RSP_QUEUE_DEPTH + 2 : RSP_QUEUE_DEPTH + 1;
+    int     seen      = 0;
+    int     ahead     = 0;
+
+    for (int i = 0; i < 24; i++) begin
+      push(2, allocate_request(pool_address(slice), pick(CORES)), cycle + 1);
+    end
+    drain();
+
+    ready_policy[0] = READY_LOW;
+    lookup_log.delete();
+    logged_slice = slice;
+    for (int p = 0; p < 2; p++) begin
+      start_consumed[p] = consumed_total[p];
+    end
+    for (int i = 0; i < LOOKUPS; i++) begin
+      push(0, lookup_request(0, pool_address(slice), pick(CORES)), cycle + 1);
+      push(1, lookup_request(1, pool_address(slice), pick(CORES)), cycle + 1);
+    end
+
+    // Back-pressure reaches request port 0 and stays
+    for (int i = 0; i < length; i++) begin
+      cycles(1);
+      if (req_ready[0] === 1'b1) begin
+        low_since = -1;
+      end else if (low_since < 0) begin
+        low_since = cycle;
+      end
+    end
+    if (low_since < 0 || cycle - low_since < length / 2 || pending[0].size() == 0) begin
+      fail($sformatf("slice %0d: req0_ready not held low by the stall (low since %0d, %0d waiting)",
+                     slice, low_since, pending[0].size()));
+    end
+
+    // Only port 1's responses ahead of the waiting one have left
+    foreach (lookup_log[i]) begin
+      if (lookup_log[i] == 0) begin
+        seen++;
+      end
+      if (seen < waiting && lookup_log[i] == 1) begin
+        ahead++;
+      end
+    end
+    $display("response_stall: slice %0d, req0_ready low for %0d cycles, port 1 took %0d responses",
+             slice, cycle - low_since, consumed_total[1] - start_consumed[1]);
+    if (consumed_total[0] != start_consumed[0]
+        || consumed_total[1] - start_consumed[1] != ahead) begin
+      fail($sformatf("slice %0d: ports 0 and 1 took %0d and %0d responses in the stall, expected 0 and %0d",
+                     slice, consumed_total[0] - start_consumed[0],
+                     consumed_total[1] - start_consumed[1], ahead));
+    end
+
+    // Every response returns after the release, checked and in order
+    logged_slice = -1;
+    drain();
+    if (consumed_total[0] - start_consumed[0] != LOOKUPS
+        || consumed_total[1] - start_consumed[1] != LOOKUPS) begin
+      fail($sformatf("slice %0d: %0d and %0d responses after the stall, expected %0d each", slice,
+                     consumed_total[0] - start_consumed[0], consumed_total[1] - start_consumed[1],
+                     LOOKUPS));
+    end
+  endtask
+
+  task automatic test_response_stall();
+    stall_round(3, 1500);
+    stall_round(6, 1500);
+  endtask
+
+  // Register reset alone at its minimum length, from any point in time
+  task automatic timed_cfg_reset();
+    broadcast_from  = cycle;
+    broadcast_until = WINDOW_OPEN;
+    broadcast_on    = 1'b0;
+    rst_cfg_n       = 1'b0;
+    #(1ns);
+    if (cfg_pready !== 1'b0) begin
+      fail("cfg_pready still 1 after rst_cfg_n fell");
+    end
+    #(1ns * (CFG_RESET_CYCLES * CFG_PERIOD_NS - 1.0));
+    broadcast_until = cycle;
+    rst_cfg_n       = 1'b1;
+    cfg_strict      = 1'b0;
+  endtask
+
+  // An odd number of snapshots leaves both toggles at 1, and a core reset
+  // alone sets core_reset_seen. A register reset alone then returns the
+  // request toggle to 0 at an offset into the sequence and a phase of each
+  // clock. It must take no snapshot. With a snapshot write in flight either
+  // outcome is allowed, but the counters and core_reset_seen must agree.
+  task automatic cfg_after_snapshot_trial(cfg_trial_t kind, int offset);
+    real         phase     = period_ns * ((5 * offset) % 8) / 8.0;
+    int          early     = 6 + pick(4);
+    int          late      = 1 + pick(3);
+    int          snapshots = 1 + 2 * pick(2);
+    logic [31:0] status;
+    logic [31:0] lookups [PORTS];
+    logic [31:0] updates [PORTS];
+    bit          held    = 1'b1;
+    bit          current = 1'b1;
+    string       what    = $sformatf("%s at offset %0d", kind.name(), offset);
+
+    // Request toggle at 0, then new counts and an odd number of snapshots
+    cfg_reset();
+    poll_status(32'h18, 32'h00, {what, ", handshakes before"});
+    for (int i = 0; i < early; i++) begin
+      push(0, lookup_request(0, pool_address(pick(SLICES)), pick(CORES)), cycle + 1);
+      push(1 + pick(PORTS - 1), allocate_request(pool_address(pick(SLICES)), pick(CORES)), cycle + 1);
+    end
+    drain();
+    for (int i = 0; i < snapshots; i++) begin
+      take_snapshot();
+    end
+
+    core_reset();
+    case (kind)
+      CFG_TRIAL_IDLE: begin
+        fork
+          begin
+            cycles(offset);
+            #(1ns * phase);
+            timed_cfg_reset();
+          end
+          begin
+            wait_ready();
+            push(pick(PORTS), reserved_request(pool_address(pick(SLICES))), cycle + 1);
+            for (int i = 0; i < late; i++) begin
+              push(0, lookup_request(0, pool_address(pick(SLICES)), pick(CORES)), cycle + 1);
+            end
+          end
+        join
+      end
+
+      default: begin
+        wait_ready();
+        for (int i = 0; i < late; i++) begin
+          push(0, lookup_request(0, pool_address(pick(SLICES)), pick(CORES)), cycle + 1);
+        end
+        if (kind == CFG_TRIAL_CLEAR) begin
+          push(pick(PORTS), reserved_request(pool_address(pick(SLICES))), cycle + 1);
+        end
+        drain();
+        if (kind == CFG_TRIAL_CLEAR) begin
+          poll_status(32'h04, 32'h04, {what, ", reserved op"});
+        end
+        fork
+          reg_write(kind == CFG_TRIAL_CLEAR ? REG_STATUS : REG_SNAPSHOT,
+                    kind == CFG_TRIAL_CLEAR ? 32'h4 : 32'h1);
+          begin
+            wait (cfg_psel === 1'b1);
+            cycles(offset);
+            #(1ns * phase);
+            timed_cfg_reset();
+          end
+        join
+      end
+    endcase
+    drain();
+
+    // What the register port shows
+    poll_status(32'h19, 32'h01, {what, ", handshakes after"});
+    reg_read(REG_STATUS, status);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(REG_COUNT0 + 8'(8 * p), lookups[p]);
+      reg_read(REG_COUNT0 + 8'(8 * p + 4), updates[p]);
+      held    &= lookups[p] == model.held_lookup[p] && updates[p] == model.held_update[p];
+      current &= lookups[p] == model.lookup_count[p] && updates[p] == model.update_count[p];
+    end
+
+    if (kind == CFG_TRIAL_SNAPSHOT && status[1] === 1'b0 && current) begin
+      model.snapshot();
+      snapshots_taken++;
+    end else if (kind == CFG_TRIAL_SNAPSHOT && status[1] === 1'b1 && held) begin
+      snapshots_lost++;
+    end else if (break_expectation ? !(current && status[1] === 1'b0) : !(held && status[1] === 1'b1)) begin
+      fail($sformatf("%s: STATUS %08h, port 0 counts %0d %0d, held %0d %0d, current %0d %0d", what,
+                     status, lookups[0], updates[0], model.held_lookup[0], model.held_update[0],
+                     model.lookup_count[0], model.update_count[0]));
+    end
+    if (kind == CFG_TRIAL_CLEAR) begin
+      model.reserved_error = status[2];
+    end else if (status[2] !== model.reserved_error) begin
+      fail($sformatf("%s: STATUS %08h, error flag expected %b", what, status, model.reserved_error));
+    end
+
+    // A later snapshot and clear work
+    push(2, lookup_request(2, pool_address(pick(SLICES)), pick(CORES)), cycle + 1);
+    push(3, allocate_request(pool_address(pick(SLICES)), pick(CORES)), cycle + 1);
+    drain();
+    take_snapshot();
+    check_counters(PORTS, {what, ", later snapshot"});
+    check_error_flag({what, ", after the later snapshot"});
+    if (!model.reserved_error) begin
+      push(pick(PORTS), reserved_request(pool_address(pick(SLICES))), cycle + 1);
+      drain();
+      check_error_flag({what, ", reserved op"});
+    end
+    clear_error();
+    check_error_flag({what, ", later clear"});
+  endtask
+
+  // The offsets cover the sweep after the core reset, and every clk_core
+  // cycle of a snapshot (up to 4 clk_cfg cycles) and of a clear (up to 8)
+  // from the rise of psel.
+  task automatic test_reset_cfg_after_snapshot();
+    for (int offset = 0; offset < 80; offset++) begin
+      cfg_after_snapshot_trial(CFG_TRIAL_IDLE, offset);
+    end
+    for (int offset = 0; offset <= 72; offset++) begin
+      cfg_after_snapshot_trial(CFG_TRIAL_SNAPSHOT, offset);
+    end
+    for (int offset = 0; offset <= 128; offset++) begin
+      cfg_after_snapshot_trial(CFG_TRIAL_CLEAR, offset);
+    end
+    $display("reset_cfg_after_snapshot: snapshot writes met by the reset, %0d taken and %0d not",
+             snapshots_taken, snapshots_lost);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1769,6 +2208,7 @@ module argus_sf_tb;
     model = new();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    break_expectation = $test$plusargs("break_expectation");
     rng = rng ^ (32'(seed) * 32'h9e37_79b9);
     void'(next_random());
 
@@ -1792,18 +2232,21 @@ module argus_sf_tb;
     outstanding = 0;
 
     case (test_name)
-      "full_load":           watchdog_cycles = 20_000;
-      "idle":                watchdog_cycles = 8_000;
-      "quarter":             watchdog_cycles = 8_000;
-      "latency":             watchdog_cycles = 10_000;
-      "random_backpressure": watchdog_cycles = 40_000;
-      "hazards":             watchdog_cycles = 40_000;
-      "far_stream":          watchdog_cycles = 10_000;
-      "isolated":            watchdog_cycles = 10_000;
-      "reset_core":          watchdog_cycles = 200_000;
-      "reset_cfg":           watchdog_cycles = 60_000;
-      "reset_both":          watchdog_cycles = 200_000;
-      "registers":           watchdog_cycles = 60_000;
+      "full_load":                watchdog_cycles = 20_000;
+      "idle":                     watchdog_cycles = 8_000;
+      "quarter":                  watchdog_cycles = 8_000;
+      "latency":                  watchdog_cycles = 10_000;
+      "random_backpressure":      watchdog_cycles = 40_000;
+      "hazards":                  watchdog_cycles = 40_000;
+      "far_stream":               watchdog_cycles = 10_000;
+      "isolated":                 watchdog_cycles = 10_000;
+      "reset_core":               watchdog_cycles = 200_000;
+      "reset_cfg":                watchdog_cycles = 60_000;
+      "reset_both":               watchdog_cycles = 200_000;
+      "registers":                watchdog_cycles = 60_000;
+      "inflight_fill":            watchdog_cycles = 40_000;
+      "response_stall":           watchdog_cycles = 20_000;
+      "reset_cfg_after_snapshot": watchdog_cycles = 800_000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_bench();
@@ -1816,18 +2259,21 @@ module argus_sf_tb;
     cycles(10);
 
     case (test_name)
-      "full_load":           test_full_load();
-      "idle":                test_idle();
-      "quarter":             test_quarter();
-      "latency":             test_latency();
-      "random_backpressure": test_backpressure();
-      "hazards":             test_hazards();
-      "far_stream":          test_far_stream();
-      "isolated":            test_isolated();
-      "reset_core":          test_reset_core();
-      "reset_cfg":           test_reset_cfg();
-      "reset_both":          test_reset_both();
-      default:               test_registers();
+      "full_load":                test_full_load();
+      "idle":                     test_idle();
+      "quarter":                  test_quarter();
+      "latency":                  test_latency();
+      "random_backpressure":      test_backpressure();
+      "hazards":                  test_hazards();
+      "far_stream":               test_far_stream();
+      "isolated":                 test_isolated();
+      "reset_core":               test_reset_core();
+      "reset_cfg":                test_reset_cfg();
+      "reset_both":               test_reset_both();
+      "inflight_fill":            test_inflight_fill();
+      "response_stall":           test_response_stall();
+      "reset_cfg_after_snapshot": test_reset_cfg_after_snapshot();
+      default:                    test_registers();
     endcase
     finish_run();
   end

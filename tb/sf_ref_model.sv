@@ -60,6 +60,17 @@ package sf_ref_model;
     return index;
   endfunction
 
+  // Bucket bits of a list of lines, as an eviction's occupancy vector
+  function automatic occupancy_t occupancy_of(address_t lines [$]);
+    occupancy_t result = '0;
+    foreach (lines[i]) begin
+      for (int h = 0; h < HASHES; h++) begin
+        result[BUCKETS*h + bucket_index(h, lines[i])] = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
   // ==========================================================================
   // Filter state and request counters
   // ==========================================================================
@@ -70,6 +81,12 @@ package sf_ref_model;
     int unsigned lookup_count [PORTS];
     int unsigned update_count [PORTS];
     bit          reserved_error;
+
+    // Held counters and core_reset_seen change only at a snapshot or a core
+    // reset. A register reset alone leaves both as they are.
+    int unsigned held_lookup [PORTS];
+    int unsigned held_update [PORTS];
+    bit          core_reset_seen;
 
     function new();
       core_reset();
@@ -84,7 +101,14 @@ package sf_ref_model;
         lookup_count[p] = 0;
         update_count[p] = 0;
       end
-      reserved_error = 1'b0;
+      reserved_error  = 1'b0;
+      core_reset_seen = 1'b1;
+    endfunction
+
+    function void snapshot();
+      held_lookup     = lookup_count;
+      held_update     = update_count;
+      core_reset_seen = 1'b0;
     endfunction
 
     function probe_t probe(address_t address);
@@ -93,6 +117,20 @@ package sf_ref_model;
       probe_t result = '1;
       for (int h = 0; h < HASHES; h++) begin
         result &= grid[s][set][h][bucket_index(h, address)];
+      end
+      return result;
+    endfunction
+
+    // Probe of a lookup if the column of core in the line's set held occupancy
+    function probe_t probe_with_column(address_t address, int core, occupancy_t occupancy);
+      int     s      = address_slice(address);
+      int     set    = address_set(address);
+      probe_t result = '1;
+      for (int h = 0; h < HASHES; h++) begin
+        bucket_t index  = bucket_index(h, address);
+        probe_t  bucket = grid[s][set][h][index];
+        bucket[core] = occupancy[BUCKETS*h + index];
+        result &= bucket;
       end
       return result;
     endfunction
