@@ -14,7 +14,8 @@ SIM_SOURCES  = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 
 # Runs and their seeds, as the sign-off bench entry lists them
 SIM_RUNS ?= full_load:1 idle:1 quarter:1 latency:1 random_backpressure:1 hazards:3 \
-            far_stream:1 isolated:2 reset_core:4 reset_cfg:5 reset_both:6 registers:7
+            far_stream:1 isolated:2 reset_core:4 reset_cfg:5 reset_both:6 registers:7 \
+            inflight_fill:8 response_stall:9 reset_cfg_after_snapshot:10
 
 TEST ?= full_load
 SEED ?= 1
