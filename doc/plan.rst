@@ -470,6 +470,66 @@ The chain lengths follow from the flop counts. A slice has about 1,900 flops
 The top has about 6,200 flops, or about 780 per chain, so one top chain holds
 about 2,700 flops and shifts in about 27 us at 100 MHz.
 
+9.3 Testbench runs
+------------------
+
+The testbench drives the four request ports, the response ports and the
+register port, and checks every response against the reference model. Every
+run ends with a credit check, in which each port, with its responses held,
+must take exactly the requests that its path to one slice can hold. The runs
+and their seeds are listed below.
+
+============================  ====  ===================================================================
+Run                           Seed  Content
+============================  ====  ===================================================================
+``full_load``                 1     every set filled, then the full-load stream, at least 4,000
+                                    requests per 1,000 cycles, activity for power
+``idle``                      1     clocks running without traffic, activity for idle power
+``quarter``                   1     one port, a lookup every fourth cycle, activity for quarter load
+``latency``                   1     an uncontended lookup from each port to each slice
+``random_backpressure``       1     round-robin service of responses, order under held responses,
+                                    random traffic with bursts of ``rsp<p>_ready``
+``hazards``                   3     same-set pairs at every spacing through the read-modify-write,
+                                    four ports on one set, updates held behind a stalled port
+``far_stream``                1     back-to-back lookups to S0 and allocations to S7
+``isolated``                  2     isolated requests, every gate closing in between
+``reset_core``                4     core reset when idle, in traffic, under full load, with the
+                                    test-mode bypass, and in each cycle of a snapshot and a clear
+``reset_cfg``                 5     register reset in traffic and in an access
+``reset_both``                6     both resets in traffic and in each cycle of a snapshot and a clear
+``registers``                 7     register map, snapshot, broadcast, reserved operation, error clear
+``inflight_fill``             8     evictions while a fill is in flight, checked as a superset
+``response_stall``            9     ``rsp0_ready`` held low while ports 0 and 1 look up one slice
+``reset_cfg_after_snapshot``  10    register reset alone after a snapshot and a core reset
+============================  ====  ===================================================================
+
+Random traffic draws cores, lines and occupancy vectors freely and keeps no
+L2 contents, so it follows neither requester rule. Those runs compare every
+probe with the reference model exactly. The superset itself is checked in
+``inflight_fill``, which keeps the cores that hold or are filling each of its
+lines. Core 3 there misses two lines of one set, and the eviction made by the
+first fill carries a vector that covers the second line while its fill is in
+flight. The reference model also applies the vector of the lines already in
+the L2, and shows that it clears core 3 from the second line's probe.
+
+``response_stall`` holds ``rsp0_ready`` low for 1,500 cycles in two rounds,
+on S3 and S6. It checks that ``req0_ready`` falls and stays low, that port 1
+receives only the responses that were ahead of the waiting port 0 response in
+the slice's buffer, and that every response arrives correct and in order after
+the release. A hang needs a requester that breaks the rule of section 5.1 of
+the Argus-SF ports and registers document, so the run shows the blocking and
+not a hang.
+
+``reset_cfg_after_snapshot`` takes an odd number of snapshots, resets the core
+alone and then the register side alone at its minimum length. The register
+reset falls in each ``clk_core`` cycle of the 80 after the core reset, of a
+snapshot write and of an error-clear write, at one of eight phases of
+``clk_core``. Its assertion thus moves across the ``clk_cfg`` period in steps
+of less than one ``clk_core`` cycle. After it, ``STATUS`` must still report
+the core reset and the counters the last snapshot. A snapshot written just
+before may have been taken instead, and then both must show it. A later
+snapshot and clear must then work.
+
 10 Floorplan
 ============
 
@@ -495,10 +555,22 @@ of 114 x 146 um and a die of about 1,030 x 172 um. The cell count per slice
 that synthesis measures replaces the planned 32,000.
 
 The first synthesis gave 7,504 cells, 7,546 um2 with the SRAMs, so the slice
-core is 100.0 x 121.8 um at 62.2% (run ``slice_place_1``). With the end
-margins of step 3, the die is 908.0 x 145.5 um, which is 6.24:1. Without
-them it would be 884.0 x 145.5 um, 6.07:1. The outline is not yet at 6:1,
-and is listed as open.
+core is 100.0 x 121.8 um at 62.2% (run ``slice_place_1``). The measured slice
+is much smaller than the starting point, so steps 2 and 3 are applied with the
+slice fixed and the centre taking what the strip leaves:
+
+1. The die height is the slice height plus two channels of 11.88 um (12 um
+   rounded down to the row grid): 145.53 um.
+2. The die width is six die heights: 873.18 um.
+3. Each end column is the 1.08 um core margin and one 1.08 um column, and
+   the six gaps between neighbouring slices are 2.16 um, so that no row fits
+   between two slice edges.
+4. The centre is the remainder, 873.18 - 8 x 100.008 - 2 x 2.16 - 6 x 2.16 =
+   55.84 um, rounded down to the site grid.
+
+The die is 873.18 x 145.53 um, 127,074 um2, exactly 6.00:1. The floorplan
+script derives these figures from the slice's abstract, and the floorplan
+check measures them on the placed top.
 
 10.2 Regions
 ------------
@@ -508,12 +580,12 @@ The regions are listed below, west to east.
 ===============  ===================  ===========================================================
 Region           Size (um)            Content
 ===============  ===================  ===========================================================
-S0 to S3         114 x 146 each       slices, R0, 4 um apart
-centre           60 x 146             input queues, crossbars, response buffers, output queues,
+S0 to S3         100.0 x 121.8 each   slices, R0, 2.16 um apart
+centre           55.8 x 145.5         input queues, crossbars, response buffers, output queues,
                                       registers
-S4 to S7         114 x 146 each       slices, R0, 4 um apart
-north channel    12 x full length     request links and their stages, clock trunk
-south channel    12 x full length     response links and their stages, register and scan wires
+S4 to S7         100.0 x 121.8 each   slices, R0, 2.16 um apart
+north channel    11.88 x full length     request links and their stages, clock trunk
+south channel    11.88 x full length     response links and their stages, register and scan wires
 ===============  ===================  ===========================================================
 
 Far link stages sit in the channels near the gaps between S1 and S2 and
@@ -547,8 +619,11 @@ south  120   four response ports (4 x 30)
 west   97    APB3 (77), ``clk_cfg``, ``rst_cfg_n``, test and scan (18)
 =====  ====  ===============================================================
 
-The north pins sit above the centre on M5 (48 nm pitch). At two tracks per
-pin they take about 47 um of the 60 um centre.
+The north pins sit above the centre on M5 and M7. At two M5 tracks (48 nm
+pitch) per pin they would take about 47 um of the 55.8 um centre. The west
+pins keep to the edge's two channels, since the end slices reach the core's
+edge: the register port and its clock and reset in the south channel, test
+and scan in the north.
 
 At the busiest point of the north channel, beside the centre, the four west
 links pass with 78 wires each (76 data, valid and credit), 312 in all. The

@@ -9,7 +9,7 @@ set slice_master  sf_slice
 set slices        8
 set aspect_ratio  6.0
 set channel_limit 12.0
-set slice_gap     4.0
+set slice_gap     2.16
 set signal_top    M7
 set supply_top    M9
 

@@ -23,13 +23,17 @@ set slice_width  [expr {[$slice_master getWidth]  / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 
 # Channels round down to the row and site grid, so that none exceeds 12 um.
+# The slices stand one site column inside the core at each end, and the
+# centre takes the width that the 6:1 strip leaves.
+set aspect_ratio  6.0
 set channel       [snap_down 12.0 $row_height]
-set end_column    [snap_down 12.0 $site_width]
-set slice_gap     [snap_down 4.0  $site_width]
-set centre_width  [snap_down 60.0 $site_width]
+set end_column    [expr {$core_inset + 20 * $site_width}]
+set slice_gap     [expr {40 * $site_width}]
 
-set die_width  [expr {2 * $end_column + 8 * $slice_width + 6 * $slice_gap + $centre_width}]
-set die_height [expr {2 * $channel + $slice_height}]
+set die_height    [expr {2 * $channel + $slice_height}]
+set centre_width  [snap_down [expr {$aspect_ratio * $die_height - 2 * $end_column - 8 * $slice_width - 6 * $slice_gap}] $site_width]
+set die_width     [expr {2 * $end_column + 8 * $slice_width + 6 * $slice_gap + $centre_width}]
+puts [format "Die %.3f x %.3f um, centre %.3f um, ratio %.3f" $die_width $die_height $centre_width [expr {$die_width / $die_height}]]
 
 # ----------------------------------------------------------------------------
 # Die, rows and tracks
@@ -107,9 +111,10 @@ for {set port 0} {$port < 4} {incr port} {
 }
 set_io_pin_constraint -region bottom:$centre_west-$centre_east \
   -pin_names [get_ports {rsp*}]
-set_io_pin_constraint -region left:0-[expr {$die_height / 2}] \
+# West pins face the channels, since the slices reach to the core's edge
+set_io_pin_constraint -region left:$core_inset-[expr {$slice_y - $core_inset}] \
   -pin_names [get_ports {cfg_* clk_cfg rst_cfg_n}]
-set_io_pin_constraint -region left:[expr {$die_height / 2}]-$die_height \
+set_io_pin_constraint -region left:[expr {$slice_y + $slice_height + $core_inset}]-[expr {$die_height - $core_inset}] \
   -pin_names [get_ports {test_mode scan_*}]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
