@@ -162,12 +162,16 @@ proc slice_target {} {
   expr {$total / [llength [get_pins u_slice_*/clk_core]]}
 }
 
+# A balance buffer moves either side by about 25 ps at SS, so the loop stops
+# within half of that; a finer bound makes it add buffers to both sides in
+# turn.
+set balance_tolerance 13.0
 set balance_count 0
 for {set round 0} {$round < 24} {incr round} {
   set target  [slice_target]
   set arrival [mean_register_arrival]
   puts [format "Clock balance: slices at %.1f ps, top registers at %.1f ps" $target $arrival]
-  if {abs($target - $arrival) < 8.0} break
+  if {abs($target - $arrival) < $balance_tolerance} break
 
   # Registers early: delay the register tap; slices early: delay the trunk
   if {$arrival < $target} {
@@ -229,5 +233,5 @@ report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_tns -min -digits 1
 
-write_db  $out_dir/cts.odb
-write_def $out_dir/cts.def
+write_db  $out_dir/cts_func.odb
+write_def $out_dir/cts_func.def

@@ -22,8 +22,12 @@ report_tns -min -digits 1
 # ----------------------------------------------------------------------------
 # Repair and reroute
 # ----------------------------------------------------------------------------
-# Changed nets lose their wires and are routed again around the rest
-repair_routed_timing -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"
+# The router's own routed-database repair comes from the make rules. Changed
+# nets lose their wires and are routed again around the rest.
+if {![info exists ::env(ECO_REPAIR)]} {
+  error "ECO_REPAIR names no repair command"
+}
+eval $::env(ECO_REPAIR)
 
 # ----------------------------------------------------------------------------
 # Results

@@ -55,11 +55,6 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
-# Sign-off reads hold from the slices' outputs into the top up to 40 ps worse
-# than the router's timing does, so the slices' early clock-to-output is
-# derated by that much for repair alone.
-set_timing_derate -early 0.65 -cell_delay [get_cells u_slice_*]
-
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 

@@ -35,6 +35,9 @@ set balance_buffer     BUFx4_ASAP7_75t_L
 set clock_wire_layer   M6
 set clock_max_skew     25
 set hold_margin        5
+set shift_hold_margin  25
+set shift_hold_buffers 32
+set shift_delay_buffer BUFx2_ASAP7_75t_R
 set setup_margin       10
 
 # ----------------------------------------------------------------------------

@@ -56,7 +56,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_timing_model -library_name sf_slice_$corner $out_dir/sf_slice_$corner.lib
 
 # Obstructions follow the drawn shapes, because a blanket obstruction over
-# every layer buries the edge pins and the top's router finds no access
+# every layer buries the edge pins and the top's router finds no access. The
+# make rule then cuts them back around the edge pins.
 if {$corner eq "typical"} {
-  write_abstract_lef $out_dir/sf_slice.lef
+  write_abstract_lef $out_dir/sf_slice_abstract.lef
 }
