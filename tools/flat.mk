@@ -9,15 +9,16 @@ FLAT_INPUTS  := $(TOP)/final/final.v $(TOP)/final/final.spef $(SLICE)/final/fina
 
 .PHONY: flat-timing
 
-# Each corner in a session of its own; both are run before the verdict
+# Each mode and corner in a session of its own; all four are run before the
+# verdict
 flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
-	@status=0; for corner in slow fast; do \
-	  CORNER=$$corner MODE=func OUT_DIR=$(FLAT_DIR)/func_$$corner \
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  CORNER=$$corner MODE=$$mode OUT_DIR=$(FLAT_DIR)/$${mode}_$$corner \
 	  TOP_NETLIST=$(TOP)/final/final.v TOP_SPEF=$(TOP)/final/final.spef \
 	  SLICE_NETLIST=$(SLICE)/final/final.v SLICE_SPEF=$(SLICE)/final/final.spef \
 	  SRAM_LIB=$(SRAM_LIB_POWER) \
-	    taskset -c $(FLAT_CORES) $(PNR) -exit flow/flat_timing.tcl > $(FLAT_DIR)/func_$$corner.log 2>&1 || status=1; \
-	  grep -h '^FIGURE\|^FAIL' $(FLAT_DIR)/func_$$corner.log; \
-	done; \
+	    taskset -c $(FLAT_CORES) $(PNR) -exit flow/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h '^FIGURE\|^FAIL' $(FLAT_DIR)/$${mode}_$$corner.log; \
+	done; done; \
 	[ $$status -eq 0 ] && echo "flat_timing: pass" || { echo "flat_timing: fail"; exit 1; }

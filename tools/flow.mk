@@ -173,7 +173,12 @@ $(SLICE_VIEWS)/sf_slice_%.lib: $(SLICE)/final/final.odb flow/sf_slice/views.tcl
 	DESIGN_DB=$(SLICE)/final/final.odb SDC=$(SLICE_SDC) OUT_DIR=$(@D) CORNER=$* \
 	  $(PIN) $(PNR) -exit flow/sf_slice/views.tcl > $(@D)/views_$*.log 2>&1
 
-$(SLICE_VIEWS)/sf_slice.lef: $(SLICE_VIEWS)/sf_slice_typical.lib
+# The abstract's obstructions cover the edge pins, which the top's router
+# reads as spacing faults on its own wires; they are cut back by one M3 space
+$(SLICE_VIEWS)/sf_slice_abstract.lef: $(SLICE_VIEWS)/sf_slice_typical.lib
+
+$(SLICE_VIEWS)/sf_slice.lef: $(SLICE_VIEWS)/sf_slice_abstract.lef scripts/lef_pin_clearance.py
+	python3 scripts/lef_pin_clearance.py $< $@ 0.018
 
 views-sf_slice: $(SLICE_VIEWS)/sf_slice_slow.lib $(SLICE_VIEWS)/sf_slice_fast.lib \
                 $(SLICE_VIEWS)/sf_slice_typical.lib $(SLICE_VIEWS)/sf_slice.lef

@@ -57,15 +57,20 @@ signoff-early-argus_sf: $(TOP)/place/placed.odb $(SRAM_LIB_POWER)
 # Scan, clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 TOP_CTS_ARGS ?= -max_skew 25
+TOP_SHIFT_SDC := constraints/argus_sf.shift.sdc
+
+# Routed-database repair: the router's own command, which re-extracts and
+# reroutes the nets that it changed
+TOP_ECO_REPAIR ?= repair_routed_timing -extract_args "-ext_model_file $$platform_dir/rcx_patterns.rules"
 TOP_CORNERS  := flow/argus_sf/settings.tcl flow/argus_sf/read_corners.tcl $(TOP_SDC) \
                 $(SLICE_LEF) $(SLICE_VIEWS)sf_slice_slow.lib $(SLICE_VIEWS)sf_slice_fast.lib
 TOP_ENV       = SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS) OUT_DIR=$(@D) \
                 PNR_SETTINGS="$(TOP_PNR_SETTINGS)"
 
 $(eval $(call stamp,$(TOP)/scan.stamp,$(TOP)/place/placed.odb flow/argus_sf/scan_stitch.tcl $(TOP_CORNERS),))
-$(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/scan/scan.odb flow/argus_sf/cts.tcl $(TOP_CORNERS),$(TOP_CTS_ARGS)))
+$(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/scan/scan.odb flow/argus_sf/cts.tcl flow/argus_sf/shift_hold.tcl $(TOP_SHIFT_SDC) $(TOP_CORNERS),$(TOP_CTS_ARGS)))
 $(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/cts/cts.odb flow/argus_sf/route.tcl $(TOP_CORNERS),))
-$(eval $(call stamp,$(TOP)/eco.stamp,$(TOP)/route/route.odb flow/argus_sf/eco.tcl $(TOP_CORNERS),))
+$(eval $(call stamp,$(TOP)/eco.stamp,$(TOP)/route/route.odb flow/argus_sf/eco.tcl $(TOP_CORNERS),$(TOP_ECO_REPAIR)))
 $(eval $(call stamp,$(TOP)/finish.stamp,$(TOP)/eco/eco.odb flow/argus_sf/finish.tcl $(TOP_CORNERS),))
 $(eval $(call stamp,$(TOP)/gds.stamp,$(TOP)/final/final.def $(BUILD)/sf_slice/final/sf_slice.gds flow/argus_sf/gds_merge.py,))
 
@@ -85,6 +90,8 @@ $(TOP)/cts/cts.odb: $(TOP)/cts.stamp
 	@mkdir -p $(@D)
 	DESIGN_DB=$(TOP)/scan/scan.odb $(TOP_ENV) CTS_ARGS="$(TOP_CTS_ARGS)" \
 	  $(TOP_PIN) $(PNR) -exit flow/argus_sf/cts.tcl > $(@D)/cts.log 2>&1
+	DESIGN_DB=$(@D)/cts_func.odb $(TOP_ENV) SDC=$(TOP_SHIFT_SDC) CLOCK_TREE_BUILT=1 \
+	  $(TOP_PIN) $(PNR) -exit flow/argus_sf/shift_hold.tcl > $(@D)/shift_hold.log 2>&1
 
 $(TOP)/route/route.odb: $(TOP)/route.stamp
 	@mkdir -p $(@D)
@@ -93,7 +100,7 @@ $(TOP)/route/route.odb: $(TOP)/route.stamp
 
 $(TOP)/eco/eco.odb: $(TOP)/eco.stamp
 	@mkdir -p $(@D)
-	DESIGN_DB=$(TOP)/route/route.odb $(TOP_ENV) CLOCK_TREE_BUILT=1 \
+	DESIGN_DB=$(TOP)/route/route.odb $(TOP_ENV) CLOCK_TREE_BUILT=1 ECO_REPAIR='$(TOP_ECO_REPAIR)' \
 	  $(TOP_PIN) $(PNR) -exit flow/argus_sf/eco.tcl > $(@D)/eco.log 2>&1
 
 $(TOP)/final/final.odb: $(TOP)/finish.stamp
