@@ -45,6 +45,18 @@ foreach iterm [$port_net getITerms] {
 }
 set slice_pins [lsort -real -index 1 $slice_pins]
 
+# A slice's scan lockup latches launch on the falling edge into the slice's
+# scan inputs, half a period in function mode. They come off the tree too,
+# and hang on the slice's own leaf, so that they open with the slice's pin.
+set slice_latches [dict create]
+foreach iterm [$port_net getITerms] {
+  set name [[$iterm getInst] getName]
+  if {[regexp {^scan_lockup_slice_(\d+)_\d+$} $name -> index]} {
+    dict lappend slice_latches u_slice_$index $iterm
+    $iterm disconnect
+  }
+}
+
 set tree_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis \
   -buf_list  $clock_buffers \
@@ -96,6 +108,12 @@ foreach side {west east} first {0 4} {
       lassign [lindex $slice_pins $index] iterm x
       set leaf [clock_buffer $tap_buffer clock_slice_$index $x $leaf_y $pair_net]
       $iterm connect $leaf
+      set slice_name [[$iterm getInst] getName]
+      if {[dict exists $slice_latches $slice_name]} {
+        foreach latch [dict get $slice_latches $slice_name] {
+          $latch connect $leaf
+        }
+      }
       lappend trunk_cells clock_slice_$index
     }
   }
@@ -112,35 +130,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Balance against the slices
 # ----------------------------------------------------------------------------
-# A slice's own registers clock behind its pin by the insertion that its
-# slow view gives (between min_clock_tree_path and max_clock_tree_path).
-# The top's registers are brought to the slice pins' arrival plus that mean,
-# by delay buffers ahead of whichever side is early.
-proc view_insertion {lib_file slew} {
-  set file [open $lib_file]
-  set text [read $file]
-  close $file
-  regexp {lu_table_template\(template_2\)\s*\{[^\}]*index_1\("([^"]+)"\)} $text -> index
-  set index [split $index ,]
-  set total 0.0
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    regexp "timing_type : $type;\\s*cell_rise\\(template_2\\)\\s*.\\s*values\\(\"(\[^\"\]+)\"" $text -> values
-    set values [split $values ,]
-    set value [lindex $values end]
-    for {set i 1} {$i < [llength $index]} {incr i} {
-      if {$slew <= [lindex $index $i]} {
-        set s0 [lindex $index [expr {$i - 1}]]
-        set s1 [lindex $index $i]
-        set v0 [lindex $values [expr {$i - 1}]]
-        set v1 [lindex $values $i]
-        set value [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
-        break
-      }
-    }
-    set total [expr {$total + $value}]
-  }
-  expr {$total / 2}
-}
+# A slice's own registers clock behind its pin by the median insertion that
+# its slow view's run measured. The top's registers are brought to the slice
+# pins' arrival plus that median, by delay buffers ahead of whichever side is
+# early.
+set slice_insertion [string trim [read [open [file join $::env(SLICE_VIEWS) sf_slice_slow.insertion]]]]
 
 proc mean_register_arrival {} {
   set total 0.0
@@ -156,8 +150,7 @@ proc mean_register_arrival {} {
 proc slice_target {} {
   set total 0.0
   foreach pin [get_pins u_slice_*/clk_core] {
-    set total [expr {$total + [get_property $pin arrival_max_rise] + [view_insertion \
-      [file join $::env(SLICE_VIEWS) sf_slice_slow.lib] [get_property $pin slew_max_rise]]}]
+    set total [expr {$total + [get_property $pin arrival_max_rise] + $::slice_insertion}]
   }
   expr {$total / [llength [get_pins u_slice_*/clk_core]]}
 }

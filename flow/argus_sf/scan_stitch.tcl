@@ -268,9 +268,15 @@ foreach input $inputs cfg_share $cfg_shares core_share $core_shares {
   }
 
   # The tail's own latch sits beside the tail flop, as the slices' latches
-  # do at their inputs, so that the wire from the last slice lies ahead of it
+  # do at their inputs, so that the wire from the last slice lies ahead of
+  # it. Both stand 40% of the way from the port to the last slice: in
+  # function mode the last slice's output has a whole period to the tail
+  # flop, and the tail flop 357 ps to the port.
   set port_buffer [lindex $port_buffers $k]
-  lassign [box_centre [$port_buffer getBBox]] x y
+  lassign [box_centre [$port_buffer getBBox]] port_x port_y
+  lassign [box_centre [[[lindex $slices end] findITerm "scan_out\[$k\]"] getBBox]] last_x last_y
+  set x [expr {$port_x + $tail_share * ($last_x - $port_x)}]
+  set y [expr {$port_y + $tail_share * ($last_y - $port_y)}]
   set previous [lockup scan_lockup_tail_$k $core_clock $previous [expr {$x + 2.0}] $y]
 
   set tail [new_cell $scan_end_master scan_tail_$k [expr {$x + 1.0}] $y]

@@ -48,7 +48,30 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 source $platform_dir/setRC.tcl
 
+# Timing sees the extracted wires only once they are read back
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/sf_slice_$corner.spef
+read_spef  $out_dir/sf_slice_$corner.spef
+
+# The arcs carry the slice's own tree
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Register insertion delay
+# ----------------------------------------------------------------------------
+# The top balances its registers against the median clock arrival of the
+# slice's registers, written beside the view
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_property $pin instance] ref_name] eq $sram_master} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set file [open $out_dir/sf_slice_$corner.insertion w]
+puts $file [format "%.1f" $median]
+close $file
+puts [format "Register insertion: %d registers, median %.1f ps" [llength $arrivals] $median]
 
 # ----------------------------------------------------------------------------
 # Views
