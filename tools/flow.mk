@@ -177,6 +177,8 @@ $(SLICE_VIEWS)/sf_slice_%.lib: $(SLICE)/final/final.odb flow/sf_slice/views.tcl
 # reads as spacing faults on its own wires; they are cut back by one M3 space
 $(SLICE_VIEWS)/sf_slice_abstract.lef: $(SLICE_VIEWS)/sf_slice_typical.lib
 
+$(SLICE_VIEWS)/sf_slice_slow.insertion: $(SLICE_VIEWS)/sf_slice_slow.lib
+
 $(SLICE_VIEWS)/sf_slice.lef: $(SLICE_VIEWS)/sf_slice_abstract.lef scripts/lef_pin_clearance.py
 	python3 scripts/lef_pin_clearance.py $< $@ 0.018
 

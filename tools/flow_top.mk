@@ -60,15 +60,17 @@ TOP_CTS_ARGS ?= -max_skew 25
 TOP_SHIFT_SDC := constraints/argus_sf.shift.sdc
 
 # Routed-database repair: the router's own command, which re-extracts and
-# reroutes the nets that it changed
-TOP_ECO_REPAIR ?= repair_routed_timing -extract_args "-ext_model_file $$platform_dir/rcx_patterns.rules"
+# reroutes the nets that it changed. Sign-off read hold on the request ports
+# 10 ps below the router's figure, so both margins are 10 ps.
+TOP_ECO_REPAIR ?= repair_routed_timing -setup_margin 10 -hold_margin 10 -more_rounds \
+                  -extract_args "-ext_model_file $$platform_dir/rcx_patterns.rules"
 TOP_CORNERS  := flow/argus_sf/settings.tcl flow/argus_sf/read_corners.tcl $(TOP_SDC) \
                 $(SLICE_LEF) $(SLICE_VIEWS)sf_slice_slow.lib $(SLICE_VIEWS)sf_slice_fast.lib
 TOP_ENV       = SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS) OUT_DIR=$(@D) \
                 PNR_SETTINGS="$(TOP_PNR_SETTINGS)"
 
 $(eval $(call stamp,$(TOP)/scan.stamp,$(TOP)/place/placed.odb flow/argus_sf/scan_stitch.tcl $(TOP_CORNERS),))
-$(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/scan/scan.odb flow/argus_sf/cts.tcl flow/argus_sf/shift_hold.tcl $(TOP_SHIFT_SDC) $(TOP_CORNERS),$(TOP_CTS_ARGS)))
+$(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/scan/scan.odb flow/argus_sf/cts.tcl flow/argus_sf/shift_hold.tcl $(TOP_SHIFT_SDC) $(SLICE_VIEWS)sf_slice_slow.insertion $(TOP_CORNERS),$(TOP_CTS_ARGS)))
 $(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/cts/cts.odb flow/argus_sf/route.tcl $(TOP_CORNERS),))
 $(eval $(call stamp,$(TOP)/eco.stamp,$(TOP)/route/route.odb flow/argus_sf/eco.tcl $(TOP_CORNERS),$(TOP_ECO_REPAIR)))
 $(eval $(call stamp,$(TOP)/finish.stamp,$(TOP)/eco/eco.odb flow/argus_sf/finish.tcl $(TOP_CORNERS),))
