@@ -199,6 +199,10 @@ SLICE_EQ_LIB := $(foreach vt,$(SYNTH_VT),$(foreach group,SEQ INVBUF SIMPLE AO OA
                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 SLICE_EQ_RTL := rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(RTL))
 
+# Only a report that reads EQUIVALENT passes. A failed or undecided run keeps
+# its report as report.failed.json, so the next call runs again.
+EQ_VERDICT := import json, sys; sys.exit(json.load(open("report.json"))["verdict"] != "EQUIVALENT")
+
 $(SLICE_EQ)/report.json: $(SLICE)/final/final.v tools/eqcheck_slice.yaml
 	@mkdir -p $(SLICE_EQ)/inputs
 	$(SYNTH) ref --top sf_slice $(addprefix --lib ,$(SLICE_EQ_LIB)) --remove-port scan_out \
@@ -206,7 +210,11 @@ $(SLICE_EQ)/report.json: $(SLICE)/final/final.v tools/eqcheck_slice.yaml
 	perl -0pe 's/,\s*scan_out\);/);/; s/output \[7:0\] scan_out;/wire [7:0] scan_out;/' \
 	  $(SLICE)/final/final.v > $(SLICE_EQ)/inputs/final.v
 	sed "s|LIBRARIES|[$(foreach lib,$(SLICE_EQ_LIB),'$(lib)',)]|; s|,]|]|" tools/eqcheck_slice.yaml > $(SLICE_EQ)/job.yaml
-	cd $$(realpath $(SLICE_EQ)) && $(PIN) $(EQCHECK) --config job.yaml > run.log 2>&1
+	@rm -f $(SLICE_EQ)/report.failed.json
+	cd $$(realpath $(SLICE_EQ)) && \
+	  if $(PIN) $(EQCHECK) --config job.yaml > run.log 2>&1 && python3 -c '$(EQ_VERDICT)' 2> /dev/null; then :; else \
+	    tail -3 run.log; mv -f report.json report.failed.json 2> /dev/null; \
+	    echo "equivalence of sf_slice: not proved"; exit 1; fi
 
 eqcheck-sf_slice: $(SLICE_EQ)/report.json
 

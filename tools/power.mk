@@ -1,6 +1,6 @@
 # ============================================================================
 # power.mk
-# Workload power ratios of the routed slice
+# Workload power ratios of the routed slice and block
 # ============================================================================
 
 POWER_DIR      ?= $(BUILD)/power
@@ -8,14 +8,15 @@ POWER_TOP      := power_top
 POWER_WRAPPER  := $(POWER_DIR)/$(POWER_TOP).sv
 POWER_BENCH    := $(POWER_DIR)/verilator/$(POWER_TOP)
 
-.PHONY: power-ratios
+.PHONY: power-ratios power-ratios-block
 
 # ----------------------------------------------------------------------------
 # Dumping top
 # ----------------------------------------------------------------------------
-# The bench writes no file, so a top made here holds it and dumps the slice
-# over the window named at run time. The file is replaced only on a change
-# of text, so that an edit elsewhere in this file rebuilds no bench.
+# The bench writes no file, so a top made here holds it and dumps the first
+# slice, or the whole block with +dump_block, over the window named at run
+# time. The file is replaced only on a change of text, so that an edit
+# elsewhere in this file rebuilds no bench.
 define POWER_WRAPPER_TEXT
 module $(POWER_TOP);
   argus_sf_tb argus_sf_tb ();
@@ -30,7 +31,10 @@ module $(POWER_TOP);
       void'($$value$$plusargs("dump_to_ns=%d", to_ns));
       $$dumpfile(dump_file);
       #(from_ns * 1ns);
-      $$dumpvars(0, argus_sf_tb.dut.u_slice_0);
+      if ($$test$$plusargs("dump_block"))
+        $$dumpvars(0, argus_sf_tb.dut);
+      else
+        $$dumpvars(0, argus_sf_tb.dut.u_slice_0);
       #((to_ns - from_ns) * 1ns);
       $$dumpoff;
     end
@@ -70,3 +74,19 @@ power-ratios: $(POWER_BENCH) $(SLICE)/final/final.odb $(SRAM_LIB_POWER)
 	  --netlist $(SLICE)/final/final.v --spef $(SLICE)/final/final.spef --sdc $(SLICE_SDC) \
 	  --liberty $(POWER_LIBERTY) --scope $(POWER_SCOPE) --seed $(POWER_SEED) \
 	  --period-ns $(SIM_PERIOD) --out $(POWER_DIR)
+
+# ----------------------------------------------------------------------------
+# Ratios of the whole block
+# ----------------------------------------------------------------------------
+# The top links the slice by its typical view; each slice instance is then
+# run on its own routed netlist with its own activity.
+POWER_BLOCK_SCOPE ?= argus_sf_tb/dut
+POWER_JOBS        ?= 3
+POWER_SLICE_VIEW  := $(SLICE)/views/sf_slice_typical.lib
+
+power-ratios-block: $(POWER_BENCH) $(TOP)/final/final.odb $(SLICE)/final/final.odb $(POWER_SLICE_VIEW) $(SRAM_LIB_POWER)
+	python3 scripts/power_ratios_block.py --bench $(POWER_BENCH) --analyzer "$(POWER_ANALYZER)" \
+	  --top-netlist $(TOP)/final/final.v --top-spef $(TOP)/final/final.spef --top-sdc $(TOP_SDC) \
+	  --slice-netlist $(SLICE)/final/final.v --slice-spef $(SLICE)/final/final.spef --slice-sdc $(SLICE_SDC) \
+	  --slice-liberty $(POWER_SLICE_VIEW) --liberty $(POWER_LIBERTY) --scope $(POWER_BLOCK_SCOPE) \
+	  --seed $(POWER_SEED) --period-ns $(SIM_PERIOD) --jobs $(POWER_JOBS) --out $(POWER_DIR)/block
