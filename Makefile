@@ -11,6 +11,7 @@ export TMPDIR ?= /tmp
 
 include tools/flow.mk
 include tools/flow_top.mk
+include tools/eqcheck_top.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/power.mk
@@ -59,7 +60,7 @@ ci-slice: gds-sf_slice views-sf_slice eqcheck-sf_slice check-floorplan-sf_slice 
 # list holds their misses
 TOP_LAYOUT_CHECKS ?= placement,macros,grid,structure,routing,slack,electrical,clocks,constrained,sdc,exceptions
 
-ci-top: place-argus_sf check-floorplan-argus_sf signoff-early-argus_sf bumps-argus_sf gds-argus_sf $(SRAM_LIB_POWER)
+ci-top: place-argus_sf check-floorplan-argus_sf signoff-early-argus_sf bumps-argus_sf gds-argus_sf eqcheck-argus_sf $(SRAM_LIB_POWER)
 	$(SIGNOFF) run signoff/argus_sf.toml --only $(TOP_LAYOUT_CHECKS) --out $(BUILD)/signoff/argus_sf.layout
 	bash scripts/pending_gate.sh scan_shift_argus_sf $(MAKE) -s scan-shift-argus_sf
 	bash scripts/pending_gate.sh flat_timing $(MAKE) -s flat-timing
@@ -80,7 +81,7 @@ ci-scan: scan-shift-sf_slice
 ci-power: power-ratios
 
 # Each own check must fail on a bad input
-ci-own-checks: $(SLICE)/final/final.odb $(TOP)/place/placed.odb
+ci-own-checks: $(SLICE)/final/final.odb $(TOP)/place/placed.odb $(TOP)/final/final.v
 	bash tests/run_bad_inputs.sh
 
 .PHONY: ci-slice ci-top ci-share ci-scan ci-power ci-own-checks

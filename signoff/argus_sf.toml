@@ -106,6 +106,12 @@ modes  = ["func"]
 reason = "outside pin, released through the clk_cfg sf_reset_sync"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_cfg_reset.stage_2"]
+modes  = ["func"]
+reason = "register side's reset state, asserted asynchronously into the clk_core sf_reset_sync of sf_counters"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.broadcast*", "u_regs.snap_req*", "u_regs.clr_req*"]
 reason = "CTRL.broadcast level and the snapshot and clear requests, each through sf_sync into clk_core"
@@ -126,9 +132,9 @@ reason = "held counters change only on a new snapshot request and are copied whe
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
 stage  = "layout"
-reason = "scan flops and chains are put in after the floorplan"
+reason = "scan flops and chains are put in after the floorplan, and the chains enter the slices, whose scan inputs the RTL ties low"
 
 [[allow]]
 what   = "unread_input"
@@ -151,7 +157,7 @@ reason = "lockup latches start each scan segment behind a change of clock or lev
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=full_load"
+workload = "test=full_load,seed=1"
 mode     = "func"
 
 # ----------------------------------------------------------------------------

@@ -36,6 +36,16 @@ expect_fail top_floorplan "u_slice_3 is MX" \
   env DEF="$scratch/top_flipped.def" SLICE_LEF="$build/sf_slice/views/sf_slice.lef" \
   openroad -exit flow/check_floorplan_top.tcl
 
+# Top equivalence: the first synthesized AND2 of the final netlist made an OR2
+mkdir -p "$scratch/top_or2/final"
+rm -rf "$scratch/top_or2/synth" "$scratch/top_or2/eqcheck"
+cp -r "$build/argus_sf/synth" "$scratch/top_or2/synth"
+perl -pe '$n += s/^ AND2x2_ASAP7_75t_R (_\d+_) / OR2x2_ASAP7_75t_R $1 / if !$n' \
+  "$build/argus_sf/final/final.v" > "$scratch/top_or2/final/final.v"
+expect_fail top_equivalence "equivalence of argus_sf: not proved" \
+  make -s eqcheck-argus_sf TOP="$scratch/top_or2" \
+  -o "$scratch/top_or2/final/final.v" -o "$scratch/top_or2/synth/argus_sf.v"
+
 # Gated flops: the slice netlist with its clock gates turned into buffers
 sed 's/ICGx\([0-9]\)/BUFx\1/g' "$build/sf_slice/final/final.v" > "$scratch/ungated.v"
 expect_fail gated_flops "below 92" \
