@@ -70,7 +70,9 @@ module sf_rsp_buffer
   // Store, one gate per entry
   // The store is written whenever the head is taken; whether the entry was
   // kept depends on the pop and is settled by the pointers.
-  logic [STORE_DEPTH-1:0][LINK_RSP_BITS-1:0] entry;
+  // The read pointer's code beyond the last entry reads zero, so that no
+  // read of the store is left undefined
+  logic [2**STORE_BITS-1:0][LINK_RSP_BITS-1:0] entry;
 
   for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_entry
     logic                     write_enable;
@@ -91,6 +93,10 @@ module sf_rsp_buffer
     end
 
     assign entry[i] = data_q;
+  end
+
+  for (genvar i = STORE_DEPTH; i < 2**STORE_BITS; i++) begin : g_unused
+    assign entry[i] = '0;
   end
 
   // Head register, port field kept one-hot as the crossbar's requests
