@@ -31,6 +31,7 @@ help:
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make scan-shift-sf_slice   scan chains of the slice netlist shift as traced"
 	@echo "make power-ratios  idle and quarter-rate power over full load, routed slice"
+	@echo "make power-ratios-block  the same over the routed top and its eight slices"
 
 sim: sim-all
 
@@ -77,8 +78,9 @@ ci-share: $(TOP)/synth/argus_sf.v $(SLICE)/final/final.odb
 # Scan chains of the final slice netlist shift as traced, and a broken copy fails
 ci-scan: scan-shift-sf_slice
 
-# Idle and quarter-rate standard-cell power over full load, routed slice
-ci-power: power-ratios
+# Idle and quarter-rate standard-cell power over full load, the routed top
+# and its eight slices
+ci-power: power-ratios-block
 
 # Each own check must fail on a bad input
 ci-own-checks: $(SLICE)/final/final.odb $(TOP)/place/placed.odb $(TOP)/final/final.v

@@ -146,12 +146,12 @@ def map_sources(variables, netlist):
 # ----------------------------------------------------------------------------
 # Dump in netlist names
 # ----------------------------------------------------------------------------
-def read_header(stream, scope_path):
+def read_header(stream, scope_paths):
     scope = []
-    variables = []
+    variables = {path: [] for path in scope_paths}
+    roots = {}
     unit_ps = None
     timescale = ""
-    root = None
     for line in stream:
         words = line.split()
         if not words:
@@ -165,17 +165,17 @@ def read_header(stream, scope_path):
             unit_ps = int(match.group(1)) * scale[match.group(2)] if match else None
         elif words[0] == "$scope":
             scope.append(words[2])
-            if root is None and "/".join([""] + scope).endswith("/" + scope_path):
-                root = len(scope)
+            for path in scope_paths:
+                if path not in roots and "/".join([""] + scope).endswith("/" + path):
+                    roots[path] = len(scope)
         elif words[0] == "$upscope":
             scope.pop()
         elif words[0] == "$var":
-            if root is not None and len(scope) >= root and "/".join(scope[:root]).endswith(scope_path):
-                inner = scope[root:]
-                span = RANGE.match("".join(words[5:-1]))
-                width = int(words[2])
-                variables.append((words[3], inner, words[4],
-                                  width, tuple(map(int, span.groups())) if span else None))
+            for path, root in roots.items():
+                if len(scope) >= root and "/".join(scope[:root]).endswith(path):
+                    span = RANGE.match("".join(words[5:-1]))
+                    variables[path].append((words[3], scope[root:], words[4], int(words[2]),
+                                            tuple(map(int, span.groups())) if span else None))
         elif words[0] == "$enddefinitions":
             break
     if unit_ps is None:
@@ -192,22 +192,28 @@ def identifier(number):
             return text
 
 
-def rename_dump(raw_path, out_path, netlist, scope_path, from_ns, to_ns):
+# One pass over the dump writes one renamed dump for each (scope, netlist,
+# output) job, and returns the netlist pins that each one annotates.
+def rename_dump(raw_path, jobs, from_ns, to_ns):
     with open(raw_path) as stream:
-        variables, unit_ps = read_header(stream, scope_path)
-        if not variables:
-            fail(f"{raw_path}: no signal under {scope_path}")
-        targets = map_sources(variables, netlist)
-        widths = {variable[0]: variable[3] for variable in variables}
-
-        keys = {source: identifier(number) for number, source in enumerate(sorted(targets))}
+        variables, unit_ps = read_header(stream, [scope_path for scope_path, _, _ in jobs])
+        widths = {}
         outputs = {}
-        for (key, position, inverted), new_key in keys.items():
-            outputs.setdefault(key, []).append((position, inverted, new_key))
-        start = round(from_ns * 1000 / unit_ps)
-        stop = round(to_ns * 1000 / unit_ps)
+        files = []
+        pin_counts = []
+        for job, (scope_path, netlist, out_path) in enumerate(jobs):
+            if not variables[scope_path]:
+                fail(f"{raw_path}: no signal under {scope_path}")
+            targets = map_sources(variables[scope_path], netlist)
+            widths.update((variable[0], variable[3]) for variable in variables[scope_path])
+            pin_counts.append(sum(len(pins) for pins in targets.values()))
 
-        with open(out_path, "w") as out:
+            keys = {source: identifier(number) for number, source in enumerate(sorted(targets))}
+            for (key, position, inverted), new_key in keys.items():
+                outputs.setdefault(key, []).append((job, position, inverted, new_key))
+
+            out = open(out_path, "w")
+            files.append(out)
             out.write(f"$timescale {int(unit_ps)}ps $end\n")
             for level in scope_path.split("/"):
                 out.write(f"$scope module {level} $end\n")
@@ -217,45 +223,51 @@ def rename_dump(raw_path, out_path, netlist, scope_path, from_ns, to_ns):
             for level in scope_path.split("/"):
                 out.write("$upscope $end\n")
             out.write("$enddefinitions $end\n")
+        start = round(from_ns * 1000 / unit_ps)
+        stop = round(to_ns * 1000 / unit_ps)
 
-            # Changes up to the window's start only set the values it opens
-            # with; the first later time stamp writes them all at once.
-            current = {}
-            opened = False
-            time = None
-            for line in stream:
-                head = line[:1]
-                if head == "#":
-                    time = int(line[1:])
-                    if time > start and not opened:
-                        out.write("#0\n" + "".join(f"{bit}{key}\n" for key, bit in current.items()))
-                        opened = True
-                    if time >= stop:
-                        break
-                    if opened:
+        # Changes up to the window's start only set the values it opens
+        # with; the first later time stamp writes them all at once.
+        current = [{} for _ in jobs]
+        opened = False
+        time = None
+        for line in stream:
+            head = line[:1]
+            if head == "#":
+                time = int(line[1:])
+                if time > start and not opened:
+                    for out, values in zip(files, current):
+                        out.write("#0\n" + "".join(f"{bit}{key}\n" for key, bit in values.items()))
+                    opened = True
+                if time >= stop:
+                    break
+                if opened:
+                    for out in files:
                         out.write(f"#{time - start}\n")
-                    continue
-                if head in ("b", "B"):
-                    value, key = line[1:].split()
-                elif head and head in "01xXzZ":
-                    value, key = head, line[1:].strip()
-                else:
-                    continue
-                if key not in outputs:
-                    continue
-                value = value.lower()
-                value = value.rjust(widths[key], value[0] if value[0] in "xz" else "0")
-                for position, inverted, new_key in outputs[key]:
-                    bit = value[position]
-                    if inverted and bit in "01":
-                        bit = "1" if bit == "0" else "0"
-                    if opened and current.get(new_key) != bit:
-                        out.write(f"{bit}{new_key}\n")
-                    current[new_key] = bit
-            if time is None or time < stop:
-                fail(f"{raw_path}: the dump ends before {to_ns} ns")
+                continue
+            if head in ("b", "B"):
+                value, key = line[1:].split()
+            elif head and head in "01xXzZ":
+                value, key = head, line[1:].strip()
+            else:
+                continue
+            if key not in outputs:
+                continue
+            value = value.lower()
+            value = value.rjust(widths[key], value[0] if value[0] in "xz" else "0")
+            for job, position, inverted, new_key in outputs[key]:
+                bit = value[position]
+                if inverted and bit in "01":
+                    bit = "1" if bit == "0" else "0"
+                if opened and current[job].get(new_key) != bit:
+                    files[job].write(f"{bit}{new_key}\n")
+                current[job][new_key] = bit
+        if time is None or time < stop:
+            fail(f"{raw_path}: the dump ends before {to_ns} ns")
+        for out in files:
             out.write(f"#{stop - start}\n")
-    return sum(len(pins) for pins in targets.values())
+            out.close()
+    return pin_counts
 
 
 # ----------------------------------------------------------------------------
@@ -272,6 +284,8 @@ def simulate(arguments, workload, folder):
     from_ns, to_ns = int(window["from"]), int(window["to"])
 
     dump = os.path.join(folder, "raw.vcd")
+    if os.path.exists(dump):
+        os.remove(dump)
     traced = subprocess.run(bench + [f"+dump_file={dump}", f"+dump_from_ns={from_ns}",
                                      f"+dump_to_ns={to_ns}"],
                             capture_output=True, text=True)
@@ -280,14 +294,16 @@ def simulate(arguments, workload, folder):
         fail(f"{workload}: the dumping run failed, see {folder}/dump.log")
     if f"FIGURE steady_from_ns {from_ns}\n" not in traced.stdout:
         fail(f"{workload}: the dumping run moved its steady window")
+    if not os.path.isfile(dump) or not os.path.getsize(dump):
+        fail(f"{workload}: the dumping run left no dump at {dump}")
     return from_ns, to_ns
 
 
 # ----------------------------------------------------------------------------
 # Power analysis
 # ----------------------------------------------------------------------------
-def analyze(arguments, workload, folder, dump, sram_count):
-    script = os.path.join(folder, "power.tcl")
+def analyze(arguments, workload, folder, dump, sram_count, pins, name="power"):
+    script = os.path.join(folder, f"{name}.tcl")
     cells = f"[get_cells -hierarchical -filter \"ref_name == {arguments.sram}\"]"
     with open(script, "w") as out:
         for library in arguments.liberty:
@@ -304,10 +320,19 @@ def analyze(arguments, workload, folder, dump, sram_count):
         out.write("puts \"SRAM\"\n")
         out.write(f"report_power -digits 6 -instances {cells}\n")
     result = subprocess.run(shlex.split(arguments.analyzer) + [script], capture_output=True, text=True)
-    log = os.path.join(folder, "power.log")
+    log = os.path.join(folder, f"{name}.log")
     open(log, "w").write(result.stdout + result.stderr)
     if result.returncode != 0 or "SRAM\n" not in result.stdout:
         fail(f"{workload}: power analysis failed, see {log}")
+
+    # A cell left without a model is linked as a black box and counts zero
+    # power, and a parasitic or dump name that matches nothing is dropped.
+    unmatched = re.search(r"^.*(not found|black box).*$", result.stdout + result.stderr, re.M)
+    if unmatched:
+        fail(f"{workload}: {unmatched.group(0).strip()}")
+    read = re.search(r"^Annotated (\d+) pin activities", result.stdout, re.M)
+    if not read or int(read.group(1)) != pins:
+        fail(f"{workload}: the analysis took {read.group(1) if read else 'no'} of {pins} dumped pins, see {log}")
 
     annotation, _, rest = result.stdout.partition("ANNOTATION\n")[2].partition("DESIGN\n")
     design, _, sram = rest.partition("SRAM\n")
@@ -362,18 +387,20 @@ def main():
     # Renamed dumps
     netlist = read_netlist(arguments.netlist)
     sram_count = sum(1 for master in netlist[2].values() if master == arguments.sram)
+    pins = {}
     for workload in workloads:
         from_ns, to_ns = windows[workload]
-        pins = rename_dump(os.path.join(folders[workload], "raw.vcd"),
-                           os.path.join(folders[workload], "pins.vcd"),
-                           netlist, arguments.scope, from_ns, to_ns)
-        print(f"{workload:10} window {from_ns} to {to_ns} ns, {pins} netlist pins from the simulation")
+        pins[workload], = rename_dump(os.path.join(folders[workload], "raw.vcd"),
+                                      [(arguments.scope, netlist, os.path.join(folders[workload], "pins.vcd"))],
+                                      from_ns, to_ns)
+        print(f"{workload:10} window {from_ns} to {to_ns} ns, {pins[workload]} netlist pins from the simulation")
 
     # Power
     with concurrent.futures.ThreadPoolExecutor(len(workloads)) as pool:
         figures = dict(zip(workloads, pool.map(
             lambda workload: analyze(arguments, workload, folders[workload],
-                                     os.path.join(folders[workload], "pins.vcd"), sram_count),
+                                     os.path.join(folders[workload], "pins.vcd"), sram_count,
+                                     pins[workload]),
             workloads)))
 
     # Standard cells, without the SRAM

@@ -46,6 +46,16 @@ expect_fail top_equivalence "equivalence of argus_sf: not proved" \
   make -s eqcheck-argus_sf TOP="$scratch/top_or2" \
   -o "$scratch/top_or2/final/final.v" -o "$scratch/top_or2/synth/argus_sf.v"
 
+# Block power: a bench whose runs pass but leave no dump
+expect_fail power_block_no_dump "left no dump" \
+  python3 scripts/power_ratios_block.py --analyzer sta --out "$scratch/power_block" \
+  --bench "sh -c 'echo FIGURE steady_from_ns 100; echo FIGURE steady_to_ns 200; echo BENCH PASS' bench" \
+  --top-netlist "$build/argus_sf/final/final.v" --top-spef "$build/argus_sf/final/final.spef" \
+  --top-sdc constraints/argus_sf.func.sdc \
+  --slice-netlist "$build/sf_slice/final/final.v" --slice-spef "$build/sf_slice/final/final.spef" \
+  --slice-sdc constraints/sf_slice.func.sdc --slice-liberty "$build/sf_slice/views/sf_slice_typical.lib" \
+  --liberty "$build/lib/fakeram7_64x256.lib"
+
 # Gated flops: the slice netlist with its clock gates turned into buffers
 sed 's/ICGx\([0-9]\)/BUFx\1/g' "$build/sf_slice/final/final.v" > "$scratch/ungated.v"
 expect_fail gated_flops "below 92" \
