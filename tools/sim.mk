@@ -22,7 +22,7 @@ SEED ?= 1
 
 SIM_VERILATOR = $(SIM_DIR)/verilator/$(SIM_TOP)
 
-.PHONY: sim-build sim-run sim-all sim-poppy sim-poppy-all
+.PHONY: sim-build sim-run sim-all sim-poppy sim-poppy-all sim-four-state
 
 # ----------------------------------------------------------------------------
 # Verilator, two-state, as sign-off builds it
@@ -77,3 +77,6 @@ sim-poppy-all: $(SIM_SOURCES)
 	  printf '%-20s %s\n' $$test "$$verdict"; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
+
+# Every run in four-state simulation, under the project's own name
+sim-four-state: sim-poppy-all
