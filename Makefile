@@ -26,7 +26,7 @@ include mk/model.mk
 help:
 	@echo "make ci          what continuous integration runs"
 	@echo "make sim         every testbench run in two-state simulation"
-	@echo "make sim-poppy-all   the same runs in four-state simulation"
+	@echo "make sim-four-state  the same runs in four-state simulation"
 	@echo "make signoff     whole sign-off of the slice, then the top"
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make scan-shift-sf_slice   scan chains of the slice netlist shift as traced"
@@ -82,13 +82,18 @@ ci-scan: scan-shift-sf_slice
 # and its eight slices
 ci-power: power-ratios-block
 
+# Every testbench run in four-state simulation, the three directed runs that
+# the sign-off bench has no room for among them, with no unknown control
+# output or register read after reset
+ci-sim: sim-four-state
+
 # Each own check must fail on a bad input
 ci-own-checks: $(SLICE)/final/final.odb $(TOP)/place/placed.odb $(TOP)/final/final.v
 	bash tests/run_bad_inputs.sh
 
-.PHONY: ci-slice ci-top ci-share ci-scan ci-power ci-own-checks
+.PHONY: ci-slice ci-top ci-share ci-scan ci-power ci-sim ci-own-checks
 
-ci: ci-function-sf_slice ci-function-argus_sf ci-slice ci-top ci-share ci-scan ci-power ci-own-checks
+ci: ci-function-sf_slice ci-function-argus_sf ci-sim ci-slice ci-top ci-share ci-scan ci-power ci-own-checks
 
 # ----------------------------------------------------------------------------
 # Whole sign-off, outside CI

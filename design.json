@@ -69,10 +69,7 @@
       "+test=reset_core +seed=4",
       "+test=reset_cfg +seed=5",
       "+test=reset_both +seed=6",
-      "+test=registers +seed=7",
-      "+test=inflight_fill +seed=8",
-      "+test=response_stall +seed=9",
-      "+test=reset_cfg_after_snapshot +seed=10"
+      "+test=registers +seed=7"
     ]
   },
   "spec": "doc/plan.rst",
