@@ -132,9 +132,9 @@ reason = "held counters change only on a new snapshot request and are copied whe
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are put in after the floorplan, and the chains enter the slices, whose scan inputs the RTL ties low"
+reason = "scan flops and chains are put in after the floorplan"
 
 [[allow]]
 what   = "unread_input"
