@@ -60,10 +60,11 @@ that has not yet run is marked so.
        falling edge and misses the 5.0 ns output delay by about 0.5 ns.
      - serious
      - Lockup latches start segments, and every top chain ends in a
-       rising-edge top flop near the west pins.
-     - sign-off timing in shift mode at the slice (passed, run
-       ``sf_slice_signoff_3``); at the top and the scan shift simulation
-       not yet run
+       rising-edge top flop between the last slice and its port.
+     - sign-off timing in shift mode at both levels (passed, runs
+       ``sf_slice_signoff_4`` and ``argus_sf_signoff_2``) and the scan shift
+       simulation of both final netlists (runs ``scan_shift_1`` and
+       ``scan_shift_top_2``)
    * - R6
      - The response credit loop of S0 is 7 cycles, so 6 credits allow only
        857 lookups per 1,000 cycles.

@@ -389,8 +389,11 @@ every slice has finished its sweep, about 70 cycles later.
 A cfg reset alone returns the registers and the cfg side of both handshakes
 to their defaults and leaves traffic running. It does not clear the error
 flag or the counters. The core side follows a request toggle made by the
-cfg reset without taking a snapshot, because it sees the synchronised cfg
-reset as well, so ``core_reset_seen`` keeps its value.
+cfg reset without taking a snapshot, so ``core_reset_seen`` keeps its value.
+It sees the cfg reset through a reset synchroniser of its own in
+``clk_core``, whose output falls asynchronously with the reset. The state
+therefore reads inactive before the ``clk_cfg`` edge that resets the toggle,
+and two ``clk_core`` edges before the toggle can pass its own synchroniser.
 
 8.3 Minimum reset lengths
 -------------------------
@@ -430,7 +433,11 @@ core side's levels from edge 3 on, from a random start, and the handshake
 flops loaded from them must take their last reset value at or after edge 3.
 No ``clk_core`` cycle enters the count, for the same reason as above.
 ``rst_cfg_n`` must be low for 3 edges, and the minimum is set at 4
-``clk_cfg`` cycles.
+``clk_cfg`` cycles. The core side's copy of the cfg reset needs the toggle to
+have passed its synchroniser, two ``clk_core`` edges after the ``clk_cfg``
+edge that reset it, before the copy is released two ``clk_core`` edges after
+the reset. Four ``clk_cfg`` cycles are 56 ``clk_core`` cycles, so the
+minimum covers it.
 
 9 Test
 ======
@@ -709,8 +716,8 @@ slice and 70,000 for the top.
 Level          Planned     First count     Latest count    SRAMs   Flops
 =============  ==========  ==============  ==============  ======  ========
 ``sf_slice``   32,000      7,504           7,500           4       1,872
-``argus_sf``   35,000      17,470          18,944          0       7,214
-block          291,000     77,502          78,944          32      22,190
+``argus_sf``   35,000      17,470          18,986          0       7,216
+block          291,000     77,502          78,986          32      22,192
 =============  ==========  ==============  ==============  ======  ========
 
 The slice is a quarter of the estimate. Its merge logic is an AND-OR per bit
@@ -735,3 +742,35 @@ the stalls and bypass of section 4. It checks the data and order of every
 update and lookup. Their findings and the cases that they leave out are
 given in this section once the models have run, and each counterexample
 becomes a testbench case.
+
+15 RTL freeze
+=============
+
+The RTL is frozen at commit 597dcc5, the last change to ``rtl/``. The
+outline that it is frozen with is the one derived in section 10.1.
+
+==================  ===========================================
+Item                Value
+==================  ===========================================
+Slice core          100.008 x 121.770 um, 12,178 um2, 62.2% placed
+Die                 873.18 x 145.53 um, 127,074 um2
+Aspect ratio        6.00:1
+Channels            11.88 um north and south, 2.16 um between slices
+Centre              55.84 um wide
+==================  ===========================================
+
+The last changes before the freeze and the report or review that called for
+each are listed below.
+
+=======  ============================================================  ==============================================
+Commit   Change                                                        Reason
+=======  ============================================================  ==============================================
+822c0e4  the cfg reset's state reaches ``clk_core`` through its own    review case R13: the state shared a synchroniser
+         reset synchroniser                                            with the toggles it qualifies
+597dcc5  the response store reads zero at its unused pointer code      the top's equivalence proof stayed undecided on
+                                                                       the undefined read
+=======  ============================================================  ==============================================
+
+A later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, given in its commit.
+

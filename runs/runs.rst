@@ -26,6 +26,18 @@ top_route_2            argus_sf  GDS               0       0         0       0  
 flat_2                 block     flat timing       -114.4  \-        +7.4    \-        \-     \-       section 4
 flat_1                 block     flat timing       -111.3  \-        +7.8    \-        \-     \-       ``top_cts_1.rst``
 share_1                block     synthesis         \-      \-        \-      \-        \-     \-       section 2
+top_route_4            argus_sf  GDS               -197.1  \-        +11.6   0         16     \-       section 6
+top_route_6            argus_sf  GDS               -24.6   \-        +0.3    0         0      \-       section 6
+flat_3                 block     flat timing       -99.4   \-        \-      \-        \-     \-       section 6
+top_route_8            argus_sf  GDS               -5.0    \-        +7.7    0         0      \-       section 6
+top_route_9            argus_sf  GDS               -4.6    -4.6      +11.4   0         0      \-       section 6
+argus_sf_slack_9       argus_sf  slack only        -4.1    \-        +10.9   \-        \-     \-       section 6
+argus_sf_signoff_1     argus_sf  whole sign-off    \-      \-        \-      \-        \-     \-       section 7
+top_route_12           argus_sf  GDS               -6.4    -33.2     +10.0   0         0      \-       section 6
+flat_6                 block     flat timing       -9.9    \-        +10.0   \-        \-     \-       section 6
+sf_slice_signoff_4     sf_slice  whole sign-off    0       0         +8.4    0         0      7,948    ``excerpts/sf_slice_signoff_4.txt``
+argus_sf_signoff_2     argus_sf  whole sign-off    -10.4   \-        +9.9    \-        0      \-       ``excerpts/argus_sf_signoff_2.txt``
+power_block_2          block     power ratios      \-      \-        \-      \-        \-     \-       section 7
 =====================  ========  ================  ======  ========  ======  ========  =====  =======  ==========================
 
 Setup slack of 0 on the routed slice is the scan input's lockup latch, which
@@ -110,3 +122,138 @@ One miss remains at every corner: hold from ``u_regs.clr_req`` (``clk_cfg``)
 into its ``clk_core`` synchroniser, -200 ps at SS on 3 endpoints, where the
 two tester clocks, in phase at their ports, arrive apart at the registers.
 Every other layout check of the run passed.
+
+6 Outline, shift mode and slice views
+=====================================
+
+Runs ``top_route_4`` to ``top_route_12`` took the top from the 6.24:1 strip
+to 6:1, cleared the shift-mode miss and brought flat timing within 10 ps.
+Each was judged at the flow's final timing and by flat timing with the eight
+slices. Run ``top_route_7`` was stopped when the cause below was found, and
+``top_route_12`` repeats ``top_route_10`` from the same inputs and gave the
+same netlist.
+
+The die became 873.18 x 145.53 um, 6.00:1, in ``top_route_4``: the slices
+stand 1.08 um inside the core at each end and 2.16 um apart, and the centre
+takes the 55.84 um that is left. The floorplan check reads::
+
+    die             873.18 x 145.53 um, 6.00:1
+    check_floorplan_top: pass
+
+The shift-mode hold miss was first given to a general hold repair under the
+shift constraints, which inserted 5,990 buffers on chain paths that passed
+at its 25 ps margin, and whose delay then broke the crossings' 714 ps bound
+in function mode (-197 ps). From ``top_route_6`` on, only the three failing
+synchroniser inputs get delay buffers, 17 to 22 each, up to that margin.
+``top_route_4`` also showed the clock balance loop adding buffers to both
+sides in turn up to 640 ps of insertion, because its 8 ps bound was finer
+than one buffer's step of about 25 ps; the bound is now 13 ps.
+
+``top_route_4`` and ``top_route_5`` ended detailed routing with 16 M3
+spacing markers, two at each slice, at the edge pins. The slice's abstract merged the shapes near
+its edge into obstruction rectangles that covered the pins, so the router
+read its own wire on a pin as too close to the obstruction. The views rule
+now cuts the obstructions back by one M3 space around each edge pin, and
+every later run ended detailed routing with no marker.
+
+Flat timing in ``top_route_6`` (run ``flat_3``) read -99.4 ps from the
+slices' ``rsp_valid`` into the top's response buffers, through six hold
+buffers that the top's repair had inserted. The slice views had been timed
+without wires: the views run extracted them but never read them back, so
+the clock-to-output of ``rsp_valid`` read 204 ps at SS where the routed
+slice gives about 400. The views now read their own parasitics and time the
+slice's tree, and the views run writes the median clock arrival of the
+slice's registers (207.3 ps at SS), to which the top's tree balances. The
+scan lockup latches at the slice inputs hang on their slice's clock leaf,
+and the chain tails stand 40% of the way from their port to the last slice.
+
+The table below gives the figures of the runs that decided something, in ps
+at SS for setup and at the worst corner for hold.
+
+================  ==========================================  =========  ========  ========  =======
+Run               Change                                      Setup      Hold      Flat      Markers
+================  ==========================================  =========  ========  ========  =======
+``top_route_4``   6:1 outline, general shift-mode repair      -197.1     +11.6     \-        16
+``top_route_5``   shift repair with scan_en held              -12.6      +14.3     \-        16
+``top_route_6``   three endpoints alone, cut abstract         -24.6      +0.3      -99.4     0
+``top_route_8``   views timed on their wires                  -5.0       +7.7      -7.7      0
+``top_route_9``   latches on slice leaves, tails at 40%       -4.6       +11.4     -15.6     0
+``top_route_12``  undefined store read removed from the RTL   -6.4       +10.0     -9.9      0
+================  ==========================================  =========  ========  ========  =======
+
+``top_route_11`` delayed the clocks of ten clock gates whose enables were
+short at the tree and moved the tails to 30%; it ended at -26.9 ps with a
+flat shift-mode hold of -6.3 ps, and both changes were withdrawn. Sign-off's
+slack check on ``top_route_9`` (run ``argus_sf_slack_9``) agreed with the
+flow within 1 ps: one endpoint at -4.1 ps, ``rsp0_ready`` to the head clock
+gate of response queue 0, hold +10.9 ps.
+
+The misses left in ``top_route_12`` are three reset paths into the
+counters' clock gates (-6.4 ps at most), which are clocked about 130 ps
+ahead of their registers, and two scan tails into their ports (-4.9 ps).
+Flat timing adds the slices' own paths to the same picture (-9.9 ps at SS
+in function mode, hold +10.0 ps). Both are listed in ``signoff/pending``.
+
+7 Whole sign-off of both levels
+===============================
+
+Run ``sf_slice_signoff_4`` signed the slice off again with the RTL that is
+now frozen (``excerpts/sf_slice_signoff_4.txt``): SIGNOFF PASS, 27 checks
+passed, hold +8.4 ps, the figures within the record of
+``sf_slice_signoff_3``. The top's levels check needs this run, because the
+earlier one predates the RTL changes of this round.
+
+Run ``argus_sf_signoff_1`` was the top's first whole run. It served to find
+faults of the configuration, because the layout under it was rebuilt while
+it ran, and is no record: the power workload was named without its seed,
+the register reset's new crossing into ``clk_core`` was not listed, and
+six open rows (antenna, parasitics, corners, gate-level simulation, LVS and
+DRC) had nothing left failing under them. All were mended before the next
+run.
+
+Run ``argus_sf_signoff_2`` judged ``top_route_12`` whole, in both modes at
+every corner, and wrote the top's figures to ``runs/signoff.csv``
+(``excerpts/argus_sf_signoff_2.txt``)::
+
+    SIGNOFF FAIL argus_sf (not signed off): 23 passed; failed: ir, electrical;
+    open: equiv, rtl, crossings, slack
+
+Its misses and what is known of their causes are listed below. The ir and
+electrical rows of ``signoff/pending`` were written after the run began,
+which is why those two read FAIL rather than open.
+
+=============  ============================================================  ===================================
+Check          Miss                                                          Cause
+=============  ============================================================  ===================================
+slack          -10.4 ps, 6 endpoints, function mode at SS                    reset into early-clocked clock
+                                                                             gates, scan tails into their ports
+ir             4.17 % VDD, 4.92 % VSS at the clock root (limit 1.8 %)        sparse M5 and M6 straps under the
+                                                                             densest logic; average 1.1 %
+electrical     9 pins over 320 ps of slew, worst 417 ps                      one long net of the request ports'
+                                                                             ready logic
+crossings      858 endpoints reached by the raw core reset                   test-mode bypass folded into logic
+equiv, rtl     64 of 720 slice inputs differ                                 the slices' rewired scan inputs,
+                                                                             which the configuration can't list
+=============  ============================================================  ===================================
+
+Everything else passed, including the testbench, mutants and coverage, the
+gate-level runs, LVS, DRC, routing, clocks, power (89.0 mW at 1.25 times
+full load, an estimate) and the levels check against the slice's run.
+
+Outside the sign-off command, the top's final netlist was proved equal to
+its RTL with scan held off (run ``eqcheck_top_1``, EQUIVALENT; the proof
+ties the slices' scan inputs low in a copy of the netlist). Run
+``scan_shift_top_2`` shifted through the eight top chains of the final
+netlist, 2,775 flops each, as traced. Run ``power_block_2`` measured the
+routed top and its eight slices with each workload's activity, with 67.6 %
+of the top's pins and 66.0 % of each slice's annotated; the SRAMs are
+counted apart (48.4 mW at full load):
+
+===========  ==============  ==============  ==============  ==========
+Workload     Top cells mW    Slice cells mW  Block cells mW  Of full
+===========  ==============  ==============  ==============  ==========
+full_load    20.05           32.41           52.46           100 %
+idle         4.23            1.62            5.84            11.1 %
+quarter      5.39            2.35            7.73            14.7 %
+===========  ==============  ==============  ==============  ==========
+

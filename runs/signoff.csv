@@ -1,4 +1,21 @@
 name,figure,value
+argus_sf,bench_lookup_latency_cycles,8
+argus_sf,bench_requests_per_kcycle,4000
+argus_sf,bench_steady_from_ns,3165
+argus_sf,bench_steady_to_ns,5307
+argus_sf,cell_area_um2,4783.33
+argus_sf,core_area_um2,124878
+argus_sf,die_area_um2,127074
+argus_sf,excepted_endpoints,2390
+argus_sf,exceptions,13
+argus_sf,hold_slack_ns,0.00989
+argus_sf,max_delays_ns,10.714
+argus_sf,period_ns,0.714
+argus_sf,power_mw,89.0443
+argus_sf,setup_slack_ns,-0.010351
+argus_sf,synth_cells,18986
+argus_sf,timed_endpoints,31045
+argus_sf,wire_length_um,374904
 sf_slice,bench_lookup_latency_cycles,8
 sf_slice,bench_requests_per_kcycle,4000
 sf_slice,bench_steady_from_ns,3165
