@@ -240,6 +240,13 @@ Everything else passed, including the testbench, mutants and coverage, the
 gate-level runs, LVS, DRC, routing, clocks, power (89.0 mW at 1.25 times
 full load, an estimate) and the levels check against the slice's run.
 
+Run ``sim_four_state_1`` ran all fifteen testbench runs in four-state
+simulation, the three directed runs of the second plan review among them
+(``inflight_fill``, ``response_stall``, ``reset_cfg_after_snapshot``), and
+every run passed with no unknown ready, valid, response or register read.
+The sign-off bench holds twelve runs at most, so those three run there and
+in CI only.
+
 Outside the sign-off command, the top's final netlist was proved equal to
 its RTL with scan held off (run ``eqcheck_top_1``, EQUIVALENT; the proof
 ties the slices' scan inputs low in a copy of the netlist). Run
