@@ -194,7 +194,7 @@ views-sf_slice: $(SLICE_VIEWS)/sf_slice_slow.lib $(SLICE_VIEWS)/sf_slice_fast.li
 # it runs in the real folder with its inputs one level down. Scan is held
 # off and scan_out, rewired in the layout, leaves both designs.
 EQCHECK      ?= eqcheck
-SLICE_EQ     := $(SLICE)/eqcheck
+SLICE_EQ     := $(SLICE)/equivalence
 SLICE_EQ_LIB := $(foreach vt,$(SYNTH_VT),$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 SLICE_EQ_RTL := rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(RTL))
@@ -218,7 +218,10 @@ $(SLICE_EQ)/report.json: $(SLICE)/final/final.v tools/eqcheck_slice.yaml
 
 eqcheck-sf_slice: $(SLICE_EQ)/report.json
 
-.PHONY: eqcheck-sf_slice
+# The project's own name for the proof
+equivalence-sf_slice: eqcheck-sf_slice
+
+.PHONY: eqcheck-sf_slice equivalence-sf_slice
 
 # ----------------------------------------------------------------------------
 # Sign-off runs

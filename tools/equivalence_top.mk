@@ -1,5 +1,5 @@
 # ============================================================================
-# eqcheck_top.mk
+# equivalence_top.mk
 # Top equivalence, final netlist against the RTL
 # ============================================================================
 
@@ -8,7 +8,7 @@
 # boxes compared at their pins on both sides, and their own proof stands
 # apart. Scan is held off and scan_out, rewired in the layout, leaves both
 # designs. The synthesis stages guide the search.
-TOP_EQ     := $(TOP)/eqcheck
+TOP_EQ     := $(TOP)/equivalence
 TOP_EQ_LIB := $(foreach vt,$(SYNTH_VT),$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
 TOP_EQ_RTL := rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(RTL))
 
@@ -35,4 +35,7 @@ $(TOP_EQ)/report.json: $(TOP)/final/final.v $(TOP)/synth/argus_sf.v $(TOP_EQ_RTL
 
 eqcheck-argus_sf: $(TOP_EQ)/report.json
 
-.PHONY: eqcheck-argus_sf
+# The project's own name for the proof
+equivalence-argus_sf: eqcheck-argus_sf
+
+.PHONY: eqcheck-argus_sf equivalence-argus_sf
