@@ -11,7 +11,7 @@ export TMPDIR ?= /tmp
 
 include tools/flow.mk
 include tools/flow_top.mk
-include tools/eqcheck_top.mk
+include tools/equivalence_top.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/power.mk
@@ -51,7 +51,7 @@ ci-function-%:
 # lists it.
 SLICE_LAYOUT_CHECKS ?= placement,macros,grid,structure,routing,slack,electrical,clocks,constrained,sdc,exceptions
 
-ci-slice: gds-sf_slice views-sf_slice eqcheck-sf_slice check-floorplan-sf_slice signoff-early-sf_slice $(SRAM_LIB_POWER)
+ci-slice: gds-sf_slice views-sf_slice equivalence-sf_slice check-floorplan-sf_slice signoff-early-sf_slice $(SRAM_LIB_POWER)
 	$(SIGNOFF) run signoff/sf_slice.toml --only $(SLICE_LAYOUT_CHECKS) --out $(BUILD)/signoff/sf_slice.layout
 
 # ----------------------------------------------------------------------------
@@ -61,7 +61,7 @@ ci-slice: gds-sf_slice views-sf_slice eqcheck-sf_slice check-floorplan-sf_slice 
 # list holds their misses
 TOP_LAYOUT_CHECKS ?= placement,macros,grid,structure,routing,slack,electrical,clocks,constrained,sdc,exceptions
 
-ci-top: place-argus_sf check-floorplan-argus_sf signoff-early-argus_sf bumps-argus_sf gds-argus_sf eqcheck-argus_sf $(SRAM_LIB_POWER)
+ci-top: place-argus_sf check-floorplan-argus_sf signoff-early-argus_sf bumps-argus_sf gds-argus_sf equivalence-argus_sf $(SRAM_LIB_POWER)
 	$(SIGNOFF) run signoff/argus_sf.toml --only $(TOP_LAYOUT_CHECKS) --out $(BUILD)/signoff/argus_sf.layout
 	bash scripts/pending_gate.sh scan_shift_argus_sf $(MAKE) -s scan-shift-argus_sf
 	bash scripts/pending_gate.sh flat_timing $(MAKE) -s flat-timing

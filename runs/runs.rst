@@ -248,7 +248,7 @@ The sign-off bench holds twelve runs at most, so those three run there and
 in CI only.
 
 Outside the sign-off command, the top's final netlist was proved equal to
-its RTL with scan held off (run ``eqcheck_top_1``, EQUIVALENT; the proof
+its RTL with scan held off (run ``equivalence_top_1``, proved equal; the proof
 ties the slices' scan inputs low in a copy of the netlist). Run
 ``scan_shift_top_2`` shifted through the eight top chains of the final
 netlist, 2,775 flops each, as traced. Run ``power_block_2`` measured the

@@ -38,12 +38,12 @@ expect_fail top_floorplan "u_slice_3 is MX" \
 
 # Top equivalence: the first synthesized AND2 of the final netlist made an OR2
 mkdir -p "$scratch/top_or2/final"
-rm -rf "$scratch/top_or2/synth" "$scratch/top_or2/eqcheck"
+rm -rf "$scratch/top_or2/synth" "$scratch/top_or2/equivalence"
 cp -r "$build/argus_sf/synth" "$scratch/top_or2/synth"
 perl -pe '$n += s/^ AND2x2_ASAP7_75t_R (_\d+_) / OR2x2_ASAP7_75t_R $1 / if !$n' \
   "$build/argus_sf/final/final.v" > "$scratch/top_or2/final/final.v"
 expect_fail top_equivalence "equivalence of argus_sf: not proved" \
-  make -s eqcheck-argus_sf TOP="$scratch/top_or2" \
+  make -s equivalence-argus_sf TOP="$scratch/top_or2" \
   -o "$scratch/top_or2/final/final.v" -o "$scratch/top_or2/synth/argus_sf.v"
 
 # Block power: a bench whose runs pass but leave no dump
