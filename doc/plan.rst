@@ -484,7 +484,9 @@ The testbench drives the four request ports, the response ports and the
 register port, and checks every response against the reference model. Every
 run ends with a credit check, in which each port, with its responses held,
 must take exactly the requests that its path to one slice can hold. The runs
-and their seeds are listed below.
+and their seeds are listed below. The sign-off bench takes the first twelve,
+because it holds twelve at most, and CI runs all fifteen in four-state
+simulation.
 
 ============================  ====  ===================================================================
 Run                           Seed  Content
