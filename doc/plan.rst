@@ -710,22 +710,28 @@ static IR              top 1.8%, slice 0.6% at full load                sign-off
 
 The cells of each level were counted at the first synthesis at full size,
 with ``BUCKETS`` at 16, and again at the latest synthesis. The counts are
-listed below with the plan's estimates. The sign-off size check allows 1.5
-times the count set for each level in its sign-off limits, 64,000 for the
-slice and 70,000 for the top.
+listed below with the planned sizes. The requirements' first estimates, 32,000
+cells for the slice and 35,000 for the top, had assumed tens of cells per bit
+in the merge logic. The planned sizes are corrected to the measured counts,
+7,500 and 19,000 cells, and the sign-off limits set each level's count at
+twice that, 15,000 for the slice and 38,000 for the top, so that a netlist
+that grows is caught. The sign-off size check allows 1.5 times that count.
+The sign-off limits also hold each level's die area to the outline of the
+RTL freeze (section 15): at most 12,200 um2 for the slice and 127,100 um2
+for the top. The outline does not grow during closure.
 
 =============  ==========  ==============  ==============  ======  ========
 Level          Planned     First count     Latest count    SRAMs   Flops
 =============  ==========  ==============  ==============  ======  ========
-``sf_slice``   32,000      7,504           7,500           4       1,872
-``argus_sf``   35,000      17,470          18,986          0       7,216
-block          291,000     77,502          78,986          32      22,192
+``sf_slice``   7,500       7,504           7,500           4       1,872
+``argus_sf``   19,000      17,470          18,986          0       7,216
+block          79,000      77,502          78,986          32      22,192
 =============  ==========  ==============  ==============  ======  ========
 
-The slice is a quarter of the estimate. Its merge logic is an AND-OR per bit
-behind a two-way forward select, a few cells per bit where the estimate had
-assumed tens, and the queues and registers are as planned. The planned size
-of the block is therefore about 79,000 cells and 32 SRAMs. ``BUCKETS`` stays
+The slice is a quarter of the first estimate. Its merge logic is an AND-OR
+per bit behind a two-way forward select, a few cells per bit where the
+estimate had assumed tens, and the queues and registers are as planned. The
+planned size of the block is therefore about 79,000 cells and 32 SRAMs. ``BUCKETS`` stays
 at 16, because nothing calls for less. Nothing was added to reach a size.
 The routed slice holds about 12,200 instances with its taps, clock tree and
 2,200 hold buffers (run ``slice_route_3``).

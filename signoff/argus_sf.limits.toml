@@ -1,7 +1,7 @@
 # argus_sf: the top level, with eight sf_slice partitions
 kind = "block"
 kit = "asap7"
-cells = 70000
+cells = 38000
 
 [limits]
 ir_drop_pct = 1.8
@@ -79,3 +79,7 @@ min = 4000
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 127100

@@ -1,7 +1,7 @@
 # sf_slice: the hardened slice partition, placed eight times
 kind = "block"
 kit = "asap7"
-cells = 64000
+cells = 15000
 
 [limits]
 ir_drop_pct = 0.6
@@ -21,3 +21,7 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+[[goal]]
+figure = "die_area_um2"
+max = 12200
