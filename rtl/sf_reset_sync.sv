@@ -23,7 +23,16 @@ module sf_reset_sync (
     end
   end
 
-  // Test mode hands reset control to the port
-  assign rst_sync_n = test_mode ? rst_async_n : stage_2;
+  // Test mode hands reset control to the port. The bypass is one kit cell,
+  // kept through synthesis, so that in function mode the raw reset reaches
+  // only the two stages: out = stage_2 | (test_mode & rst_async_n). It equals
+  // a select between the port and stage_2, because stage_2 falls with the
+  // port asynchronously.
+  AO21x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_async_n),
+    .B  (stage_2),
+    .Y  (rst_sync_n)
+  );
 
 endmodule

@@ -1,0 +1,15 @@
+// ============================================================================
+// ao21_cell_model.sv
+// Behavioural model of the kit's AND-OR cell, Y = (A1 & A2) | B
+// ============================================================================
+
+module AO21x1_ASAP7_75t_R (
+  input  logic A1,
+  input  logic A2,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = (A1 & A2) | B;
+
+endmodule
