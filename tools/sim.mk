@@ -8,7 +8,7 @@ SIM_TOP     ?= argus_sf_tb
 SIM_PERIOD  ?= 0.714
 SIM_THREADS ?= 4
 SIM_RTL     ?= rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SIM_MODELS  ?= tb/models/icg_cell_model.sv tb/models/fakeram7_64x256.sv
+SIM_MODELS  ?= tb/models/icg_cell_model.sv tb/models/ao21_cell_model.sv tb/models/fakeram7_64x256.sv
 SIM_BENCH   ?= $(shell cat tb/files.f)
 SIM_SOURCES  = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 
