@@ -76,6 +76,19 @@ module sf_counters
     end
   end
 
+  // Registered reset of the counter gates
+  // The synchronised reset crosses the die and would end at clock-gate
+  // enables, whose latches are clocked ahead of the registers behind them.
+  // A stage on the ungated clock beside the gates holds the reset one edge
+  // later, and both the gates' enable term and the counters' clear come from
+  // it, so a reset still clears the counters (one edge later, at edge 3 of
+  // plan section 8.3) and the first edge after release adds nothing.
+  logic rst_held;
+
+  always_ff @(posedge clk) begin
+    rst_held <= ~rst_n;
+  end
+
   // Counters, each clocked on its event
   logic [PORTS-1:0][31:0] lookup_count;
   logic [PORTS-1:0][31:0] update_count;
@@ -86,14 +99,14 @@ module sf_counters
 
     sf_clock_gate u_lookup_gate (
       .clk         (clk),
-      .enable      (lookup_event[p] | ~rst_n),
+      .enable      (lookup_event[p] | rst_held),
       .test_enable (scan_en),
       .gated_clk   (lookup_clk)
     );
 
     sf_clock_gate u_update_gate (
       .clk         (clk),
-      .enable      (update_event[p] | ~rst_n),
+      .enable      (update_event[p] | rst_held),
       .test_enable (scan_en),
       .gated_clk   (update_clk)
     );
@@ -102,7 +115,7 @@ module sf_counters
     logic [31:0] update_q;
 
     always_ff @(posedge lookup_clk) begin
-      if (!rst_n) begin
+      if (rst_held) begin
         lookup_q <= '0;
       end else begin
         lookup_q <= lookup_q + 32'd1;
@@ -110,7 +123,7 @@ module sf_counters
     end
 
     always_ff @(posedge update_clk) begin
-      if (!rst_n) begin
+      if (rst_held) begin
         update_q <= '0;
       end else begin
         update_q <= update_q + 32'd1;
