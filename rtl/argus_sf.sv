@@ -218,7 +218,13 @@ module argus_sf
 
   // Slices
   logic [SLICES-1:0]                  slice_init_done;
-  logic [SLICES-1:0][SCAN_CHAINS-1:0] unused_slice_scan;
+
+  // Scan links between the slices: chain k enters S0 from scan_in[k] and
+  // runs through chain k of S0 to S7 in order. The top's own segment is
+  // inserted by the layout between S7 and scan_out[k].
+  logic [SLICES:0][SCAN_CHAINS-1:0]   slice_scan;
+
+  assign slice_scan[0] = scan_in;
 
   sf_slice u_slice_0 (
     .clk_core   (clk_core),
@@ -232,8 +238,8 @@ module argus_sf
     .init_done  (slice_init_done[0]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    ('0),
-    .scan_out   (unused_slice_scan[0])
+    .scan_in    (slice_scan[0]),
+    .scan_out   (slice_scan[1])
   );
 
   sf_slice u_slice_1 (
@@ -248,8 +254,8 @@ module argus_sf
     .init_done  (slice_init_done[1]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    ('0),
-    .scan_out   (unused_slice_scan[1])
+    .scan_in    (slice_scan[1]),
+    .scan_out   (slice_scan[2])
   );
 
   sf_slice u_slice_2 (
@@ -264,8 +270,8 @@ module argus_sf
     .init_done  (slice_init_done[2]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    ('0),
-    .scan_out   (unused_slice_scan[2])
+    .scan_in    (slice_scan[2]),
+    .scan_out   (slice_scan[3])
   );
 
   sf_slice u_slice_3 (
@@ -280,8 +286,8 @@ module argus_sf
     .init_done  (slice_init_done[3]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    ('0),
-    .scan_out   (unused_slice_scan[3])
+    .scan_in    (slice_scan[3]),
+    .scan_out   (slice_scan[4])
   );
 
   sf_slice u_slice_4 (
@@ -296,8 +302,8 @@ module argus_sf
     .init_done  (slice_init_done[4]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    ('0),
-    .scan_out   (unused_slice_scan[4])
+    .scan_in    (slice_scan[4]),
+    .scan_out   (slice_scan[5])
   );
 
   sf_slice u_slice_5 (
@@ -312,8 +318,8 @@ module argus_sf
     .init_done  (slice_init_done[5]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    ('0),
-    .scan_out   (unused_slice_scan[5])
+    .scan_in    (slice_scan[5]),
+    .scan_out   (slice_scan[6])
   );
 
   sf_slice u_slice_6 (
@@ -328,8 +334,8 @@ module argus_sf
     .init_done  (slice_init_done[6]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    ('0),
-    .scan_out   (unused_slice_scan[6])
+    .scan_in    (slice_scan[6]),
+    .scan_out   (slice_scan[7])
   );
 
   sf_slice u_slice_7 (
@@ -344,8 +350,8 @@ module argus_sf
     .init_done  (slice_init_done[7]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    ('0),
-    .scan_out   (unused_slice_scan[7])
+    .scan_in    (slice_scan[7]),
+    .scan_out   (slice_scan[8])
   );
 
   // Response buffers
@@ -468,12 +474,13 @@ module argus_sf
   );
 
   // Inputs with no function
-  // The access edge needs no penable, and scan_in is stitched in the layout.
+  // The access edge needs no penable.
   logic unused_inputs;
 
-  assign unused_inputs = cfg_penable ^ (^scan_in);
+  assign unused_inputs = cfg_penable;
 
-  // Scan chains are stitched in the layout
-  assign scan_out = '0;
+  // The last slice ends each chain; the layout inserts the top's own
+  // segment ahead of the port
+  assign scan_out = slice_scan[SLICES];
 
 endmodule
