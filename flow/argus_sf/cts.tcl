@@ -45,18 +45,6 @@ foreach iterm [$port_net getITerms] {
 }
 set slice_pins [lsort -real -index 1 $slice_pins]
 
-# A slice's scan lockup latches launch on the falling edge into the slice's
-# scan inputs, half a period in function mode. They come off the tree too,
-# and hang on the slice's own leaf, so that they open with the slice's pin.
-set slice_latches [dict create]
-foreach iterm [$port_net getITerms] {
-  set name [[$iterm getInst] getName]
-  if {[regexp {^scan_lockup_slice_(\d+)_\d+$} $name -> index]} {
-    dict lappend slice_latches u_slice_$index $iterm
-    $iterm disconnect
-  }
-}
-
 set tree_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis \
   -buf_list  $clock_buffers \
@@ -108,12 +96,6 @@ foreach side {west east} first {0 4} {
       lassign [lindex $slice_pins $index] iterm x
       set leaf [clock_buffer $tap_buffer clock_slice_$index $x $leaf_y $pair_net]
       $iterm connect $leaf
-      set slice_name [[$iterm getInst] getName]
-      if {[dict exists $slice_latches $slice_name]} {
-        foreach latch [dict get $slice_latches $slice_name] {
-          $latch connect $leaf
-        }
-      }
       lappend trunk_cells clock_slice_$index
     }
   }

@@ -1,6 +1,7 @@
 # ============================================================================
 # scan_stitch.tcl
-# Top scan chains through the slices, stitched by location
+# The top's own scan segment, stitched by location between the last slice
+# and each scan_out
 # ============================================================================
 
 source [file dirname [info script]]/read_corners.tcl
@@ -121,49 +122,29 @@ proc end_clear_of_synchronisers {order} {
 }
 
 # ----------------------------------------------------------------------------
-# Tied scan pins
+# Slice links and port buffers
 # ----------------------------------------------------------------------------
-# The RTL ties every slice scan_in low and drives each scan_out buffer from a
-# tie. The slice ties go; the port buffers' tie later holds the head and tail
-# flops' data inputs low.
+# The RTL carries chain k from scan_in[k] through chain k of S0 to S7 and
+# from S7 to scan_out[k]. The links between slices stay as they are; the
+# top's own segment goes in between S7 and the port buffer of scan_out[k].
 set slices {}
 for {set index 0} {$index < $slice_count} {incr index} {
   lappend slices [$block findInst u_slice_$index]
 }
 
 set port_buffers {}
+set last_outputs {}
 for {set k 0} {$k < $scan_chains} {incr k} {
   set buffer [[[port_net "scan_out\[$k\]"] getFirstOutput] getInst]
   set iterm  [$buffer findITerm A]
-  set tie_net [$iterm getNet]
+  set net    [$iterm getNet]
+  set source [[lindex $slices end] findITerm "scan_out\[$k\]"]
+  if {$net eq "NULL" || [$source getNet] ne $net} {
+    error "scan_out\[$k\] is not driven from the last slice's scan_out\[$k\]"
+  }
   $iterm disconnect
   lappend port_buffers $buffer
-}
-
-set slice_ties {}
-foreach slice $slices {
-  for {set k 0} {$k < $scan_chains} {incr k} {
-    set iterm [$slice findITerm "scan_in\[$k\]"]
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      $iterm disconnect
-      if {$net ni $slice_ties && $net ne $tie_net} {
-        lappend slice_ties $net
-      }
-    }
-  }
-}
-
-foreach net $slice_ties {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    incr loads [$iterm isInputSignal]
-  }
-  if {$loads} continue
-  foreach iterm [$net getITerms] {
-    odb::dbInst_destroy [$iterm getInst]
-  }
-  odb::dbNet_destroy $net
+  lappend last_outputs $net
 }
 
 # ----------------------------------------------------------------------------
@@ -179,27 +160,19 @@ dict for {source items} $domain_flops {
   puts "Scan: [llength $items] flops on $source"
 }
 
-# Configuration shares go to the scan inputs from north to south, so each
-# chain starts next to its pin
-set inputs {}
-for {set k 0} {$k < $scan_chains} {incr k} {
-  lappend inputs [list $k {*}[pin_centre [$block findBTerm "scan_in\[$k\]"]]]
-}
-set inputs [lsort -real -decreasing -index 2 $inputs]
-
-set cfg_shares  [lsort -command {apply {{a b} {
-  expr {[lindex $b 0 2] < [lindex $a 0 2] ? -1 : 1}
-}}} [split_evenly [dict get $domain_flops clk_cfg] $scan_chains]]
+# Each chain's shares are cut along the die: the clk_core share by x, the
+# clk_cfg share (the register port's flops, near the west pins) likewise
+set cfg_shares  [split_evenly [dict get $domain_flops clk_cfg] $scan_chains]
 set core_shares [split_evenly [dict get $domain_flops clk_core] $scan_chains]
 
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
-# Chain k: scan_in[k], a head flop, its clk_cfg share, its clk_core share,
-# chain k of each slice west to east, and a tail flop beside scan_out[k]. A
-# lockup latch on the launching clock, open while that clock is low, starts
-# every segment behind a change of clock or level, so that a later clock on
-# the far side cannot take the new bit a cycle early.
+# Chain k: scan_in[k], chain k of each slice west to east (in the RTL), then
+# the top's clk_core share, its clk_cfg share and a tail flop beside
+# scan_out[k]. A lockup latch on the launching clock, open while that clock
+# is low, starts every segment behind a change of clock or level, so that a
+# later clock on the far side cannot take the new bit a cycle early.
 set core_clock [$block findNet clk_core]
 set scan_en    [$block findNet scan_en]
 
@@ -222,74 +195,56 @@ proc stitch {order first_net} {
   return $previous
 }
 
-foreach input $inputs cfg_share $cfg_shares core_share $core_shares {
-  lassign $input k x y
+# The tail flops' data inputs are held low by a tie of their own
+proc tie_low {name x y} {
+  global block
+  set tie [new_cell TIELOx1_ASAP7_75t_R $name $x $y]
+  set net [odb::dbNet_create $block ${name}_lo]
+  [$tie findITerm L] connect $net
+  return $net
+}
 
-  set buffer [new_cell BUFx2_ASAP7_75t_R scan_in_buffer_$k [expr {$x + 1.0}] $y]
-  [$buffer findITerm A] connect [port_net "scan_in\[$k\]"]
-  set previous [odb::dbNet_create $block scan_in_buffered_$k]
-  [$buffer findITerm Y] connect $previous
+for {set k 0} {$k < $scan_chains} {incr k} {
+  set cfg_share   [lindex $cfg_shares $k]
+  set core_share  [lindex $core_shares $k]
+  set port_buffer [lindex $port_buffers $k]
+  set previous    [lindex $last_outputs $k]
+  lassign [box_centre [$port_buffer getBBox]] port_x port_y
+  lassign [box_centre [[[lindex $slices end] findITerm "scan_out\[$k\]"] getBBox]] x y
 
-  # A head flop on clk_core takes the port first: the port's budget counts
-  # from clk_core, and into a clk_cfg flop it would meet the crossing bound,
-  # which ignores the clock tree's latency
-  set head [new_cell $scan_end_master scan_head_$k [expr {$x + 2.0}] $y]
-  [$head findITerm CLK] connect $core_clock
-  [$head findITerm D]   connect $tie_net
-  [$head findITerm SE]  connect $scan_en
-  [$head findITerm SI]  connect $previous
-  set previous [odb::dbNet_create $block scan_head_${k}_q]
-  [$head findITerm QN] connect $previous
-  set previous [lockup scan_lockup_head_$k $core_clock $previous [expr {$x + 3.0}] $y]
-
-  set cfg_order [end_clear_of_synchronisers [tour $cfg_share $x $y]]
-  set previous  [stitch $cfg_order $previous]
-  set last      [lindex $cfg_order end]
-  lassign [box_centre [$last getBBox]] x y
-  set previous  [lockup scan_lockup_cfg_$k [[$last findITerm CLK] getNet] $previous $x $y]
-
-  # The clk_core share is ordered back from the first slice, so that its
-  # last flop lies nearest to that slice
-  lassign [box_centre [[[lindex $slices 0] findITerm "scan_in\[$k\]"] getBBox]] x y
-  set core_order [end_clear_of_synchronisers [lreverse [tour $core_share $x $y]]]
+  # clk_core share, from the flop nearest the last slice onward. Its lockup
+  # latch sits at the share's first flop, so that the wire from the slice
+  # lies ahead of the latch and has the whole period in function mode.
+  set core_order [end_clear_of_synchronisers [tour $core_share $x $y]]
+  lassign [box_centre [[lindex $core_order 0] getBBox]] x y
+  set previous   [lockup scan_lockup_core_$k $core_clock $previous $x [expr {$y + 1.0}]]
   set previous   [stitch $core_order $previous]
 
-  # A latch launches on the falling edge, so in function mode its output has
-  # half a period to the next slice: it sits at that slice's scan input and
-  # the long wire lies ahead of it
-  set index 0
-  foreach slice $slices {
-    set scan_in [$slice findITerm "scan_in\[$k\]"]
-    lassign [box_centre [$scan_in getBBox]] x y
-    set previous [lockup scan_lockup_slice_${index}_$k $core_clock $previous $x [expr {$y + 1.0}]]
-    $scan_in connect $previous
-    set previous [output_net [$slice findITerm "scan_out\[$k\]"] slice_scan_out_${index}_$k]
-    incr index
-  }
+  # clk_cfg share, ordered back from the port so that its last flop lies
+  # nearest to it; its latch, on the launching clk_core, sits at its first flop
+  set cfg_order [end_clear_of_synchronisers [lreverse [tour $cfg_share $port_x $port_y]]]
+  lassign [box_centre [[lindex $cfg_order 0] getBBox]] x y
+  set previous  [lockup scan_lockup_cfg_$k $core_clock $previous $x [expr {$y + 1.0}]]
+  set previous  [stitch $cfg_order $previous]
+  set cfg_clock [[[lindex $cfg_order end] findITerm CLK] getNet]
 
-  # The tail's own latch sits beside the tail flop, as the slices' latches
-  # do at their inputs, so that the wire from the last slice lies ahead of
-  # it. Both stand 40% of the way from the port to the last slice: in
-  # function mode the last slice's output has a whole period to the tail
-  # flop, and the tail flop 357 ps to the port.
-  set port_buffer [lindex $port_buffers $k]
-  lassign [box_centre [$port_buffer getBBox]] port_x port_y
-  lassign [box_centre [[[lindex $slices end] findITerm "scan_out\[$k\]"] getBBox]] last_x last_y
-  set x [expr {$port_x + $tail_share * ($last_x - $port_x)}]
-  set y [expr {$port_y + $tail_share * ($last_y - $port_y)}]
-  set previous [lockup scan_lockup_tail_$k $core_clock $previous [expr {$x + 2.0}] $y]
-
-  set tail [new_cell $scan_end_master scan_tail_$k [expr {$x + 1.0}] $y]
+  # The chain ends in a clk_core flop beside its port, behind a latch on
+  # the launching clk_cfg, so that scan_out is launched from clk_core with
+  # the port's whole budget for a few microns of wire
+  set x [expr {$port_x + $tail_offset}]
+  set y $port_y
+  set previous [lockup scan_lockup_tail_$k $cfg_clock $previous [expr {$x + 1.0}] $y]
+  set tail [new_cell $scan_end_master scan_tail_$k $x $y]
   [$tail findITerm CLK] connect $core_clock
-  [$tail findITerm D]   connect $tie_net
+  [$tail findITerm D]   connect [tie_low scan_tail_tie_$k [expr {$x + 2.0}] $y]
   [$tail findITerm SE]  connect $scan_en
   [$tail findITerm SI]  connect $previous
   set net [odb::dbNet_create $block scan_tail_${k}_q]
   [$tail findITerm QN] connect $net
   [$port_buffer findITerm A] connect $net
 
-  puts [format "Scan: chain %d, %d clk_cfg and %d clk_core flops, %d slices, %d lockup latches" \
-    $k [llength $cfg_order] [llength $core_order] [llength $slices] [expr {3 + [llength $slices]}]]
+  puts [format "Scan: chain %d, %d slices, %d clk_core and %d clk_cfg flops, a tail flop, 3 lockup latches" \
+    $k [llength $slices] [llength $core_order] [llength $cfg_order]]
 }
 
 global_connect

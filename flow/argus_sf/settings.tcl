@@ -23,7 +23,7 @@ set thread_count  4
 set scan_chains      8
 set lockup_master    DLLx1_ASAP7_75t_R
 set scan_end_master  SDFHx1_ASAP7_75t_R
-set tail_share       0.4
+set tail_offset      3.0
 
 # ----------------------------------------------------------------------------
 # Clock tree
