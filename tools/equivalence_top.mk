@@ -12,13 +12,11 @@ TOP_EQ     := $(TOP)/equivalence
 TOP_EQ_LIB := $(foreach vt,$(SYNTH_VT),$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
 TOP_EQ_RTL := rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(RTL))
 
-# The layout drives every slice scan_in from a lockup latch where the RTL
-# ties it low. The copy of the netlist ties them low again, because with
-# scan_en held at 0 the slice reads no scan_in, as its own proof shows. The
-# chains themselves are checked by the shift simulation.
+# The RTL carries the links between the slices, so their scan_in pins are
+# compared as they are. The chains themselves are checked by the shift
+# simulation.
 TOP_EQ_NETLIST := s/,\s*scan_out\);/);/; \
-                  s/output \[7:0\] scan_out;/wire [7:0] scan_out;/; \
-                  s/\.scan_in\(\{[^}]*\}\)/.scan_in(8\x27b0)/g
+                  s/output \[7:0\] scan_out;/wire [7:0] scan_out;/
 
 $(TOP_EQ)/report.json: $(TOP)/final/final.v $(TOP)/synth/argus_sf.v $(TOP_EQ_RTL) tools/eqcheck_top.yaml
 	@mkdir -p $(TOP_EQ)/inputs
