@@ -84,14 +84,8 @@ input_ns  = [0.0, 5.0]
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-
-# In shift the reset ports drive every reset directly through the test
-# bypass of sf_reset_sync, and both clocks come from the tester in phase.
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_cfg_n"]
-modes  = ["shift"]
-reason = "test_mode hands the resets to the ports, held static while shifting"
+# Shift mode only shifts the chains and is not searched, so every entry is
+# for function mode
 
 [[crossing]]
 scheme = "reset"
@@ -132,9 +126,9 @@ reason = "held counters change only on a new snapshot request and are copied whe
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are put in after the floorplan"
+reason = "the RTL links the slices' chains; the layout inserts the top's own scan segment between the last slice and scan_out"
 
 [[allow]]
 what   = "unread_input"

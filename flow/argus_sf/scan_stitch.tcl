@@ -132,19 +132,40 @@ for {set index 0} {$index < $slice_count} {incr index} {
   lappend slices [$block findInst u_slice_$index]
 }
 
+# Placement buffered the long link from S7 to the west port; those buffers
+# and inverters go, and each slice output starts a net of its own
 set port_buffers {}
 set last_outputs {}
 for {set k 0} {$k < $scan_chains} {incr k} {
-  set buffer [[[port_net "scan_out\[$k\]"] getFirstOutput] getInst]
-  set iterm  [$buffer findITerm A]
-  set net    [$iterm getNet]
-  set source [[lindex $slices end] findITerm "scan_out\[$k\]"]
-  if {$net eq "NULL" || [$source getNet] ne $net} {
-    error "scan_out\[$k\] is not driven from the last slice's scan_out\[$k\]"
-  }
+  set slice_pin   [[lindex $slices end] findITerm "scan_out\[$k\]"]
+  set port_buffer [[[port_net "scan_out\[$k\]"] getFirstOutput] getInst]
+  set iterm       [$port_buffer findITerm A]
+  set net         [$iterm getNet]
   $iterm disconnect
-  lappend port_buffers $buffer
-  lappend last_outputs $net
+  while {$net ne "NULL"} {
+    if {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]]} {
+      error "the link to scan_out\[$k\] branches at net [$net getName]"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "the link to scan_out\[$k\] has no driver at net [$net getName]"
+    }
+    if {$driver eq $slice_pin} {
+      $slice_pin disconnect
+      odb::dbNet_destroy $net
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {INV*} [[$inst getMaster] getName]]} {
+      error "the link to scan_out\[$k\] passes [$inst getName]"
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+  lappend port_buffers $port_buffer
+  lappend last_outputs [output_net $slice_pin slice_scan_out_$k]
 }
 
 # ----------------------------------------------------------------------------
