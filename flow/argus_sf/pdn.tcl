@@ -13,10 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bump columns
 # ----------------------------------------------------------------------------
 
-# Each 16 um bump covers one VDD and one VSS strap on M9, 8 um apart, so that
-# the checkerboard of bumps finds its own net under every pad. The columns
-# are centred on the die, as bumps.tcl places them, and the pair sits 4 um
-# either side of each column.
+# M9 and M8 are thin in this kit (0.4 ohm a square) and may be at most 2 um
+# wide, so the mesh is made of many narrow straps: a VDD and VSS pair every
+# 12.5 um on M9 and every 7.2 um on M8. Each 16 um bump then covers a strap of
+# each net, with the pair starting 4 um west of the bump column. The columns
+# are centred on the die, as bumps.tcl places them.
 set bump_pitch   50.0
 set bump_size    16.0
 set die          [[ord::get_db_block] getDieArea]
@@ -27,9 +28,9 @@ set core_west    [expr {[$core xMin] / double($dbu)}]
 set columns      [expr {int(($die_width - $bump_size) / $bump_pitch) + 1}]
 set first_column [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 
-set m9_width   1.600
-set m9_spacing [expr {8.0 - $m9_width}]
-set m9_pitch   [expr {$bump_pitch / 2}]
+set m9_width   1.800
+set m9_spacing 1.200
+set m9_pitch   [expr {$bump_pitch / 4}]
 set m9_offset  [expr {fmod($first_column - 4.0 - $core_west, $m9_pitch)}]
 
 # ----------------------------------------------------------------------------
@@ -40,10 +41,12 @@ define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.80 -offset 2.00
-add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 10.80 -offset 1.20
+# The centre and channels hold the top's logic and clock tree at about three
+# times the slices' power density, so M5 and M6 run at half the kit's pitch
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 2.00
+add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 5.40 -offset 1.20
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.80 -offset 5.00
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.00
+add_pdn_stripe -grid core -layer M8 -width 1.800 -spacing 1.200 -pitch 7.20 -offset 1.00
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset \
   -extend_to_boundary
 
