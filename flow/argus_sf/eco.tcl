@@ -27,6 +27,11 @@ report_tns -min -digits 1
 if {![info exists ::env(ECO_REPAIR)]} {
   error "ECO_REPAIR names no repair command"
 }
+
+# The last few picoseconds may take SLVT cells, as the plan allows for
+# measured critical paths
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 eval $::env(ECO_REPAIR)
 
 # ----------------------------------------------------------------------------

@@ -26,7 +26,7 @@ options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.lef_files = (
     [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
-    + sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_[LR]_1x_220121a.lef")))
+    + [os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("L", "R", "SL")]
     + [os.path.abspath(slice_lef)]
 )
 lefdef.macro_resolution_mode = 1
@@ -40,7 +40,7 @@ top = layout.top_cell()
 # Cell layouts
 # ----------------------------------------------------------------------------
 cells = db.Layout()
-for path in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_[LR]_220121a.gds"))):
+for path in [os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % vt) for vt in ("L", "R", "SL")]:
     cells.read(path)
 
 missing = []

@@ -59,3 +59,6 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# SLVT is kept for the last repair on the routed database
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]

@@ -7,8 +7,8 @@
 # Libraries
 # ----------------------------------------------------------------------------
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
-set vt_list       {R L}
-set vt_names      {R RVT L LVT}
+set vt_list       {R L SL}
+set vt_names      {R RVT L LVT SL SLVT}
 set slice_master  sf_slice
 set slice_count   8
 
