@@ -9,7 +9,7 @@
 # apart. Scan is held off and scan_out, rewired in the layout, leaves both
 # designs. The synthesis stages guide the search.
 TOP_EQ     := $(TOP)/equivalence
-TOP_EQ_LIB := $(foreach vt,$(SYNTH_VT),$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
+TOP_EQ_LIB := $(foreach vt,$(SYNTH_VT) SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
 TOP_EQ_RTL := rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(RTL))
 
 # The RTL carries the links between the slices, so their scan_in pins are
