@@ -39,8 +39,10 @@ foreach {iterm net} $sram_clocks {
 }
 
 # Each SRAM's own gate is moved up the register tree and beside the SRAM
-# clock pin, so that the SRAM clocks about with the registers; from a leaf
-# it clocked over 100 ps late, against 50 ps of hold on 1,056 inputs.
+# clock pin. The SRAM needs 50 ps of hold on its 1,056 inputs, more than a
+# register's clock-to-output at FF, so it is clocked ahead of the registers
+# that drive it. Two levels up it clocked 20 ps behind them at FF, and its
+# inputs took 3,900 hold buffers.
 set dbu [$block getDbUnitsPerMicron]
 foreach {iterm net} $sram_clocks {
   set gate [[$net getFirstOutput] getInst]

@@ -67,7 +67,9 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set clock_root_buffer   BUFx12f_ASAP7_75t_L
 set clock_wire_layer    M5
 set sram_gate_master    ICGx4_ASAP7_75t_R
-set sram_gate_levels_up 2
+# Four levels up from the leaf is the root gate's output, beside the
+# write-data register's own gate
+set sram_gate_levels_up 4
 set hold_margin         10
 
 # ----------------------------------------------------------------------------
