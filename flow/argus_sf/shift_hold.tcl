@@ -42,6 +42,14 @@ foreach pin $endpoints {
   incr index
 }
 
+# Function-mode repairs see only a bounded wire here and removed these
+# buffers to gain setup elsewhere, so the buffers are kept from them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match shift_hold_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 detailed_placement
 check_placement -verbose
 
