@@ -50,15 +50,6 @@ module argus_sf_tb;
   logic                   rst_core_n = 1'b1;
   logic                   rst_cfg_n  = 1'b1;
 
-  // Both resets fall just after time 0, so the synchronisers see an assertion
-  // edge from any start state; a level held from time 0 would clear them only
-  // at their first clock edge.
-  initial begin
-    #(1ps);
-    rst_core_n = 1'b0;
-    rst_cfg_n  = 1'b0;
-  end
-
   logic                   req_valid [PORTS] = '{default: 1'b0};
   logic [REQ_BITS-1:0]    req_data  [PORTS] = '{default: '0};
   logic                   req_ready [PORTS];
@@ -193,12 +184,13 @@ module argus_sf_tb;
   int             served_slices [PORTS][$];
 
   // Core reset sequencing
-  int             core_reset_request = 0;
-  int             core_reset_left    = CORE_RESET_CYCLES;
+  bit             core_reset_request = 1'b0;
+  int             core_reset_left    = 0;
   longint         core_reset_cycle   = 0;
   longint         core_release_cycle = 0;
   bit             awaiting_ready     = 1'b1;
   int             ready_latency      = 0;
+  longint         last_accept_cycle  = -1;
 
   // Broadcast expectation, with a window in which either probe is allowed
   bit             broadcast_on    = 1'b0;
@@ -239,6 +231,12 @@ module argus_sf_tb;
   // ==========================================================================
 
   function automatic void finish_bench();
+    foreach (core_pulses[edges]) begin
+      $display("resets: %0d of rst_core_n over %0d clk_core edges", core_pulses[edges], edges);
+    end
+    foreach (cfg_pulses[edges]) begin
+      $display("resets: %0d of rst_cfg_n over %0d clk_cfg edges", cfg_pulses[edges], edges);
+    end
     $display("summary: test %s, %0d cycles, %0d requests, %0d responses, %0d errors",
              test_name, cycle,
              accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3],
@@ -428,6 +426,7 @@ module argus_sf_tb;
       update_holders(request);
     end
     accepted_total[port]++;
+    last_accept_cycle = cycle;
     if (request_op(request) != OP_LOOKUP) begin
       return;
     end
@@ -556,10 +555,10 @@ module argus_sf_tb;
       finish_bench();
     end
 
-    // Release
-    if (!rst_core_n) begin
+    // Release, unless the reset is timed by its own task
+    if (!rst_core_n && core_reset_left > 0) begin
       core_reset_left--;
-      if (core_reset_left <= 0) begin
+      if (core_reset_left == 0) begin
         rst_core_n         = 1'b1;
         core_release_cycle = cycle;
       end
@@ -569,10 +568,10 @@ module argus_sf_tb;
     serve_responses();
 
     // A response taken at the edge that meets the assertion is still checked
-    if (rst_core_n && core_reset_request > 0) begin
+    if (rst_core_n && core_reset_request) begin
       rst_core_n         = 1'b0;
-      core_reset_left    = core_reset_request;
-      core_reset_request = 0;
+      core_reset_left    = CORE_RESET_CYCLES;
+      core_reset_request = 1'b0;
       core_reset_cycle   = cycle;
       awaiting_ready     = 1'b1;
       flush_after_core_reset();
@@ -705,6 +704,75 @@ module argus_sf_tb;
   endfunction
 
   // ==========================================================================
+  // Reset lengths
+  // ==========================================================================
+
+  // Every reset, the first one included, must last exactly its minimum length.
+  // Edges are only counted for the summary, because a register reset at a
+  // random phase can meet a clk_cfg edge in the same time step.
+  realtime core_fell   = 0.0;
+  realtime cfg_fell    = 0.0;
+  bit      core_low    = 1'b0;
+  bit      cfg_low     = 1'b0;
+  int      core_edges  = 0;
+  int      cfg_edges   = 0;
+  int      core_pulses [int];
+  int      cfg_pulses  [int];
+
+  // Lengths agree to within half of the 1 ps time step
+  function automatic void check_reset_length(string name, realtime length, realtime expected);
+    if (length < expected - 0.0005 || length > expected + 0.0005) begin
+      fail($sformatf("%s low for %.3f ns, expected %.3f ns", name, length, expected));
+    end
+  endfunction
+
+  always @(negedge rst_core_n) begin
+    core_fell  = $realtime;
+    core_low   = 1'b1;
+    core_edges = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (core_low) begin
+      core_edges++;
+    end
+  end
+
+  always @(posedge rst_core_n) begin
+    if (core_low) begin
+      check_reset_length("rst_core_n", $realtime - core_fell, CORE_RESET_CYCLES * period_ns);
+      if (!core_pulses.exists(core_edges)) begin
+        core_pulses[core_edges] = 0;
+      end
+      core_pulses[core_edges]++;
+      core_low = 1'b0;
+    end
+  end
+
+  always @(negedge rst_cfg_n) begin
+    cfg_fell  = $realtime;
+    cfg_low   = 1'b1;
+    cfg_edges = 0;
+  end
+
+  always @(posedge clk_cfg) begin
+    if (cfg_low) begin
+      cfg_edges++;
+    end
+  end
+
+  always @(posedge rst_cfg_n) begin
+    if (cfg_low) begin
+      check_reset_length("rst_cfg_n", $realtime - cfg_fell, CFG_RESET_CYCLES * CFG_PERIOD_NS);
+      if (!cfg_pulses.exists(cfg_edges)) begin
+        cfg_pulses[cfg_edges] = 0;
+      end
+      cfg_pulses[cfg_edges]++;
+      cfg_low = 1'b0;
+    end
+  end
+
+  // ==========================================================================
   // Test sequencing helpers
   // ==========================================================================
 
@@ -760,16 +828,75 @@ module argus_sf_tb;
     end
   endtask
 
-  task automatic core_reset(int length = CORE_RESET_CYCLES);
-    core_reset_request = length;
+  // Core reset from the next falling edge of clk_core
+  task automatic core_reset();
+    core_reset_request = 1'b1;
     cycles(1);
-    while (rst_core_n !== 1'b1 || core_reset_request != 0) begin
+    while (rst_core_n !== 1'b1 || core_reset_request) begin
       cycles(1);
     end
   endtask
 
+  // Cycle whose rising edge comes next, as the driver counts them
+  function automatic longint next_edge_cycle();
+    return clk_core ? cycle + 1 : cycle;
+  endfunction
+
+  // Holds rst_core_n low for exactly CORE_RESET_CYCLES periods from a point
+  // between two edges of clk_core. The release is not on a falling edge, so it
+  // is timed here and not counted by the driver.
+  task automatic timed_core_reset();
+    rst_core_n       = 1'b0;
+    core_reset_left  = 0;
+    core_reset_cycle = next_edge_cycle();
+    awaiting_ready   = 1'b1;
+    flush_after_core_reset();
+
+    #(1ns * CORE_RESET_CYCLES * period_ns);
+    core_release_cycle = next_edge_cycle();
+    rst_core_n         = 1'b1;
+  endtask
+
   // Asserts rst_core_n a quarter period after a rising edge, with every port
   // idle and ready. The first edge after it may still present a response.
+  // Both resets together, each at its minimum length. The core reset is the
+  // shorter, so both fall at once and the core reset is released first. No
+  // fork here: the sign-off build splits it from its join.
+  task automatic power_up_resets();
+    real core_ns;
+    real cfg_ns;
+
+    core_ns = CORE_RESET_CYCLES * period_ns;
+    cfg_ns  = CFG_RESET_CYCLES * CFG_PERIOD_NS;
+    if (core_ns + 1.0 >= cfg_ns) begin
+      fail("the core reset must be shorter than the register reset");
+    end
+
+    rst_core_n       = 1'b0;
+    core_reset_left  = 0;
+    core_reset_cycle = next_edge_cycle();
+    awaiting_ready   = 1'b1;
+    flush_after_core_reset();
+    broadcast_from   = cycle;
+    broadcast_until  = WINDOW_OPEN;
+    broadcast_on     = 1'b0;
+    rst_cfg_n        = 1'b0;
+
+    #(1ns);
+    if (cfg_pready !== 1'b0) begin
+      fail("cfg_pready still 1 after rst_cfg_n fell");
+    end
+    #(1ns * (core_ns - 1.0));
+    core_release_cycle = next_edge_cycle();
+    rst_core_n         = 1'b1;
+
+    #(1ns * (cfg_ns - core_ns));
+    broadcast_until = cycle;
+    rst_cfg_n       = 1'b1;
+    cfg_strict      = 1'b0;
+    cfg_aligned     = 1'b0;
+  endtask
+
   task automatic core_reset_between_edges();
     wait_ready();
     @(posedge clk_core);
@@ -780,22 +907,18 @@ module argus_sf_tb;
       end
     end
 
-    rst_core_n       = 1'b0;
-    core_reset_left  = CORE_RESET_CYCLES + 1;
-    core_reset_cycle = cycle + 1;
-    awaiting_ready   = 1'b1;
-    flush_after_core_reset();
-
-    #(0.125ns * period_ns);
-    foreach (req_ready[p]) begin
-      if (req_ready[p] !== 1'b0) begin
-        fail($sformatf("port %0d: ready still 1 an eighth of a cycle after rst_core_n fell%s",
-                       p, test_mode ? " in test mode" : ""));
+    fork
+      timed_core_reset();
+      begin
+        #(0.125ns * period_ns);
+        foreach (req_ready[p]) begin
+          if (req_ready[p] !== 1'b0) begin
+            fail($sformatf("port %0d: ready still 1 an eighth of a cycle after rst_core_n fell%s",
+                           p, test_mode ? " in test mode" : ""));
+          end
+        end
       end
-    end
-    while (rst_core_n !== 1'b1) begin
-      cycles(1);
-    end
+    join
   endtask
 
   // ==========================================================================
@@ -894,17 +1017,12 @@ module argus_sf_tb;
     broadcast_until = cfg_done_cycle;
   endtask
 
-  // Register reset from a falling edge of clk_cfg
-  task automatic cfg_reset(bit immediate = 1'b0);
-    if (!immediate && !cfg_aligned) begin
+  // Register reset from a falling edge of clk_cfg to the falling edge
+  // CFG_RESET_CYCLES periods later, where the next transfer can start at once
+  task automatic cfg_reset();
+    if (!cfg_aligned) begin
       @(negedge clk_cfg);
     end
-    hold_cfg_reset();
-  endtask
-
-  // Asserts rst_cfg_n over CFG_RESET_CYCLES rising edges of clk_cfg and
-  // releases it at a falling edge, where the next transfer can start at once.
-  task automatic hold_cfg_reset();
     broadcast_from  = cycle;
     broadcast_until = WINDOW_OPEN;
     broadcast_on    = 1'b0;
@@ -922,6 +1040,23 @@ module argus_sf_tb;
     rst_cfg_n   = 1'b1;
     cfg_strict  = 1'b0;
     cfg_aligned = 1'b1;
+  endtask
+
+  // Register reset at its minimum length, from any point in time
+  task automatic timed_cfg_reset();
+    broadcast_from  = cycle;
+    broadcast_until = WINDOW_OPEN;
+    broadcast_on    = 1'b0;
+    rst_cfg_n       = 1'b0;
+    #(1ns);
+    if (cfg_pready !== 1'b0) begin
+      fail("cfg_pready still 1 after rst_cfg_n fell");
+    end
+    #(1ns * (CFG_RESET_CYCLES * CFG_PERIOD_NS - 1.0));
+    broadcast_until = cycle;
+    rst_cfg_n       = 1'b1;
+    cfg_strict      = 1'b0;
+    cfg_aligned     = 1'b0;
   endtask
 
   // Asserts rst_cfg_n a quarter period into the access cycle of a read, while
@@ -943,23 +1078,14 @@ module argus_sf_tb;
     end
     cfg_psel    = 1'b0;
     cfg_penable = 1'b0;
-
-    fork
-      hold_cfg_reset();
-      begin
-        #(1ns);
-        if (cfg_pready !== 1'b0) begin
-          fail("cfg_pready still 1 after rst_cfg_n fell");
-        end
-      end
-    join
+    timed_cfg_reset();
   endtask
 
   // Both resets at their minimum lengths, asserted within one clk_core cycle
   task automatic both_resets();
     fork
       core_reset();
-      cfg_reset(1'b1);
+      timed_cfg_reset();
     join
   endtask
 
@@ -1641,21 +1767,34 @@ module argus_sf_tb;
         begin
           logic [31:0] data;
           cycles(100 + pick(100));
-          core_reset_request = CORE_RESET_CYCLES;
+          core_reset_request = 1'b1;
           reg_read(REG_STATUS, data);
           expect_reg(REG_ID, {ID_CODE, ID_VERSION, 8'(BUCKETS)}, "ID in a core reset");
         end
       join
       stop_generators();
+      drain();
+      take_snapshot();
+      check_counters(PORTS, "counts after a core reset in traffic");
     end
 
-    // Core reset under full load
+    // Core reset under full load. The counts must start from 0 at the
+    // release, so the edges on either side of the reset must accept requests.
     foreach (generator[p]) begin
       generator[p]    = GEN_STREAM;
       ready_policy[p] = READY_HIGH;
     end
     cycles(150);
     core_reset();
+    if (last_accept_cycle != core_reset_cycle - 1) begin
+      fail($sformatf("full load: last request before the core reset accepted at %0d, reset at %0d",
+                     last_accept_cycle, core_reset_cycle));
+    end
+    wait_ready();
+    if (last_accept_cycle != core_release_cycle + ready_latency) begin
+      fail($sformatf("full load: no request accepted as ready rose %0d cycles after release",
+                     ready_latency));
+    end
     cycles(200);
     stop_generators();
     drain();
@@ -2051,22 +2190,6 @@ module argus_sf_tb;
     stall_round(6, 1500);
   endtask
 
-  // Register reset alone at its minimum length, from any point in time
-  task automatic timed_cfg_reset();
-    broadcast_from  = cycle;
-    broadcast_until = WINDOW_OPEN;
-    broadcast_on    = 1'b0;
-    rst_cfg_n       = 1'b0;
-    #(1ns);
-    if (cfg_pready !== 1'b0) begin
-      fail("cfg_pready still 1 after rst_cfg_n fell");
-    end
-    #(1ns * (CFG_RESET_CYCLES * CFG_PERIOD_NS - 1.0));
-    broadcast_until = cycle;
-    rst_cfg_n       = 1'b1;
-    cfg_strict      = 1'b0;
-  endtask
-
   // An odd number of snapshots leaves both toggles at 1, and a core reset
   // alone sets core_reset_seen. A register reset alone then returns the
   // request toggle to 0 at an offset into the sequence and a phase of each
@@ -2253,8 +2376,12 @@ module argus_sf_tb;
       end
     endcase
 
-    // Both resets from the power-up state, at their minimum lengths
-    cfg_reset(1'b1);
+    // Both resets from the power-up state, at their minimum lengths. They fall
+    // just after time 0, so the synchronisers see an assertion edge from any
+    // start state; a level held from time 0 would clear them only at their
+    // first clock edge.
+    #(1ps);
+    power_up_resets();
     wait_ready();
     cycles(10);
 
