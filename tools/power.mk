@@ -8,7 +8,7 @@ POWER_TOP      := power_top
 POWER_WRAPPER  := $(POWER_DIR)/$(POWER_TOP).sv
 POWER_BENCH    := $(POWER_DIR)/verilator/$(POWER_TOP)
 
-.PHONY: power-ratios power-ratios-block
+.PHONY: power-ratios power-ratios-block activity
 
 # ----------------------------------------------------------------------------
 # Dumping top
@@ -61,13 +61,13 @@ $(POWER_BENCH): $(SIM_SOURCES) tb/files.f $(POWER_WRAPPER)
 # ----------------------------------------------------------------------------
 # Ratios
 # ----------------------------------------------------------------------------
-POWER_ANALYZER ?= sta -no_init -no_splash -exit
-POWER_SCOPE    ?= argus_sf_tb/dut/u_slice_0
-POWER_SEED     ?= 1
-POWER_VT       ?= RVT LVT SLVT
-POWER_KIT_LIB  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-POWER_LIBERTY  := $(foreach vt,$(POWER_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(sort $(wildcard $(POWER_KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))) \
-                  $(SRAM_LIB_POWER)
+POWER_ANALYZER     ?= sta -no_init -no_splash -exit
+POWER_SCOPE        ?= argus_sf_tb/dut/u_slice_0
+POWER_SEED         ?= 1
+POWER_VT           ?= RVT LVT SLVT
+POWER_KIT_LIB      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+POWER_CELL_LIBERTY := $(foreach vt,$(POWER_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(sort $(wildcard $(POWER_KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))))
+POWER_LIBERTY      := $(POWER_CELL_LIBERTY) $(SRAM_LIB_POWER)
 
 power-ratios: $(POWER_BENCH) $(SLICE)/final/final.odb $(SRAM_LIB_POWER)
 	python3 scripts/power_ratios.py --bench $(POWER_BENCH) --analyzer "$(POWER_ANALYZER)" \
@@ -76,17 +76,43 @@ power-ratios: $(POWER_BENCH) $(SLICE)/final/final.odb $(SRAM_LIB_POWER)
 	  --period-ns $(SIM_PERIOD) --out $(POWER_DIR)
 
 # ----------------------------------------------------------------------------
+# Gate-level activity of the workloads
+# ----------------------------------------------------------------------------
+# Poppy runs the testbench on the routed top with the routed slice in all
+# eight places, cell models made from the kit's TT Liberty. Each workload
+# runs once for its steady window and once dumping the block over it.
+ACTIVITY_DIR     ?= $(BUILD)/activity
+ACTIVITY_CORES   ?= 0-3
+ACTIVITY_THREADS ?= 4
+ACTIVITY_FILES   := $(addprefix $(ACTIVITY_DIR)/,full_load.vcd idle.vcd quarter.vcd activity.json)
+ACTIVITY_MODELS  := tb/models/icg_cell_model.sv tb/models/ao21_cell_model.sv
+ACTIVITY_SRAM    := tb/models/fakeram7_64x256.sv
+ACTIVITY_SIM      = poppy sim -f {sources} --top $(POWER_TOP) --seed $(POWER_SEED) --threads $(ACTIVITY_THREADS) \
+                    --timescale 1ns/1ps
+
+$(ACTIVITY_FILES) &: $(TOP)/final/final.v $(SLICE)/final/final.v $(ACTIVITY_MODELS) $(ACTIVITY_SRAM) \
+                     rtl/sf_pkg.sv $(SIM_BENCH) $(POWER_WRAPPER) scripts/gate_activity.py scripts/liberty_models.py
+	taskset -c $(ACTIVITY_CORES) python3 scripts/gate_activity.py --out $(ACTIVITY_DIR) \
+	  --top-netlist $(TOP)/final/final.v --slice-netlist $(SLICE)/final/final.v \
+	  --liberty $(POWER_CELL_LIBERTY) $(addprefix --model ,$(ACTIVITY_MODELS)) --sram-model $(ACTIVITY_SRAM) \
+	  --sources rtl/sf_pkg.sv $(SIM_BENCH) $(POWER_WRAPPER) --simulator "$(ACTIVITY_SIM)" \
+	  --seed $(POWER_SEED) --period-ns $(SIM_PERIOD) --scope $(POWER_TOP)/argus_sf_tb/dut --target "make activity"
+
+activity: $(ACTIVITY_FILES)
+
+# ----------------------------------------------------------------------------
 # Ratios of the whole block
 # ----------------------------------------------------------------------------
 # The top links the slice by its typical view; each slice instance is then
 # run on its own routed netlist with its own activity.
-POWER_BLOCK_SCOPE ?= argus_sf_tb/dut
-POWER_JOBS        ?= 3
-POWER_SLICE_VIEW  := $(SLICE)/views/sf_slice_typical.lib
+POWER_JOBS          ?= 4
+POWER_MIN_ANNOTATED ?= 95
+POWER_SLICE_VIEW    := $(SLICE)/views/sf_slice_typical.lib
 
-power-ratios-block: $(POWER_BENCH) $(TOP)/final/final.odb $(SLICE)/final/final.odb $(POWER_SLICE_VIEW) $(SRAM_LIB_POWER)
-	python3 scripts/power_ratios_block.py --bench $(POWER_BENCH) --analyzer "$(POWER_ANALYZER)" \
+power-ratios-block: $(ACTIVITY_FILES) $(TOP)/final/final.v $(SLICE)/final/final.v $(POWER_SLICE_VIEW) $(SRAM_LIB_POWER)
+	taskset -c $(ACTIVITY_CORES) python3 scripts/power_ratios_block.py --activity $(ACTIVITY_DIR) \
+	  --analyzer "$(POWER_ANALYZER)" \
 	  --top-netlist $(TOP)/final/final.v --top-spef $(TOP)/final/final.spef --top-sdc $(TOP_SDC) \
 	  --slice-netlist $(SLICE)/final/final.v --slice-spef $(SLICE)/final/final.spef --slice-sdc $(SLICE_SDC) \
-	  --slice-liberty $(POWER_SLICE_VIEW) --liberty $(POWER_LIBERTY) --scope $(POWER_BLOCK_SCOPE) \
-	  --seed $(POWER_SEED) --period-ns $(SIM_PERIOD) --jobs $(POWER_JOBS) --out $(POWER_DIR)/block
+	  --slice-liberty $(POWER_SLICE_VIEW) --liberty $(POWER_LIBERTY) --jobs $(POWER_JOBS) \
+	  --min-annotated $(POWER_MIN_ANNOTATED) --out $(POWER_DIR)/block
