@@ -16,6 +16,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/power.mk
 include tools/flat.mk
+include tools/handoff.mk
 include mk/model.mk
 
 # ----------------------------------------------------------------------------
@@ -32,6 +33,11 @@ help:
 	@echo "make scan-shift-sf_slice   scan chains of the slice netlist shift as traced"
 	@echo "make power-ratios  idle and quarter-rate power over full load, routed slice"
 	@echo "make power-ratios-block  the same over the routed top and its eight slices"
+	@echo "make activity    gate-level activity of the three power workloads"
+	@echo "make ir-budget   static IR of both levels at 1.25 times full load"
+	@echo "make ir-maps     drop maps of both levels' rails from their sign-off runs"
+	@echo "make handoff     the top's views for chip integration, each read back"
+	@echo "make margin-sf_slice  setup slack of the routed slice by path class"
 
 sim: sim-all
 
@@ -69,11 +75,27 @@ ci-top: place-argus_sf check-floorplan-argus_sf signoff-early-argus_sf bumps-arg
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
-# Gated flops and SLVT cells over the block: the top once, the slice eight times
-SHARE_NETLISTS = $(TOP)/synth/argus_sf.v $(SLICE)/final/final.v:8
+# Gated flops and SLVT cells over the routed block: the top once, the slice
+# eight times, clock tree and hold buffers included
+SHARE_NETLISTS = $(TOP)/final/final.v $(SLICE)/final/final.v:8
 
-ci-share: $(TOP)/synth/argus_sf.v $(SLICE)/final/final.odb
+ci-share: $(TOP)/final/final.v $(SLICE)/final/final.v
 	python3 scripts/netlist_share.py --min-gated 92 --max-slvt 25 $(SHARE_NETLISTS)
+
+# Static IR of both levels from their sign-off runs, at 1.25 times full-load
+# power, against 3 % a rail
+IR_LEVELS ?= $(BUILD)/signoff/sf_slice $(BUILD)/signoff/argus_sf
+IR_MAPS   ?= $(BUILD)/ir_maps
+
+ir-budget:
+	python3 scripts/ir_budget.py --scale 1.25 --limit 3.0 $(IR_LEVELS)
+
+ir-maps:
+	@mkdir -p $(IR_MAPS)
+	@for level in $(IR_LEVELS); do for rail in VDD VSS; do \
+	  python3 scripts/ir_map.py $$level/ir/$$rail.voltage.csv --rail $$rail \
+	    --out $(IR_MAPS)/$$(basename $$level)_ir_$$rail.png || exit 1; \
+	done; done
 
 # Scan chains of the final slice netlist shift as traced, and a broken copy fails
 ci-scan: scan-shift-sf_slice
@@ -87,11 +109,19 @@ ci-power: power-ratios-block
 # output or register read after reset
 ci-sim: sim-four-state
 
+# Setup slack of the routed slice on the paths that no lockup latch touches
+STA ?= sta
+
+margin-sf_slice: $(SLICE)/final/final.odb
+	@NETLIST=$(SLICE)/final/final.v SPEF=$(SLICE)/final/final.spef \
+	  $(PIN) $(STA) -no_splash -exit scripts/slice_margin.tcl > $(SLICE)/final/margin.log 2>&1; \
+	  status=$$?; grep -h '^FIGURE\|^  from\|^FAIL\|^slice_margin' $(SLICE)/final/margin.log; exit $$status
+
 # Each own check must fail on a bad input
-ci-own-checks: $(SLICE)/final/final.odb $(TOP)/place/placed.odb $(TOP)/final/final.v
+ci-own-checks: $(SLICE)/final/final.odb $(TOP)/place/placed.odb $(TOP)/final/final.v $(HANDOFF)/manifest.txt $(ACTIVITY_FILES)
 	bash tests/run_bad_inputs.sh
 
-.PHONY: ci-slice ci-top ci-share ci-scan ci-power ci-sim ci-own-checks
+.PHONY: ci-slice ci-top ci-share ci-scan ci-power ci-sim ci-own-checks margin-sf_slice ir-budget ir-maps
 
 ci: ci-function-sf_slice ci-function-argus_sf ci-sim ci-slice ci-top ci-share ci-scan ci-power ci-own-checks
 

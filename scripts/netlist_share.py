@@ -10,8 +10,9 @@ import sys
 
 FLOP     = re.compile(r"^(SDFH|SDFL|DFFH|DFFL|ASYNC_DFF|DFFASR)")
 GATE     = re.compile(r"^ICG")
-PASS     = re.compile(r"^(BUF|INV|HB)")
-SKIP     = re.compile(r"^(TAPCELL|FILLER|DECAP|FILLERxp)")
+PASS     = re.compile(r"^(BUF|INV|CKINV|HB)")
+SKIP     = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\?\S+)\s*\((.*)\)\s*;", re.S)
 PIN      = re.compile(r"\.(\w+)\s*\(\s*(\\?[^()\s]*(?:\[\d+\])?)\s*\)")
 OUTPUTS  = {"Y", "QN", "Q", "GCLK"}
@@ -51,7 +52,9 @@ def shares(path):
             seen += 1
         return False
 
-    counted = [cell for cell in cells if not SKIP.match(cell[0])]
+    # Kit cells alone, because a slice counts in its own netlist, and without
+    # taps, fillers and decaps, which are physical only
+    counted = [cell for cell in cells if KIT_CELL.search(cell[0]) and not SKIP.match(cell[0])]
     flops = [cell for cell in counted if FLOP.match(cell[0])]
     behind = sum(1 for master, name, pins in flops if gated(pins.get("CLK")))
     slvt = sum(1 for master, name, pins in counted if master.endswith("_SL"))

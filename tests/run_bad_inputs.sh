@@ -46,15 +46,44 @@ expect_fail top_equivalence "equivalence of argus_sf: not proved" \
   make -s equivalence-argus_sf TOP="$scratch/top_or2" \
   -o "$scratch/top_or2/final/final.v" -o "$scratch/top_or2/synth/argus_sf.v"
 
-# Block power: a bench whose runs pass but leave no dump
-expect_fail power_block_no_dump "left no dump" \
-  python3 scripts/power_ratios_block.py --analyzer sta --out "$scratch/power_block" \
-  --bench "sh -c 'echo FIGURE steady_from_ns 100; echo FIGURE steady_to_ns 200; echo BENCH PASS' bench" \
+# Gate-level activity: a bench whose runs pass but leave no dump
+kit_liberty=$(ls "${FLOW_HOME:-/opt/orfs/flow}"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_TT_nldm_*.lib*)
+expect_fail activity_no_dump "no dump written" \
+  python3 scripts/gate_activity.py --out "$scratch/activity" \
+  --top-netlist "$build/argus_sf/final/final.v" --slice-netlist "$build/sf_slice/final/final.v" \
+  --liberty $kit_liberty --model tb/models/icg_cell_model.sv --model tb/models/ao21_cell_model.sv \
+  --sram-model tb/models/fakeram7_64x256.sv --sources rtl/sf_pkg.sv tb/argus_sf_tb.sv \
+  --simulator "sh -c 'echo FIGURE steady_from_ns 100; echo FIGURE steady_to_ns 200; echo BENCH PASS' bench"
+
+# Block power: every workload's activity with the cells named _N_ renamed in
+# the dump, so that most pins of each level find no value
+mkdir -p "$scratch/power_activity"
+perl -pe 's/^(\$scope module _\d+_) \$end/$1x \$end/ unless $done; $done = 1 if /^\$enddefinitions/' \
+  "$build/activity/idle.vcd" > "$scratch/power_activity/renamed.vcd"
+python3 -c 'import json, os, sys
+record = json.load(open(sys.argv[1]))
+for item in record["workloads"].values():
+    item.update(file="renamed.vcd", bytes=os.path.getsize(sys.argv[2] + "/renamed.vcd"))
+json.dump(record, open(sys.argv[2] + "/activity.json", "w"))' "$build/activity/activity.json" "$scratch/power_activity"
+expect_fail power_block_annotation "pins annotated, below 95" \
+  python3 scripts/power_ratios_block.py --activity "$scratch/power_activity" \
+  --analyzer "sta -no_init -no_splash -exit" --out "$scratch/power_block" \
   --top-netlist "$build/argus_sf/final/final.v" --top-spef "$build/argus_sf/final/final.spef" \
   --top-sdc constraints/argus_sf.func.sdc \
   --slice-netlist "$build/sf_slice/final/final.v" --slice-spef "$build/sf_slice/final/final.spef" \
   --slice-sdc constraints/sf_slice.func.sdc --slice-liberty "$build/sf_slice/views/sf_slice_typical.lib" \
-  --liberty "$build/lib/fakeram7_64x256.lib"
+  --liberty $kit_liberty "$build/lib/fakeram7_64x256.lib"
+
+# IR budget: a sign-off report whose drop of VDD is not in the stated form
+mkdir -p "$scratch/ir_unparsed"
+cat > "$scratch/ir_unparsed/report.json" <<'REPORT'
+{"top": "argus_sf", "checks": {
+  "power": {"items": [{"name": "total", "text": "89.04 mW on the run test=full_load,seed=1, mode func, corner TT"}]},
+  "ir": {"items": [{"name": "drop/VDD", "text": "4.1679 percent of the supply at clock_root"},
+                   {"name": "drop/VSS", "text": "4.9169 % (at most 1.8), 34.4 mV at clock_root (437.076, 139.86)"}]}}}
+REPORT
+expect_fail ir_budget_unparsed "unreadable drop of VDD" \
+  python3 scripts/ir_budget.py "$scratch/ir_unparsed"
 
 # Gated flops: the slice netlist with its clock gates turned into buffers
 sed 's/ICGx\([0-9]\)/BUFx\1/g' "$build/sf_slice/final/final.v" > "$scratch/ungated.v"
@@ -66,11 +95,65 @@ sed 's/_ASAP7_75t_[RL]\b/_ASAP7_75t_SL/g' "$build/sf_slice/final/final.v" > "$sc
 expect_fail slvt_share "above 25" \
   python3 scripts/netlist_share.py --max-slvt 25 "$scratch/all_slvt.v"
 
+# Slice margin: the routed slice timed at a 600 ps period
+sed 's/-period 714 /-period 600 /' constraints/sf_slice.func.sdc > "$scratch/slice_600ps.sdc"
+expect_fail slice_margin "flop_to_flop setup slack -" \
+  env SDC="$scratch/slice_600ps.sdc" NETLIST="$build/sf_slice/final/final.v" \
+  SPEF="$build/sf_slice/final/final.spef" sta -no_splash -exit scripts/slice_margin.tcl
+
 # Pending gate: a listed check that passes, and an unlisted one that fails
 expect_fail pending_listed_pass "still lists it" \
   bash scripts/pending_gate.sh flat_timing true
 expect_fail pending_unlisted_fail "broken check" \
   bash scripts/pending_gate.sh no_such_row sh -c 'echo broken check; exit 1'
+
+# Hand-off views: each read-back on a copy of the folder with one file spoiled
+handoff_copy() {
+  rm -rf "$scratch/handoff_$1" "$scratch/handoff_$1_work"
+  mkdir -p "$scratch/handoff_$1"
+  for file in "$build"/handoff/*; do
+    ln -s "$(realpath "$file")" "$scratch/handoff_$1/"
+  done
+  rm -f "$scratch/handoff_$1/$2"
+}
+handoff_check() {
+  make -s "handoff-check-$1" HANDOFF="$scratch/handoff_$2" HANDOFF_WORK="$scratch/handoff_$2_work"
+}
+
+# GDS: the slice's layout in place of the top's
+handoff_copy gds argus_sf.gds
+ln -s "$(realpath "$build/sf_slice/final/sf_slice.gds")" "$scratch/handoff_gds/argus_sf.gds"
+expect_fail handoff_gds "not argus_sf alone" handoff_check gds gds
+
+# Abstract: the VDD pin left out
+handoff_copy lef argus_sf.lef
+awk '/^  PIN VDD$/ { skip = 1 } !skip { print } /^  END VDD$/ { skip = 0 }' \
+  "$build/handoff/argus_sf.lef" > "$scratch/handoff_lef/argus_sf.lef"
+expect_fail handoff_lef "no VDD pin" handoff_check abstract lef
+
+# Timing views: the slow view under the fast view's name
+handoff_copy liberty argus_sf_fast.lib
+sed 's/^library (argus_sf_slow)/library (argus_sf_fast)/' \
+  "$build/handoff/argus_sf_slow.lib" > "$scratch/handoff_liberty/argus_sf_fast.lib"
+expect_fail handoff_liberty "is not fast < typical < slow" handoff_check abstract liberty
+
+# Netlist: the top's first AND2 made a cell that no library holds
+handoff_copy netlist argus_sf.v
+perl -pe '$n += s/^ AND2x2_ASAP7_75t_R (_\d+_) / AND2x9_ASAP7_75t_R $1 / if !$n' \
+  "$build/handoff/argus_sf.v" > "$scratch/handoff_netlist/argus_sf.v"
+expect_fail handoff_netlist "have no library cell" handoff_check netlist netlist
+
+# Parasitics: the top's first net left out of the slow corner's file
+handoff_copy spef argus_sf_slow.spef
+perl -ne 'if (!$done && /^\*D_NET /) { $skip = 1 } print unless $skip; if ($skip && /^\*END/) { $skip = 0; $done = 1 }' \
+  "$build/handoff/argus_sf_slow.spef" > "$scratch/handoff_spef/argus_sf_slow.spef"
+expect_fail handoff_spef "has no parasitics" handoff_check parasitics spef
+
+# Constraints: a false path from a port that the top does not have
+handoff_copy sdc argus_sf.func.sdc
+{ cat "$build/handoff/argus_sf.func.sdc"; echo 'set_false_path -from [get_ports {req9_valid}]'; } \
+  > "$scratch/handoff_sdc/argus_sf.func.sdc"
+expect_fail handoff_sdc "not found" handoff_check sdc sdc
 
 if [ "$failures" -ne 0 ]; then
   echo "bad inputs: $failures checks did not fail as they must"

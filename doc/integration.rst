@@ -1,0 +1,377 @@
+================================
+Argus-SF integration datasheet
+================================
+
+1 Block
+=======
+
+``argus_sf`` is a hard macro in ASAP7 that holds the snoop filter's request
+and response ports, its register port and eight hardened ``sf_slice``
+partitions with four 64x256 SRAMs each. It runs on ``clk_core`` at 1.4 GHz
+and ``clk_cfg`` at 100 MHz, from one supply pair.
+
+The figures of this datasheet come from run ``handoff_1``, which built the
+hand-off views with ``make handoff`` at commit abadaf4, with the hand-off
+rules not yet committed, from the routed layout of run ``top_route_12``.
+That layout was built from commit c950cf9. Figures from other runs name
+their run. The block is not signed off, and section 10 lists what is open.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The outline is listed below.
+
+==================  ==============================================
+Item                Value
+==================  ==============================================
+Size                873.18 x 145.53 um (127,074 um2), 6.00:1
+Origin              lower left corner at (0, 0), orientation R0
+Signal routing      M1 to M7
+Supply grid         M1 rails to an M8 and M9 mesh
+Obstructions        drawn shapes on M1 to M9
+==================  ==============================================
+
+The abstract obstructs the block's drawn shapes on every metal layer, so
+chip wiring is not planned over the block. Requests enter on the north edge
+and responses leave on the south edge, both in the middle of the strip.
+
+2.2 Pins
+--------
+
+The signal pins of each edge are listed below. Positions are pin centres
+along the edge, measured from the die origin.
+
+=====  ====  ==============================================  ======  ===================
+Edge   Pins  Ports                                           Layers  Span (um)
+=====  ====  ==============================================  ======  ===================
+north  490   ``req<p>_valid``, ``req<p>_data``,              M5, M7  x 408.68 to 464.46
+             ``req<p>_ready``, ``clk_core``, ``rst_core_n``
+south  120   ``rsp<p>_valid``, ``rsp<p>_data``,              M5, M7  x 424.24 to 454.93
+             ``rsp<p>_ready``
+west   79    register port, ``clk_cfg``, ``rst_cfg_n``       M4, M6  y 1.16 to 10.77
+west   18    ``test_mode``, ``scan_en``, ``scan_in``,        M4, M6  y 134.80 to 144.40
+             ``scan_out``
+=====  ====  ==============================================  ======  ===================
+
+``clk_core`` sits on M5 at x = 436.57 um and ``clk_cfg`` on M6 at
+y = 7.31 um. The ports, their widths and their function are given in the
+Argus-SF ports and registers document, section 2.
+
+3 Supply
+========
+
+3.1 Supply pins and bumps
+-------------------------
+
+The block has one domain, ``VDD`` and ``VSS``. Its supply pins are the M9
+straps of the grid, 35 for each net, 1.6 um wide and running the full height
+of the die at a pitch of 25 um per net. A ``VDD`` and a ``VSS`` strap stand
+8 um apart under every bump column.
+
+The bumps are the block's supply sources and land directly on those straps.
+Their map is listed below, and sign-off reads the same points from the bump
+list ``signoff/argus_sf.bumps.toml``, which is generated from the placed die.
+
+===============  ==================================================
+Item             Value
+===============  ==================================================
+Array            18 columns by 3 rows, 54 bumps
+Bump             16 x 16 um
+Pitch            50 um in both directions
+Column centres   x = 11.59 + 50 k um, for k from 0 to 17
+Row centres      y = 22.765, 72.765 and 122.765 um
+Net              ``VDD`` where k + r is even, ``VSS`` where it is odd,
+                 with r = 0, 1, 2 counted from the south row
+Count            27 ``VDD``, 27 ``VSS``
+===============  ==================================================
+
+The library corners are 0.63 V at 100 C (SS), 0.70 V at 25 C (TT) and
+0.77 V at 0 C (FF). The sign-off power check read 89.0 mW at TT on the
+``full_load`` workload (run ``argus_sf_signoff_2``). The figure is an
+estimate, because the SRAMs count only what their Liberty states.
+
+3.2 IR drop
+-----------
+
+The block's static drop is limited to 3% at 1.25 times full-load power,
+which is 2.4% at full-load power. The limit counts from the bumps. Drop in
+the package and in the bump connections belongs to the chip and is not part
+of it. The two levels of the block share the limit as below (Argus-SF
+specification, section 11).
+
+=====================  =========  =============================  ==========================
+Path                   Share      Measured at full load          Run
+=====================  =========  =============================  ==========================
+bumps to slice straps  1.8%       4.17% ``VDD``, 4.92% ``VSS``   ``argus_sf_signoff_2``
+inside a slice         0.6%       0.15% (estimate)               ``sf_slice_signoff_4``
+block                  2.4%       over the limit
+=====================  =========  =============================  ==========================
+
+The top's worst drop is at the clock root in the north channel above the
+centre, and its average is 1.1%. The block is over its own limit, so none
+of it can be given to the chip.
+
+4 Clocks
+========
+
+4.1 Clocks and modes
+--------------------
+
+The clocks are listed below.
+
+============  ==============  ===========================  =========================
+Clock         Function mode   Shift mode                   Pin
+============  ==============  ===========================  =========================
+``clk_core``  714 ps          10 ns, in phase with         north, M5
+                              ``clk_cfg``
+``clk_cfg``   10 ns, async    10 ns                        west, M6
+============  ==============  ===========================  =========================
+
+Both clocks are timed with 21 ps of setup and 8 ps of hold uncertainty and
+5% on-chip variation. In function mode ``clk_cfg`` is asynchronous to
+``clk_core``, and every crossing between them is synchronised inside the
+block. The block divides and generates no clock.
+
+4.2 Insertion delay
+-------------------
+
+Insertion is counted from the clock pin of the block to the clock pins of
+its registers, each taken midway between its early and late arrival. The
+slices' registers add the slice's median insertion, which its timing view
+records, to the arrival at the slice's clock pin. The figures of run
+``handoff_1`` are listed below, in ps.
+
+==================================  =====================  =====================
+Sinks                               SS (min, mean, max)    FF (min, mean, max)
+==================================  =====================  =====================
+``clk_core``, 6,926 top registers   392.9, 412.9, 436.9    239.0, 249.6, 268.3
+``clk_core``, 8 slice clock pins    200.1, 213.1, 227.9    120.6, 131.8, 144.0
+slice median insertion              207.3                  125.1
+``clk_cfg``, 306 top registers      164.5, 166.7, 170.9    93.6, 95.5, 98.2
+==================================  =====================  =====================
+
+4.3 Balance point
+-----------------
+
+Every port budget of section 7 counts from the balance point of its clock,
+which is the clock arrival at the register nearest the mean arrival of the
+block's registers. The constraints name that register, and the chip's
+registers that talk to the block should be clocked at the same point. The
+balance points of run ``handoff_1`` are listed below.
+
+============  ==========  ==========  ===========================================================
+Clock         SS (ps)     FF (ps)     Register
+============  ==========  ==========  ===========================================================
+``clk_core``  412.8       248.4       ``g_rsp_buffer[4].u_rsp_buffer.g_entry[1].data_q[27]$_DFF_P_``
+``clk_cfg``   166.7       95.8        ``u_regs.shadow_lookup[59]$_DFF_P_``
+============  ==========  ==========  ===========================================================
+
+5 Resets
+========
+
+The resets are listed below. Each is asserted asynchronously and released
+through a synchroniser in its own clock domain, and each minimum length is
+counted with that clock running.
+
+==============  ============  ==========================
+Reset           Domain        Minimum length
+==============  ============  ==========================
+``rst_core_n``  ``clk_core``  8 ``clk_core`` cycles
+``rst_cfg_n``   ``clk_cfg``   4 ``clk_cfg`` cycles
+==============  ============  ==========================
+
+Neither reset has a budget outside the block. Inside, the wire from each
+reset pin to its synchroniser is bounded at one period of its clock (714 ps
+and 10 ns), with no hold check.
+
+The two resets can be asserted in either order and with any overlap. A core
+reset clears the filter, so it must come with the invalidation of every
+core's L2. After ``rst_core_n`` is released, ``req<p>_ready`` stays 0 for at
+most 80 ``clk_core`` cycles while the slices clear their banks. The
+behaviour of each reset, alone and together, is given in the Argus-SF ports
+and registers document, section 7, and the start-up in its section 5.4.
+
+6 Test
+======
+
+The test modes are set by two ports, as listed below (Argus-SF
+specification, section 9).
+
+========  ===============  ===========  ========================================
+Mode      ``test_mode``    ``scan_en``  Clocks and resets
+========  ===============  ===========  ========================================
+function  0                0            ``clk_core`` 1.4 GHz, ``clk_cfg`` 100 MHz
+shift     1                1            both 100 MHz from the tester, in phase,
+                                        both resets held at 1
+========  ===============  ===========  ========================================
+
+``test_mode`` is static and must be held at 0 in function mode. At 1 it
+hands the block's resets to the reset ports directly. Capture with
+``test_mode`` at 1 and ``scan_en`` at 0 is not a timed mode.
+
+Scan is full, and every flop but the two reset synchronisers is on a chain. The
+block has 8 chains from ``scan_in[k]`` to ``scan_out[k]``, each of 2,775
+flops (run ``scan_shift_top_2``), so one load shifts in 27.75 us at 100 MHz.
+Every segment starts behind a lockup latch. The chains invert in places,
+because the ASAP7 scan flop has an inverting output, so the order and
+polarity of every chain must be taken from the hand-off netlist.
+
+7 Port timing budgets
+=====================
+
+The budgets are external delays, counted from the balance point of the
+port's clock (section 4.3). Each input is driven by a ``BUFx2_ASAP7_75t_R``
+and each output drives 10 fF. The time left inside the block is derived in
+the Argus-SF specification, section 12. The budgets of function mode are
+listed below.
+
+=========================================  ============  ==========  ==========  ===================
+Ports                                      Clock         Max (ps)    Min (ps)    Inside (ps)
+=========================================  ============  ==========  ==========  ===================
+``req<p>_valid``, ``req<p>_data`` in       ``clk_core``  285         0           about 380
+``req<p>_ready`` out                       ``clk_core``  285         0
+``rsp<p>_ready`` in                        ``clk_core``  355         0
+``rsp<p>_valid``, ``rsp<p>_data`` out      ``clk_core``  355         0           about 330
+``test_mode``, ``scan_en``, ``scan_in``    ``clk_core``  357         0
+``scan_out`` out                           ``clk_core``  357         0
+register port in and out                   ``clk_cfg``   5,000       0
+=========================================  ============  ==========  ==========  ===================
+
+In shift mode both clocks run at 10 ns, and every port but the resets,
+``test_mode`` and ``scan_en`` takes 5,000 ps outside with a minimum of 0.
+The resets, ``test_mode`` and ``scan_en`` are held at 1. The resets have
+no budget in either mode (section 5).
+
+8 Flow control
+==============
+
+The request and response ports use a valid and ready handshake. The block
+keeps a correct filter and cannot deadlock only while the requesters keep
+the two requester rules of the Argus-SF ports and registers document,
+section 4.3, and every response port keeps the acceptance rule of its
+section 5.1. Back-pressure from a held response port reaches the request
+ports as that document's section 8.2 describes.
+
+9 Hand-off views
+================
+
+9.1 Files
+---------
+
+``make handoff`` writes the views into ``build/handoff`` from the routed
+layouts of both levels. The files are listed below.
+
+================================  ==========================================================
+File                              Content and how it is built
+================================  ==========================================================
+``argus_sf.gds``                  the top's GDS, merged with the slices and SRAMs by the flow
+``argus_sf.lef``                  abstract from the final database, with the M9 straps made
+                                  the ``VDD`` and ``VSS`` pins
+``argus_sf_<corner>.lib``         timing view at SS, TT and FF from the routed top with its
+                                  parasitics, one corner a session
+``argus_sf_<corner>.spef``        parasitics of the top, extracted in the same session
+``argus_sf.v``, ``sf_slice.v``    final netlists of the top and of the slice
+``sf_slice_<corner>.lib``         the slice's own timing views, which the top's netlist
+                                  needs
+``sf_slice_<corner>.spef``        the slice's own parasitics
+``argus_sf.<mode>.sdc``           constraints of function and shift mode, written with their
+                                  values resolved
+``manifest.txt``                  every file with its size, SHA-256 and the commits it was
+                                  built from
+================================  ==========================================================
+
+The timing views are written in function mode from the constraints without
+their ``set_driving_cell`` lines, because the model would count the driving
+cell into every arc. Each session loads one corner alone, with the slice's
+view of that corner, because a session with several corners loaded gives
+every view the slow clock-to-output.
+
+The PDK has one set of extraction rules for all corners, so the three SPEF
+files of a level hold the same extraction. The top's three files differ only
+in the sixth digit of a few values, and the slice's are identical.
+
+The constraints call a helper of the sign-off machine that picks the
+register at the mean clock arrival. The written files hold the result and
+source nothing, and their port budgets name the balance-point register of
+section 4.3, so they apply to the netlist and not to the abstract.
+
+9.2 Read-back
+-------------
+
+Every view is read back in the rule that builds it, and ``make handoff``
+fails if one read-back fails. The read-backs of run ``handoff_1`` are listed
+below.
+
+================  ==========================================================  ====================================
+View              Read-back                                                   Result
+================  ==========================================================  ====================================
+GDS               top cell, hierarchy, layers and outline in KLayout          one top cell ``argus_sf``, 8 slices,
+                                                                              51 layers, 873.18 x 145.53 um
+abstract,         linked with all three timing views under a parent netlist   707 signal pins in each, ``VDD`` and
+timing views      that places ``argus_sf`` once, and every port compared      ``VSS`` each with 35 M9 straps
+                  with the abstract's and each view's pins
+timing views      clock to output at each corner, fast < typical < slow       ``rsp0_valid`` 558.0, 412.8,
+                                                                              330.6 ps at SS, TT, FF
+netlists          both linked flat with the kit's cells and SRAM              8 slices, 32 SRAMs, 126,755 cells
+SPEF              each file over its level's netlist, every net with a load   top 29,681 nets, slice 13,359, all
+                  annotated                                                   loaded nets annotated
+SDC               read by sta on the netlist and parasitics, with no unknown  both modes pass
+                  object, unconstrained endpoint, unclocked register or
+                  input without a delay or a max delay
+================  ==========================================================  ====================================
+
+Three nets of the top and 19 of the slice have a driver and no load. They
+are unused carry outputs of adders and buffers left without a load by
+repair and scan stitching, so they have no wire and no parasitics.
+
+OpenSTA passes no rising edge through an ASAP7 clock gate whose ``SE`` is
+held at 1, and it then leaves 11,168 endpoints of shift mode untimed. The
+read-back therefore moves the constant of ``scan_en`` onto the ``SE`` pins of
+the 7,224 scan flops and the slices' ``scan_en`` pins, and a chip that times
+shift mode in OpenSTA must do the same.
+
+Each read-back was seen to fail once on a spoiled copy of its view, as
+listed below. The bad-input tests of CI repeat these cases.
+
+==========  ==========================================  ================================================
+View        Spoiled copy                                Finding
+==========  ==========================================  ================================================
+GDS         the slice's GDS under the top's name        top cells are ``sf_slice``, not ``argus_sf``
+abstract    ``PIN VDD`` removed                         no ``VDD`` pin
+Liberty     the slow view under the fast view's name    clock to output is not fast < typical < slow
+netlist     one cell of the top renamed to a missing    one leaf cell has no library cell
+            cell
+SPEF        the first net of the slow file removed      a loaded net has no parasitics
+SDC         a false path from a missing port            ``req9_valid`` not found
+==========  ==========================================  ================================================
+
+10 Open items
+=============
+
+The open items are listed below.
+
+====  ===========================================================================================
+No.   Item
+====  ===========================================================================================
+1     The views come from the layout of commit c950cf9. The RTL has changed since (the reset
+      synchronisers' bypass cell, the counters' registered reset stage and the order of the
+      scan segments), and the layout is being built again. The views and the figures of this
+      datasheet must then be rebuilt with ``make handoff``.
+2     Function-mode setup misses by 10.4 ps on 6 endpoints at SS, and 9 pins exceed the 320 ps
+      slew limit (run ``argus_sf_signoff_2``).
+3     The top's static drop is 4.17% on ``VDD`` and 4.92% on ``VSS`` against its share of 1.8%
+      (run ``argus_sf_signoff_2``).
+4     The reset crossings fail their structure check, and the netlist comparisons of the
+      slices' scan inputs are left open as a limit of the sign-off command.
+5     The timing model leaves out the path exceptions that have ``-through`` or ``-to``, which
+      are the bounds and false paths between ``clk_core`` and ``clk_cfg``, so the model may be
+      tighter than the block on those arcs.
+6     The timing views hold function mode only. Shift-mode timing at the chip needs the
+      netlists, the SPEF and the shift constraints.
+7     The SRAM derating of the constraints names cells inside the slices, so the written
+      constraints leave it out. The slice's own constraints hold it, and a flat analysis must
+      add it.
+====  ===========================================================================================
