@@ -86,8 +86,8 @@ that has not yet run is marked so.
      - minor
      - Both clocks come from the tester in phase and are timed as one pair,
        with a lockup latch at the change of clock.
-     - sign-off timing in shift mode at the top and the scan shift
-       simulation, neither run yet
+     - sign-off timing in shift mode at the top (``argus_sf_signoff_3``)
+       and the scan shift simulation of the top (``scan_shift_top_3``)
    * - R9
      - The reserved-operation error had no home. In ``clk_cfg`` its 714 ps set
        pulse is missed, and in ``clk_core`` a cfg reset cannot clear it.
@@ -139,6 +139,27 @@ that has not yet run is marked so.
        ``clk_core`` with asynchronous assertion, which falls before the
        toggle can pass its synchroniser.
      - ``reset_cfg_after_snapshot``
+   * - R14
+     - Review of the changed reset structure (a registered reset stage for
+       the counters' gates, the reset bypass as one kit cell) and scan
+       order. The held-counter gate still takes the synchronised reset
+       directly, so a snapshot at the release edge could miss its latch if
+       that path were as tight as the counters' was. The counters may still
+       count at the first two edges of a reset, not only the first. The new
+       stage is not bypassed in ``test_mode``. Section 9.2 gave a stale top
+       flop count.
+     - minor
+     - The held-counter gate and the link stages' gates keep their direct
+       reset term, because sign-off measures their setup slack with the
+       other paths and finds it met (run ``argus_sf_signoff_3``). The
+       specification now says "first two edges", states that the counters'
+       stage is not bypassed and why that is harmless, states the lockup
+       latches' phase and the polarity that makes the AND-OR equal a
+       select, and gives 7,216 top flops, 902 a chain and 2,775 flops a top
+       chain.
+     - ``reset_core``, ``reset_both``, ``reset_cfg_after_snapshot`` at the
+       minimum reset lengths; ``scan_shift_top_3``; slack of
+       ``argus_sf_signoff_3``
 
 2 Recomputed and unchanged
 ==========================

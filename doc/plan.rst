@@ -328,7 +328,13 @@ output queue                load
 ==========================  ===============================================================
 
 Every enable includes the synchronised reset, held two cycles past its
-release, so a reset reaches a block whose gates are closed. The slice input
+release, so a reset reaches a block whose gates are closed. The request and
+update counters of the top take that term from a registered reset stage of
+their own instead of the synchronised reset. The stage is a flop on the
+ungated clock beside their gates, loaded with the inverted synchronised reset
+on every edge, and it also clears the counters. The synchronised reset
+crosses the die, and the gate latches are clocked about 130 ps ahead of the
+registers behind them, so a direct reset term left no margin at the latches. The slice input
 register, the slice reset flop, the reset hold counter, the sweep counter,
 ``init_done``, credit counters, credit pulse flops, order queue control and
 the synchronisers run on the ungated clock. An estimated 96% of flops sit
@@ -373,7 +379,15 @@ in its own domain. The two reset synchronisers are the only flops with an
 asynchronous reset, because the ASAP7 scan flop has none. Every other flop
 has a synchronous reset or none. Each slice registers its ``rst_n`` once on
 the ungated clock. In ``test_mode`` the reset ports replace the synchronised
-resets and the slice reset flop.
+resets and the slice reset flop. The bypass of each synchroniser is one kit
+cell (an AND-OR, stage 2 or the port while ``test_mode`` is 1), instantiated
+in ``sf_reset_sync`` and kept through synthesis, so that in function mode the
+raw reset reaches only the two stages. The cell equals a select between the
+port and stage 2 because the reset is active low and both stages clear to 0,
+so stage 2 is never 1 while the port is low. The counters' registered reset
+stage (section 6.2) is not bypassed in ``test_mode``. The counters then clear
+and release one edge after the rest, which matters to no test mode, because
+the block has no capture mode of its own.
 
 8.2 Each reset alone
 --------------------
@@ -409,8 +423,9 @@ Edge  Reached by the reset
 ====  ==================================================================================
 1     may be missed, because the assertion arrives at any point in the cycle
 2     top flops, gated top flops (the gate latch passes the enable in the low phase)
-      and the slice reset flop
-3     slice flops on the ungated clock, and the registered reset hold of the root gate
+      and the slice reset flop, and the counters' registered reset stage
+3     slice flops on the ungated clock, the registered reset hold of the root gate,
+      and the top's counters behind their gates, from their registered stage
 4     slice flops behind the root gate. A response launched at edge 3 reaches the far
       link stage or the near response buffer, both still in reset. A credit pulse
       launched at edge 2 has reached the top counter at edge 3 or 4.
@@ -425,7 +440,15 @@ leaves for the cfg side is a level that stays after the reset.
 ``rst_core_n`` must therefore be low for 4 edges without counting the two
 edges that the synchroniser adds at release, which ``test_mode`` bypasses.
 The minimum is set at 8 ``clk_core`` cycles, which leaves a margin of 4
-cycles.
+cycles. The counters' registered stage moves their clear from edge 2 to
+edge 3 and leaves the count of 4 edges and the minimum unchanged. At release
+the stage still holds the reset for one edge, at which the counters are
+cleared once more. No request is accepted then, because ``req<p>_ready``
+stays 0 until the sweep ends, and an event register would hold one for the
+edge after in any case. At the first two edges of a
+reset the counters may still count, which is not seen at the ports, because
+the held counters are not loaded while the synchronised reset is low and the
+counters are cleared again at edge 3.
 
 For ``rst_cfg_n``, edge 1 may be missed and edge 2 reaches every cfg flop,
 gated or not. The cfg-side synchronisers of the two acknowledges carry the
@@ -454,28 +477,37 @@ holds both at 1, by case analysis. The block has no capture mode of its own.
 Scan is full. Every flop except the reset synchronisers is a scan flop
 (ASAP7 SDFH, output QN, so chains invert in places). Each slice has eight
 balanced chains. The top has eight chains, and chain k runs from
-``scan_in[k]`` through the top's own segment, chain k of S0 to S7 in order,
-and a final top flop to ``scan_out[k]``. The segments of one chain are listed
-below.
+``scan_in[k]`` through chain k of S0 to S7 in order, then through the top's
+own segment to ``scan_out[k]``. The segments of one chain are listed below.
 
-=================  ==================  ======================================
+=================  ==================  ==========================================
 Segment            Clock in shift      Start
-=================  ==================  ======================================
-top ``clk_core``   ``clk_core``        ``scan_in[k]``
-top ``clk_cfg``    ``clk_cfg``         lockup latch
+=================  ==================  ==========================================
 slice S0 to S7     slice clock pin     lockup latch, inside the slice
-end flop           ``clk_core``        lockup latch, near the west pins
-=================  ==================  ======================================
+top ``clk_core``   ``clk_core``        lockup latch at its first flop
+top ``clk_cfg``    ``clk_cfg``         lockup latch at its first flop
+tail flop          ``clk_core``        lockup latch, beside ``scan_out[k]``
+=================  ==================  ==========================================
 
-A lockup latch starts every segment at a level or clock boundary. Every top
-chain ends in a rising-edge top flop near the west pins, so ``scan_out`` is
-launched by a flop with the full 5.0 ns before the output delay. Chains are
-stitched in the layout, and the RTL ties the scan outputs to 0.
+The links between the slices are written in the top's RTL, as hierarchical
+scan usually is, and the layout inserts only the top's own segment, between
+S7 and the port. Every slice pin is then the same in the RTL and the layout,
+so the sign-off netlist comparisons take the slices' scan inputs as they are,
+and only ``scan_out`` is listed as rewired. This describes the design better
+than holding the slices' scan inputs in the comparison, which would leave the
+RTL without the chains' order. A lockup latch starts every segment at a level
+or clock boundary. It is clocked by the launching segment's clock and is open
+while that clock is low, so the bit that it passes on changes half a cycle
+after the launching edge. The top's ``clk_core`` share is ordered from the flop
+nearest S7, and its ``clk_cfg`` share back from the port, so the segment ends
+in a rising-edge ``clk_core`` tail flop a few microns from ``scan_out[k]``.
+That flop launches the port with the whole function-mode budget of 357 ps for
+a short wire.
 
-The chain lengths follow from the flop counts. A slice has about 1,900 flops
-(1,024 in the write-data register, 608 in the queue), or about 240 per chain.
-The top has about 6,200 flops, or about 780 per chain, so one top chain holds
-about 2,700 flops and shifts in about 27 us at 100 MHz.
+The chain lengths follow from the flop counts of section 13. A slice has
+1,872 flops (1,024 in the write-data register, 608 in the queue), or 234 per
+chain. The top has 7,216 flops, about 902 per chain, so one top chain holds
+2,775 flops and shifts in about 27.8 us at 100 MHz.
 
 9.3 Testbench runs
 ------------------
@@ -487,6 +519,13 @@ must take exactly the requests that its path to one slice can hold. The runs
 and their seeds are listed below. The sign-off bench takes the first twelve,
 because it holds twelve at most, and CI runs all fifteen in four-state
 simulation.
+Every reset in every run, the initial one included, lasts exactly the
+minimum length of section 8.3, 8 ``clk_core`` or 4 ``clk_cfg`` periods, and
+the testbench measures each pulse and fails a run whose pulse is not that
+long. Longer resets are not simulated. ``reset_core`` checks all eight
+counters by a snapshot after each core reset in traffic and under full load,
+with a request accepted at the last edge before the reset and at the first
+edge after ``req<p>_ready`` rises.
 
 ============================  ====  ===================================================================
 Run                           Seed  Content
@@ -673,6 +712,44 @@ total  2.4%        at full-load power
 For analysis each SRAM is counted at 2.0 mW when accessed every cycle and
 0.05 mW when deselected. Full load is four ports each issuing every cycle,
 half updates, on the stream of section 5.4.
+
+The top's grid is sized from its current. At full load the sign-off power
+run gives 89.0 mW, of which 71.9 mW flows into the eight slices through their
+M6 straps and 17.2 mW into the top's own cells. Those cells sit in the centre
+(55.8 x 145.5 um) and the two channels, so the centre draws about 2.1 uW/um2,
+about three times the slices' 0.74 uW/um2, and the clock trunk and link
+stages put local peaks along the north channel. With 27 bumps a rail, each
+bump carries about 4.7 mA.
+
+The kit's upper layers are thin. M8 and M9 have 0.4 ohm a square and may be
+at most 2 um wide, so a 1.6 um strap has 0.25 ohm/um, and 20 um of it drops
+about 6 mV at one bump's current. Spreading that current from one feed
+point into a mesh of single straps at 25 um took most of the first grid's
+drop of 4.2% on VDD and 4.9% on VSS, which peaked at the clock root in the
+north of the centre. The grid is therefore sized as below.
+
+===========  =============================  =============================================
+Layer        Straps                         Reason
+===========  =============================  =============================================
+M9           1.8 um, a pair every 12.5 um   four times the metal of the first mesh, and
+                                            a strap of each net under every 16 um pad
+M8           1.8 um, a pair every 7.2 um    spreads the bump current across the die
+M7           0.544 um, a pair every 10.8    lands on the slices' M6 straps; signal layer
+M5 and M6    a pair every 5.4 um            half the kit's pitch over the centre and
+                                            channels, for their density
+M1 and M2    rails on every row
+===========  =============================  =============================================
+
+Each bump feeds every strap of its net under its pad along the pad's whole
+length, as a bump does, where the first grid fed one point on one strap.
+Each of these steps was judged on the routed database of run
+``argus_sf_signoff_2`` with its grid replaced, before the layout was run
+again: feeding along the pad took the drop from 4.2% to 3.0%, the M8 and M9
+straps to 2.2%, and M5 and M6 at half pitch to 1.3% on each rail. The
+aim is at most about 1.5% on each rail, so that the figure holds when the
+activity changes. The clock root stays at the north edge above the centre.
+Its own current is 49 uA against about 24 mA for the centre, so the spot
+was the region's, not the cell's, and no split of the root is needed.
 
 12 Budgets
 ==========

@@ -38,6 +38,8 @@ flat_6                 block     flat timing       -9.9    \-        +10.0   \- 
 sf_slice_signoff_4     sf_slice  whole sign-off    0       0         +8.4    0         0      7,948    ``excerpts/sf_slice_signoff_4.txt``
 argus_sf_signoff_2     argus_sf  whole sign-off    -10.4   \-        +9.9    \-        0      \-       ``excerpts/argus_sf_signoff_2.txt``
 power_block_2          block     power ratios      \-      \-        \-      \-        \-     \-       section 7
+handoff_1              argus_sf  hand-off views    \-      \-        \-      \-        \-     \-       section 8
+slice_margin_1         sf_slice  GDS               0       0         +10.9   0         0      7,612    ``slice_margin_1.rst``
 =====================  ========  ================  ======  ========  ======  ========  =====  =======  ==========================
 
 Setup slack of 0 on the routed slice is the scan input's lockup latch, which
@@ -237,8 +239,12 @@ equiv, rtl     64 of 720 slice inputs differ                                 the
 =============  ============================================================  ===================================
 
 Everything else passed, including the testbench, mutants and coverage, the
-gate-level runs, LVS, DRC, routing, clocks, power (89.0 mW at 1.25 times
-full load, an estimate) and the levels check against the slice's run.
+gate-level runs, LVS, DRC, routing, clocks, power and the levels check
+against the slice's run. The power check measured 89.0 mW at TT on the
+activity of its own workload, the whole ``full_load`` run of 5,562 ns with
+its set fill, and counted each slice at the 8.99 mW of its own run. The
+figure is not scaled to 1.25 times full load, and it is an estimate,
+because the SRAMs count only what their Liberty states.
 
 Run ``sim_four_state_1`` ran all fifteen testbench runs in four-state
 simulation, the three directed runs of the second plan review among them
@@ -264,3 +270,35 @@ idle         4.23            1.62            5.84            11.1 %
 quarter      5.39            2.35            7.73            14.7 %
 ===========  ==============  ==============  ==============  ==========
 
+8 Hand-off views
+================
+
+Run ``handoff_1`` built the top's hand-off views with ``make handoff`` at
+commit abadaf4, with the hand-off rules not yet committed, from a copy of the
+layouts of ``top_route_12`` (commit c950cf9) and the slice's views, because
+the build folder was being rebuilt at the time. It took about five minutes
+on two cores, and a second run wrote the same files. Every read-back passed,
+and each failed on its bad input::
+
+    check_abstract: pass
+    check_gds: pass
+    check_netlist: pass
+    check_parasitics: argus_sf at slow, pass
+    check_sdc: shift, pass
+
+The first shift-mode read-back found 11,168 unconstrained endpoints. The
+timer passes no rising edge through an ICG whose ``SE`` is held at 1, so
+every gated register of shift mode went untimed. The read-back now moves the
+constant of ``scan_en`` onto the scan flops' ``SE`` pins and the slices'
+``scan_en`` pins, which leaves none. The written constraints are unchanged
+by it.
+
+The abstract first gave ``VDD`` and ``VSS`` only as 40 nm stubs where the M9
+straps meet the die edge, with the straps themselves among the
+obstructions. The straps are now made part of the supply pins before the
+abstract is written, 35 for each net. The figures of the views are given in
+the integration datasheet, sections 4 and 9.
+
+Outside the rules, OpenROAD also read the abstract with no warning and
+found its 709 pins. Not checked: the views in a chip-level design, and the
+new layout that the RTL changes after c950cf9 call for.
