@@ -10,11 +10,11 @@ and response ports, its register port and eight hardened ``sf_slice``
 partitions with four 64x256 SRAMs each. It runs on ``clk_core`` at 1.4 GHz
 and ``clk_cfg`` at 100 MHz, from one supply pair.
 
-The figures of this datasheet come from run ``handoff_1``, which built the
-hand-off views with ``make handoff`` at commit abadaf4, with the hand-off
-rules not yet committed, from the routed layout of run ``top_route_12``.
-That layout was built from commit c950cf9. Figures from other runs name
-their run. The block is not signed off, and section 10 lists what is open.
+The figures of this datasheet come from run ``handoff_2``, which built the
+hand-off views with ``make handoff`` at commit c5987e2 from the routed
+layouts ``top_route_15`` and ``slice_route_5``, built by the committed flow
+at commit 2931e15. Figures from other runs name their run. Section 10 lists
+what is open.
 
 2 Outline and pins
 ==================
@@ -142,15 +142,15 @@ Insertion is counted from the clock pin of the block to the clock pins of
 its registers, each taken midway between its early and late arrival. The
 slices' registers add the slice's median insertion, which its timing view
 records, to the arrival at the slice's clock pin. The figures of run
-``handoff_1`` are listed below, in ps.
+``handoff_2`` are listed below, in ps.
 
 ==================================  =====================  =====================
 Sinks                               SS (min, mean, max)    FF (min, mean, max)
 ==================================  =====================  =====================
-``clk_core``, 6,926 top registers   392.9, 412.9, 436.9    239.0, 249.6, 268.3
-``clk_core``, 8 slice clock pins    200.1, 213.1, 227.9    120.6, 131.8, 144.0
-slice median insertion              207.3                  125.1
-``clk_cfg``, 306 top registers      164.5, 166.7, 170.9    93.6, 95.5, 98.2
+``clk_core``, 6,919 top registers   481.8, 487.6, 504.5    292.7, 303.2, 314.8
+``clk_core``, 8 slice clock pins    256.5, 266.8, 279.8    147.5, 156.9, 168.1
+slice median insertion              218.0                  130.0
+``clk_cfg``, 306 top registers      254.3, 258.8, 266.2    145.5, 150.0, 156.6
 ==================================  =====================  =====================
 
 4.3 Balance point
@@ -160,13 +160,13 @@ Every port budget of section 7 counts from the balance point of its clock,
 which is the clock arrival at the register nearest the mean arrival of the
 block's registers. The constraints name that register, and the chip's
 registers that talk to the block should be clocked at the same point. The
-balance points of run ``handoff_1`` are listed below.
+balance points of run ``handoff_2`` are listed below.
 
 ============  ==========  ==========  ===========================================================
 Clock         SS (ps)     FF (ps)     Register
 ============  ==========  ==========  ===========================================================
-``clk_core``  412.8       248.4       ``g_rsp_buffer[4].u_rsp_buffer.g_entry[1].data_q[27]$_DFF_P_``
-``clk_cfg``   166.7       95.8        ``u_regs.shadow_lookup[59]$_DFF_P_``
+``clk_core``  487.6       305.5       ``u_req_xbar.g_slice[5].data_q[60]$_DFF_P_``
+``clk_cfg``   258.8       150.6       ``u_regs.shadow_update[110]$_DFF_P_``
 ============  ==========  ==========  ===========================================================
 
 5 Resets
@@ -302,7 +302,7 @@ section 4.3, so they apply to the netlist and not to the abstract.
 -------------
 
 Every view is read back in the rule that builds it, and ``make handoff``
-fails if one read-back fails. The read-backs of run ``handoff_1`` are listed
+fails if one read-back fails. The read-backs of run ``handoff_2`` are listed
 below.
 
 ================  ==========================================================  ====================================
@@ -311,12 +311,12 @@ View              Read-back                                                   Re
 GDS               top cell, hierarchy, layers and outline in KLayout          one top cell ``argus_sf``, 8 slices,
                                                                               51 layers, 873.18 x 145.53 um
 abstract,         linked with all three timing views under a parent netlist   707 signal pins in each, ``VDD`` and
-timing views      that places ``argus_sf`` once, and every port compared      ``VSS`` each with 35 M9 straps
+timing views      that places ``argus_sf`` once, and every port compared      ``VSS`` with 207 and 210 M9 shapes
                   with the abstract's and each view's pins
-timing views      clock to output at each corner, fast < typical < slow       ``rsp0_valid`` 558.0, 412.8,
-                                                                              330.6 ps at SS, TT, FF
-netlists          both linked flat with the kit's cells and SRAM              8 slices, 32 SRAMs, 126,755 cells
-SPEF              each file over its level's netlist, every net with a load   top 29,681 nets, slice 13,359, all
+timing views      clock to output at each corner, fast < typical < slow       ``rsp0_valid`` 608.8, 451.9,
+                                                                              361.7 ps at SS, TT, FF
+netlists          both linked flat with the kit's cells and SRAM              8 slices, 32 SRAMs, 96,475 cells
+SPEF              each file over its level's netlist, every net with a load   top 29,980 nets, slice 9,537, all
                   annotated                                                   loaded nets annotated
 SDC               read by sta on the netlist and parasitics, with no unknown  both modes pass
                   object, unconstrained endpoint, unclocked register or
@@ -328,9 +328,10 @@ are unused carry outputs of adders and buffers left without a load by
 repair and scan stitching, so they have no wire and no parasitics.
 
 OpenSTA passes no rising edge through an ASAP7 clock gate whose ``SE`` is
-held at 1, and it then leaves 11,168 endpoints of shift mode untimed. The
+held at 1, and it then leaves shift-mode endpoints untimed (11,168 in run
+``handoff_1``). The
 read-back therefore moves the constant of ``scan_en`` onto the ``SE`` pins of
-the 7,224 scan flops and the slices' ``scan_en`` pins, and a chip that times
+the 7,217 scan flops and the slices' ``scan_en`` pins, and a chip that times
 shift mode in OpenSTA must do the same.
 
 Each read-back was seen to fail once on a spoiled copy of its view, as
@@ -356,16 +357,15 @@ The open items are listed below.
 ====  ===========================================================================================
 No.   Item
 ====  ===========================================================================================
-1     The views come from the layout of commit c950cf9. The RTL has changed since (the reset
-      synchronisers' bypass cell, the counters' registered reset stage and the order of the
-      scan segments), and the layout is being built again. The views and the figures of this
-      datasheet must then be rebuilt with ``make handoff``.
-2     Function-mode setup misses by 10.4 ps on 6 endpoints at SS, and 9 pins exceed the 320 ps
-      slew limit (run ``argus_sf_signoff_2``).
-3     The top's static drop is 4.17% on ``VDD`` and 4.92% on ``VSS`` against its share of 1.8%
-      (run ``argus_sf_signoff_2``).
-4     The reset crossings fail their structure check, and the netlist comparisons of the
-      slices' scan inputs are left open as a limit of the sign-off command.
+1     Flat timing of the top with its eight slices misses hold at FF by 5.3 ps on ten
+      input-port paths, whose minimum input delay of 0 counts from the balance point, which
+      the slices' registers move when the block is timed flat (run ``flat_7``). The top's own
+      sign-off with the slices' timing views meets hold on the same ports.
+2     No capture mode is defined, so the reset bypass and the counters' registered reset
+      stage are not exercised in a test mode other than shift.
+3     The SRAM has a typical view only, so its timing and power figures are estimates.
+4     ``make activity`` and the gate-level power ratios were last measured on a copy of an
+      earlier layout (``top_route_12``) outside CI; CI measures them on every build.
 5     The timing model leaves out the path exceptions that have ``-through`` or ``-to``, which
       are the bounds and false paths between ``clk_core`` and ``clk_cfg``, so the model may be
       tighter than the block on those arcs.

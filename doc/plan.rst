@@ -810,8 +810,10 @@ per bit behind a two-way forward select, a few cells per bit where the
 estimate had assumed tens, and the queues and registers are as planned. The
 planned size of the block is therefore about 79,000 cells and 32 SRAMs. ``BUCKETS`` stays
 at 16, because nothing calls for less. Nothing was added to reach a size.
-The routed slice holds about 12,200 instances with its taps, clock tree and
-2,200 hold buffers (run ``slice_route_3``).
+The routed slice holds 8,420 instances with its taps, clock tree and 254
+hold buffers (run ``slice_route_5``), since its SRAM clock gates hang on the
+root gate's output. With them two levels lower it held 12,242 and 4,105
+(run ``slice_margin_1``).
 
 14 Protocol models
 ==================
@@ -831,7 +833,10 @@ becomes a testbench case.
 15 RTL freeze
 =============
 
-The RTL is frozen at commit 597dcc5, the last change to ``rtl/``. The
+The RTL was frozen at commit 597dcc5. Three changes followed, each for a
+sign-off report of the top: the reset bypass as one kit cell (3f3d288), the
+counters' registered reset stage (7a4f7c7) and the scan links between the
+slices (d1ca921). The outline is unchanged. The
 outline that it is frozen with is the one derived in section 10.1.
 
 ==================  ===========================================

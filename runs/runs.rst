@@ -40,6 +40,20 @@ argus_sf_signoff_2     argus_sf  whole sign-off    -10.4   \-        +9.9    \- 
 power_block_2          block     power ratios      \-      \-        \-      \-        \-     \-       section 7
 handoff_1              argus_sf  hand-off views    \-      \-        \-      \-        \-     \-       section 8
 slice_margin_1         sf_slice  GDS               0       0         +10.9   0         0      7,612    ``slice_margin_1.rst``
+top_route_13           argus_sf  GDS               0.0     0         +6.7    0         0      \-       ``closure_1.rst``
+top13_a                argus_sf  slack, netlist    -0.1    -0.1      +6.4    \-        \-     \-       ``closure_1.rst``
+top_route_14           argus_sf  GDS               0.0     0         +8.6    0         0      \-       ``closure_1.rst``
+top14_ir               argus_sf  power, IR         \-      \-        \-      \-        \-     \-       ``closure_1.rst``
+slice_route_5          sf_slice  GDS               0       0         +10.9   0         0      \-       ``slice_margin_1.rst``
+top_route_15           argus_sf  GDS               0.0     0         +8.4    0         0      \-       ``closure_1.rst``
+top15_a                argus_sf  layout checks     0       0         \-      \-        \-     \-       ``closure_1.rst``
+flat_7                 block     flat timing       0.0     \-        -5.3    \-        \-     \-       ``closure_1.rst``
+scan_shift_top_3       argus_sf  scan shift        \-      \-        \-      \-        \-     \-       ``closure_1.rst``
+sf_slice_signoff_5     sf_slice  whole sign-off    0       0         +10.2   0         0      7,612    ``excerpts/sf_slice_signoff_5.txt``
+argus_sf_signoff_3     argus_sf  whole sign-off    0       0         +8.0    0         0      \-       ``excerpts/argus_sf_signoff_3.txt``
+ir_budget_1            block     IR at 1.25 x      \-      \-        \-      \-        \-     \-       ``excerpts/ir_budget_1.txt``
+handoff_2              argus_sf  hand-off views    \-      \-        \-      \-        \-     \-       ``doc/integration.rst``
+power_block_3          block     power ratios      \-      \-        \-      \-        \-     \-       ``excerpts/power_block_3.txt``
 =====================  ========  ================  ======  ========  ======  ========  =====  =======  ==========================
 
 Setup slack of 0 on the routed slice is the scan input's lockup latch, which
