@@ -751,6 +751,19 @@ activity changes. The clock root stays at the north edge above the centre.
 Its own current is 49 uA against about 24 mA for the centre, so the spot
 was the region's, not the cell's, and no split of the root is needed.
 
+The requirement itself is checked by ``make ir-budget``, which takes each
+level's worst drop from its whole sign-off run at full-load power, scales it
+by 1.25 and adds the levels. The result of run ``ir_budget_1`` (runs
+``sf_slice_signoff_5`` and ``argus_sf_signoff_3``) is listed below.
+
+=====  ==========  ==========  ==========  ==========  ======  ======
+Rail   Slice       Top         Slice       Top         Both    Limit
+       full load   full load   x 1.25      x 1.25
+=====  ==========  ==========  ==========  ==========  ======  ======
+VDD    0.133%      1.247%      0.167%      1.559%      1.725%  3.0%
+VSS    0.119%      1.168%      0.149%      1.460%      1.609%  3.0%
+=====  ==========  ==========  ==========  ==========  ======  ======
+
 12 Budgets
 ==========
 
