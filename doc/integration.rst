@@ -364,8 +364,9 @@ No.   Item
 2     No capture mode is defined, so the reset bypass and the counters' registered reset
       stage are not exercised in a test mode other than shift.
 3     The SRAM has a typical view only, so its timing and power figures are estimates.
-4     ``make activity`` and the gate-level power ratios were last measured on a copy of an
-      earlier layout (``top_route_12``) outside CI; CI measures them on every build.
+4     The gate-level power ratios (idle 12.5%, quarter 16.1%, run ``power_block_3``) were
+      measured by CI on its own build of commit c5987e2, which the flow makes the same as
+      ``top_route_15``; that sameness was not compared file by file.
 5     The timing model leaves out the path exceptions that have ``-through`` or ``-to``, which
       are the bounds and false paths between ``clk_core`` and ``clk_cfg``, so the model may be
       tighter than the block on those arcs.

@@ -714,7 +714,7 @@ For analysis each SRAM is counted at 2.0 mW when accessed every cycle and
 half updates, on the stream of section 5.4.
 
 The top's grid is sized from its current. At full load the sign-off power
-run gives 89.0 mW, of which 71.9 mW flows into the eight slices through their
+run ``argus_sf_signoff_2`` (commit ce06e1f, the first grid) gives 89.0 mW, of which 71.9 mW flows into the eight slices through their
 M6 straps and 17.2 mW into the top's own cells. Those cells sit in the centre
 (55.8 x 145.5 um) and the two channels, so the centre draws about 2.1 uW/um2,
 about three times the slices' 0.74 uW/um2, and the clock trunk and link
@@ -742,10 +742,14 @@ M1 and M2    rails on every row
 
 Each bump feeds every strap of its net under its pad along the pad's whole
 length, as a bump does, where the first grid fed one point on one strap.
-Each of these steps was judged on the routed database of run
-``argus_sf_signoff_2`` with its grid replaced, before the layout was run
-again: feeding along the pad took the drop from 4.2% to 3.0%, the M8 and M9
-straps to 2.2%, and M5 and M6 at half pitch to 1.3% on each rail. The
+Each of these steps was judged on a copy of the routed database of run
+``argus_sf_signoff_2`` with its grid replaced, by the sign-off's own IR
+analysis script of that run pointed at the copy, before the layout was run
+again (exploration runs ``ir_grid_1`` to ``ir_grid_4``, whose regridding
+script is not kept in the repository): feeding along the pad took the drop
+from 4.2% to 3.0%, the M8 and M9 straps to 2.2%, and M5 and M6 at half
+pitch to 1.3% on each rail. The whole run ``argus_sf_signoff_3`` (commit
+c5987e2, layout ``top_route_15``) reads 1.25% on VDD and 1.17% on VSS. The
 aim is at most about 1.5% on each rail, so that the figure holds when the
 activity changes. The clock root stays at the north edge above the centre.
 Its own current is 49 uA against about 24 mA for the centre, so the spot
@@ -799,7 +803,8 @@ static IR              top 1.8%, slice 0.6% at full load                sign-off
 ==============
 
 The cells of each level were counted at the first synthesis at full size,
-with ``BUCKETS`` at 16, and again at the latest synthesis. The counts are
+with ``BUCKETS`` at 16, and again at the latest synthesis (runs
+``sf_slice_signoff_5`` and ``argus_sf_signoff_3``, commit c5987e2). The counts are
 listed below with the planned sizes. The requirements' first estimates, 32,000
 cells for the slice and 35,000 for the top, had assumed tens of cells per bit
 in the merge logic. The planned sizes are corrected to the measured counts,
@@ -814,8 +819,8 @@ for the top. The outline does not grow during closure.
 Level          Planned     First count     Latest count    SRAMs   Flops
 =============  ==========  ==============  ==============  ======  ========
 ``sf_slice``   7,500       7,504           7,500           4       1,872
-``argus_sf``   19,000      17,470          18,986          0       7,216
-block          79,000      77,502          78,986          32      22,192
+``argus_sf``   19,000      17,470          19,418          0       7,216
+block          79,000      77,502          79,418          32      22,192
 =============  ==========  ==============  ==============  ======  ========
 
 The slice is a quarter of the first estimate. Its merge logic is an AND-OR

@@ -13,14 +13,16 @@ flow.
 ==============  =======================================================  =========
 Layout          Change                                                   Commit
 ==============  =======================================================  =========
-top_route_13    reset bypass as one cell, counters' registered reset,    83fd643
-                scan links in the RTL, tails beside their ports
+top_route_13    reset bypass as one cell, counters' registered reset,    83fd643, with
+                scan links in the RTL, tails beside their ports          40afaf2's stitch
+                                                                         fix uncommitted
 top_route_14    grid sized for its current, SLVT in the routed repair    308ee4d
 top_route_15    shift-hold buffers kept, slice with its SRAM gates at    2931e15
                 the root gate (``slice_margin_1``)
 ==============  =======================================================  =========
 
-The checks were judged by runs of the sign-off command with ``--only`` on
+Short excerpts of each run are in ``runs/excerpts``, and the routed slice
+is drawn in ``runs/pictures/sf_slice_route_5.png``. The checks were judged by runs of the sign-off command with ``--only`` on
 each layout (``top13_a``, ``top14_a``, ``top14_ir``, ``top15_a``) and then
 by the whole runs ``sf_slice_signoff_5`` and ``argus_sf_signoff_3``, made
 at commit c5987e2 with ``--record``. Both end in SIGNOFF PASS::
@@ -121,7 +123,7 @@ only ``scan_out`` is listed as rewired. ``top15_a`` printed::
     PASS  rtl          6 of 6 items passed
 
 and crossings passed 8 of 8 items apart from the stale pending row. The
-top's scan shift simulation traced 8 chains of 2,774 flops
+top's scan shift simulation traced 8 chains of 2,774 or 2,775 flops
 (``scan_shift_top_3``).
 
 6 Slice margin and hold buffers
