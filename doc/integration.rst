@@ -89,8 +89,8 @@ Count            27 ``VDD``, 27 ``VSS``
 ===============  ==================================================
 
 The library corners are 0.63 V at 100 C (SS), 0.70 V at 25 C (TT) and
-0.77 V at 0 C (FF). The sign-off power check read 89.0 mW at TT on the
-``full_load`` workload (run ``argus_sf_signoff_2``). The figure is an
+0.77 V at 0 C (FF). The sign-off power check read 86.75 mW at TT on the
+``full_load`` workload (run ``argus_sf_signoff_3``, commit c5987e2). The figure is an
 estimate, because the SRAMs count only what their Liberty states.
 
 3.2 IR drop
@@ -105,14 +105,17 @@ specification, section 11).
 =====================  =========  =============================  ==========================
 Path                   Share      Measured at full load          Run
 =====================  =========  =============================  ==========================
-bumps to slice straps  1.8%       4.17% ``VDD``, 4.92% ``VSS``   ``argus_sf_signoff_2``
-inside a slice         0.6%       0.15% (estimate)               ``sf_slice_signoff_4``
-block                  2.4%       over the limit
+bumps to slice straps  1.8%       1.25% ``VDD``, 1.17% ``VSS``   ``argus_sf_signoff_3``
+inside a slice         0.6%       0.13% ``VDD``, 0.12% ``VSS``   ``sf_slice_signoff_5``
+block                  2.4%       1.38% ``VDD``, 1.29% ``VSS``   both
 =====================  =========  =============================  ==========================
 
-The top's worst drop is at the clock root in the north channel above the
-centre, and its average is 1.1%. The block is over its own limit, so none
-of it can be given to the chip.
+At 1.25 times full load the two levels add to 1.73% on ``VDD`` and 1.61% on
+``VSS`` against 3% (run ``ir_budget_1``). The top's worst drop is at the
+north edge above the centre, where the top's logic and clock tree are
+densest. The block leaves about 1.0% on ``VDD`` and 1.1% on ``VSS`` of its
+share at full load unused, but the specification gives none of it to the
+chip, so the chip's own drop counts from the bumps as stated above.
 
 4 Clocks
 ========
