@@ -15,8 +15,8 @@ include tools/equivalence_top.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/power.mk
-include tools/flat.mk
 include tools/handoff.mk
+include tools/flat.mk
 include mk/model.mk
 
 # ----------------------------------------------------------------------------

@@ -54,6 +54,7 @@ argus_sf_signoff_3     argus_sf  whole sign-off    0       0         +8.0    0  
 ir_budget_1            block     IR at 1.25 x      \-      \-        \-      \-        \-     \-       ``excerpts/ir_budget_1.txt``
 handoff_2              argus_sf  hand-off views    \-      \-        \-      \-        \-     \-       ``doc/integration.rst``
 power_block_3          block     power ratios      \-      \-        \-      \-        \-     \-       ``excerpts/power_block_3.txt``
+flat_8                 block     flat timing       0.0     \-        +8.4    \-        \-     \-       ``excerpts/flat_8.txt``
 =====================  ========  ================  ======  ========  ======  ========  =====  =======  ==========================
 
 Setup slack of 0 on the routed slice is the scan input's lockup latch, which

@@ -102,8 +102,9 @@ expect_fail slice_margin "flop_to_flop setup slack -" \
   SPEF="$build/sf_slice/final/final.spef" sta -no_splash -exit scripts/slice_margin.tcl
 
 # Pending gate: a listed check that passes, and an unlisted one that fails
+printf 'flat_timing            a listed miss\n' > "$scratch/pending_listed"
 expect_fail pending_listed_pass "still lists it" \
-  bash scripts/pending_gate.sh flat_timing true
+  env PENDING="$scratch/pending_listed" bash scripts/pending_gate.sh flat_timing true
 expect_fail pending_unlisted_fail "broken check" \
   bash scripts/pending_gate.sh no_such_row sh -c 'echo broken check; exit 1'
 
@@ -154,6 +155,13 @@ handoff_copy sdc argus_sf.func.sdc
 { cat "$build/handoff/argus_sf.func.sdc"; echo 'set_false_path -from [get_ports {req9_valid}]'; } \
   > "$scratch/handoff_sdc/argus_sf.func.sdc"
 expect_fail handoff_sdc "not found" handoff_check sdc sdc
+
+# Flat timing: hand-off constraints that name no balance point for clk_cfg
+handoff_copy flat argus_sf.func.sdc
+grep -v 'clk_cfg.*-reference_pin' "$build/handoff/argus_sf.func.sdc" > "$scratch/handoff_flat/argus_sf.func.sdc"
+expect_fail flat_no_reference "name no reference register for clk_cfg" \
+  make -s flat-timing HANDOFF="$scratch/handoff_flat" FLAT_DIR="$scratch/flat" \
+  -o "$scratch/handoff_flat/argus_sf.func.sdc" -o "$scratch/handoff_flat/argus_sf.shift.sdc"
 
 if [ "$failures" -ne 0 ]; then
   echo "bad inputs: $failures checks did not fail as they must"
