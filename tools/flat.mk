@@ -5,19 +5,21 @@
 
 FLAT_DIR     ?= $(BUILD)/flat
 FLAT_CORES   ?= 4-7
-FLAT_INPUTS  := $(TOP)/final/final.v $(TOP)/final/final.spef $(SLICE)/final/final.v $(SLICE)/final/final.spef $(SRAM_LIB_POWER)
+FLAT_INPUTS  := $(TOP)/final/final.v $(TOP)/final/final.spef $(SLICE)/final/final.v $(SLICE)/final/final.spef $(SRAM_LIB_POWER) \
+                $(HANDOFF_SDCS)
 
 .PHONY: flat-timing
 
 # Each mode and corner in a session of its own; all four are run before the
-# verdict
+# verdict. The port budgets count from the balance point that the hand-off
+# constraints name.
 flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  CORNER=$$corner MODE=$$mode OUT_DIR=$(FLAT_DIR)/$${mode}_$$corner \
 	  TOP_NETLIST=$(TOP)/final/final.v TOP_SPEF=$(TOP)/final/final.spef \
 	  SLICE_NETLIST=$(SLICE)/final/final.v SLICE_SPEF=$(SLICE)/final/final.spef \
-	  SRAM_LIB=$(SRAM_LIB_POWER) \
+	  SRAM_LIB=$(SRAM_LIB_POWER) HANDOFF_SDC=$(HANDOFF)/argus_sf.$$mode.sdc \
 	    taskset -c $(FLAT_CORES) $(PNR) -exit flow/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -h '^FIGURE\|^FAIL' $(FLAT_DIR)/$${mode}_$$corner.log; \
 	done; done; \
