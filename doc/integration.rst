@@ -161,9 +161,10 @@ slice median insertion              218.0                  130.0
 
 Every port budget of section 7 counts from the balance point of its clock,
 which is the clock arrival at the register nearest the mean arrival of the
-block's registers. The constraints name that register, and the chip's
-registers that talk to the block should be clocked at the same point. The
-balance points of run ``handoff_2`` are listed below.
+top's own registers, the slices counted as hardened blocks. The constraints
+name that register, and the chip's registers that talk to the block must be
+clocked at the same point. The balance points of run ``handoff_2`` are
+listed below.
 
 ============  ==========  ==========  ===========================================================
 Clock         SS (ps)     FF (ps)     Register
@@ -171,6 +172,14 @@ Clock         SS (ps)     FF (ps)     Register
 ``clk_core``  487.6       305.5       ``u_req_xbar.g_slice[5].data_q[60]$_DFF_P_``
 ``clk_cfg``   258.8       150.6       ``u_regs.shadow_update[110]$_DFF_P_``
 ============  ==========  ==========  ===========================================================
+
+Flat timing of the top with its eight slices, with the budgets counted from
+these registers, meets hold by 8.4 ps at FF in both modes (run ``flat_8``).
+The mean over every register of the block, the slices' included, lies
+17.8 ps earlier at FF, and counted from there the minimum input delay of 0
+misses hold by 5.3 ps on ten input-port paths (run ``flat_7``). Where the
+chip's registers that drive the block's inputs are clocked ahead of the
+balance point, the difference must be added to their hold margin.
 
 5 Resets
 ========
@@ -360,22 +369,18 @@ The open items are listed below.
 ====  ===========================================================================================
 No.   Item
 ====  ===========================================================================================
-1     Flat timing of the top with its eight slices misses hold at FF by 5.3 ps on ten
-      input-port paths, whose minimum input delay of 0 counts from the balance point, which
-      the slices' registers move when the block is timed flat (run ``flat_7``). The top's own
-      sign-off with the slices' timing views meets hold on the same ports.
-2     No capture mode is defined, so the reset bypass and the counters' registered reset
+1     No capture mode is defined, so the reset bypass and the counters' registered reset
       stage are not exercised in a test mode other than shift.
-3     The SRAM has a typical view only, so its timing and power figures are estimates.
-4     The gate-level power ratios (idle 12.5%, quarter 16.1%, run ``power_block_3``) were
+2     The SRAM has a typical view only, so its timing and power figures are estimates.
+3     The gate-level power ratios (idle 12.5%, quarter 16.1%, run ``power_block_3``) were
       measured by CI on its own build of commit c5987e2, which the flow makes the same as
       ``top_route_15``; that sameness was not compared file by file.
-5     The timing model leaves out the path exceptions that have ``-through`` or ``-to``, which
+4     The timing model leaves out the path exceptions that have ``-through`` or ``-to``, which
       are the bounds and false paths between ``clk_core`` and ``clk_cfg``, so the model may be
       tighter than the block on those arcs.
-6     The timing views hold function mode only. Shift-mode timing at the chip needs the
+5     The timing views hold function mode only. Shift-mode timing at the chip needs the
       netlists, the SPEF and the shift constraints.
-7     The SRAM derating of the constraints names cells inside the slices, so the written
+6     The SRAM derating of the constraints names cells inside the slices, so the written
       constraints leave it out. The slice's own constraints hold it, and a flat analysis must
       add it.
 ====  ===========================================================================================

@@ -340,6 +340,53 @@ register, the slice reset flop, the reset hold counter, the sweep counter,
 the synchronisers run on the ungated clock. An estimated 96% of flops sit
 behind a gate, against the requirement of 92%.
 
+6.3 Power by workload
+---------------------
+
+The gating is judged by the power of the routed block on the activity of
+the three workloads, taken from a gate-level simulation of the routed
+netlists (``make activity``) with every pin annotated. The figures below are
+at TT from run ``power_block_3`` (layouts ``top_route_15`` and
+``slice_route_5``). Cell power counts every standard cell of the top and its
+eight slices, and SRAM power counts 2.0 mW for an access every cycle and
+0.05 mW for a deselected macro, as the requirements state.
+
+============  ==========  ===========  ========  ==========  =========  ==========  ===========
+Workload      Internal    Switching    Leakage   Cells       Of full    Clock tree  SRAMs
+              (mW)        (mW)         (mW)      (mW)        load       (mW)        (mW)
+============  ==========  ===========  ========  ==========  =========  ==========  ===========
+full load     26.944      20.578       0.036     47.558      100.0%     10.724      48.417
+idle          4.138       1.789        0.041     5.968       12.5%      4.573       1.600
+quarter load  5.094       2.514        0.042     7.651       16.1%      4.907       3.549
+============  ==========  ===========  ========  ==========  =========  ==========  ===========
+
+The idle and quarter-load ratios meet their limits of 15% and 35%. The idle
+power goes mainly to the clock trees, which run to every gate, as the table
+by unit shows. The SRAMs' share of the idle column is their deselected
+power, which the 0.05 mW figure sets.
+
+=====================  ==========  ==========  ============  ==========
+Unit                   Full load   Idle        Quarter load  Share of
+                       (mW)        (mW)        (mW)          idle
+=====================  ==========  ==========  ============  ==========
+top queues             4.921       0.137       0.594         1.8%
+top crossbars          5.014       0.597       0.902         7.9%
+top link stages        2.142       0.000       0.118         0.0%
+top response buffers   0.775       0.228       0.271         3.0%
+top registers          0.366       0.045       0.087         0.6%
+top resets and scan    0.092       0.047       0.048         0.6%
+top other              0.044       0.000       0.003         0.0%
+top clock tree         5.052       3.304       3.430         43.7%
+slice clock trees      5.671       1.269       1.478         16.8%
+slice logic            23.482      0.340       0.722         4.5%
+SRAMs                  48.417      1.600       3.549         21.1%
+=====================  ==========  ==========  ============  ==========
+
+The top's clock tree is the largest idle load. It draws 3.304 of its
+5.052 mW when idle, because the buffers ahead of its 138 clock gates and of
+the eight slices' clock pins switch every cycle whatever the traffic. The
+share of idle power is taken over cells and SRAMs together.
+
 7 Clock-domain crossings
 ========================
 

@@ -40,8 +40,8 @@ for {set index 0} {$index < 8} {incr index} {
 # the top's own registers, with the slices as hardened blocks; the hand-off
 # constraints name that register for each clock, and the datasheet gives it
 # to chip integration as the balance point. Timed flat, the same helper would
-# average over the slices' registers as well and move the reference (266.0
-# against 305.5 ps for clk_core at FF, run flat_7). The function constraints
+# average over the slices' registers as well and move the reference 17.8 ps
+# earlier for clk_core at FF (runs flat_7 and flat_8). The function constraints
 # are read as written, each helper call replaced by the named register.
 set references {}
 set file [open $::env(HANDOFF_SDC)]

@@ -146,7 +146,15 @@ modes.
 ===================
 
 Flat timing of the top with its eight slices (``flat_7``, ``top_route_15``)
-meets setup in both modes and misses hold at FF by 5.3 ps on ten input-port
-paths. Their minimum input delay of 0 counts from the mean register
-arrival, which the slices' registers move when the block is timed flat. It
-stays in ``signoff/pending``.
+met setup in both modes and missed hold at FF by 5.3 ps on ten input-port
+paths. Their minimum input delay of 0 counted from the mean register
+arrival, which the helper computed over the slices' registers as well when
+the block was timed flat, so the reference's early arrival at FF moved from
+283.8 to 266.0 ps. The
+top's own sign-off and its hand-off constraints count from the register
+nearest the mean of the top's own registers. The flat script now reads that
+register from the hand-off constraints, and run ``flat_8`` on the same
+layouts meets setup and meets hold by 8.4 ps at FF in both modes
+(``rsp3_ready`` now +12.5 ps). The row
+left ``signoff/pending``, and the datasheet states the balance point that
+the chip must keep.
