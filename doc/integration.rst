@@ -29,7 +29,7 @@ Item                Value
 ==================  ==============================================
 Size                873.18 x 145.53 um (127,074 um2), 6.00:1
 Origin              lower left corner at (0, 0), orientation R0
-Signal routing      M1 to M7
+Signal routing      M2 to M7
 Supply grid         M1 rails to an M8 and M9 mesh
 Obstructions        drawn shapes on M1 to M9
 ==================  ==============================================
@@ -49,15 +49,15 @@ Edge   Pins  Ports                                           Layers  Span (um)
 =====  ====  ==============================================  ======  ===================
 north  490   ``req<p>_valid``, ``req<p>_data``,              M5, M7  x 408.68 to 464.46
              ``req<p>_ready``, ``clk_core``, ``rst_core_n``
-south  120   ``rsp<p>_valid``, ``rsp<p>_data``,              M5, M7  x 424.24 to 454.93
+south  120   ``rsp<p>_valid``, ``rsp<p>_data``,              M5, M7  x 424.43 to 454.67
              ``rsp<p>_ready``
 west   79    register port, ``clk_cfg``, ``rst_cfg_n``       M4, M6  y 1.16 to 10.77
-west   18    ``test_mode``, ``scan_en``, ``scan_in``,        M4, M6  y 134.80 to 144.40
+west   18    ``test_mode``, ``scan_en``, ``scan_in``,        M4, M6  y 134.80 to 135.70
              ``scan_out``
 =====  ====  ==============================================  ======  ===================
 
-``clk_core`` sits on M5 at x = 436.57 um and ``clk_cfg`` on M6 at
-y = 7.31 um. The ports, their widths and their function are given in the
+``clk_core`` sits on M5 at x = 436.57 um and ``clk_cfg`` on M4 at
+y = 7.50 um. The ports, their widths and their function are given in the
 Argus-SF ports and registers document, section 2.
 
 3 Supply
@@ -67,9 +67,11 @@ Argus-SF ports and registers document, section 2.
 -------------------------
 
 The block has one domain, ``VDD`` and ``VSS``. Its supply pins are the M9
-straps of the grid, 35 for each net, 1.6 um wide and running the full height
-of the die at a pitch of 25 um per net. A ``VDD`` and a ``VSS`` strap stand
-8 um apart under every bump column.
+straps of the grid, 1.8 um wide and running the full height of the die at a
+pitch of 12.5 um per net, 69 for ``VDD`` (x = 10.59 + 12.5 k um) and 70 for
+``VSS`` (x = 7.59 + 12.5 k um). Each ``VSS`` strap lies 3.0 um west of a
+``VDD`` strap, centre to centre. Under every bump column a ``VSS`` strap
+runs 4.0 um and a ``VDD`` strap 1.0 um west of the column's centre.
 
 The bumps are the block's supply sources and land directly on those straps.
 Their map is listed below, and sign-off reads the same points from the bump
@@ -130,7 +132,7 @@ Clock         Function mode   Shift mode                   Pin
 ============  ==============  ===========================  =========================
 ``clk_core``  714 ps          10 ns, in phase with         north, M5
                               ``clk_cfg``
-``clk_cfg``   10 ns, async    10 ns                        west, M6
+``clk_cfg``   10 ns, async    10 ns                        west, M4
 ============  ==============  ===========================  =========================
 
 Both clocks are timed with 21 ps of setup and 8 ps of hold uncertainty and
@@ -224,9 +226,10 @@ shift     1                1            both 100 MHz from the tester, in phase,
 hands the block's resets to the reset ports directly. Capture with
 ``test_mode`` at 1 and ``scan_en`` at 0 is not a timed mode.
 
-Scan is full, and every flop but the two reset synchronisers is on a chain. The
-block has 8 chains from ``scan_in[k]`` to ``scan_out[k]``, each of 2,775
-flops (run ``scan_shift_top_2``), so one load shifts in 27.75 us at 100 MHz.
+Scan is full, and every flop but the eight flops of the top's four reset
+synchronisers is on a chain. The block has 8 chains from ``scan_in[k]`` to
+``scan_out[k]``. Chain 0 holds 2,775 flops and chains 1 to 7 hold 2,774
+each (run ``scan_shift_top_3``), so one load shifts in 27.75 us at 100 MHz.
 Every segment starts behind a lockup latch. The chains invert in places,
 because the ASAP7 scan flop has an inverting output, so the order and
 polarity of every chain must be taken from the hand-off netlist.
@@ -252,10 +255,10 @@ Ports                                      Clock         Max (ps)    Min (ps)   
 register port in and out                   ``clk_cfg``   5,000       0
 =========================================  ============  ==========  ==========  ===================
 
-In shift mode both clocks run at 10 ns, and every port but the resets,
-``test_mode`` and ``scan_en`` takes 5,000 ps outside with a minimum of 0.
-The resets, ``test_mode`` and ``scan_en`` are held at 1. The resets have
-no budget in either mode (section 5).
+In shift mode both clocks run at 10 ns, and every port takes 5,000 ps
+outside with a minimum of 0. The resets, ``test_mode`` and ``scan_en`` are
+held at 1 there, so their budgets time nothing. The resets have no budget in
+function mode (section 5).
 
 8 Flow control
 ==============
@@ -302,8 +305,11 @@ view of that corner, because a session with several corners loaded gives
 every view the slow clock-to-output.
 
 The PDK has one set of extraction rules for all corners, so the three SPEF
-files of a level hold the same extraction. The top's three files differ only
-in the sixth digit of a few values, and the slice's are identical.
+files of a level hold the same extraction. The slice's three files are
+identical. Each of the top's corners is extracted in a session of its own,
+and the top's files give every net the same total capacitance, but 13 nets
+are split into a different RC network in the fast file than in the slow one,
+and 7 in the typical one.
 
 The constraints call a helper of the sign-off machine that picks the
 register at the mean clock arrival. The written files hold the result and
@@ -335,7 +341,7 @@ SDC               read by sta on the netlist and parasitics, with no unknown  bo
                   input without a delay or a max delay
 ================  ==========================================================  ====================================
 
-Three nets of the top and 19 of the slice have a driver and no load. They
+Four nets of the top and 19 of the slice have a driver and no load. They
 are unused carry outputs of adders and buffers left without a load by
 repair and scan stitching, so they have no wire and no parasitics.
 

@@ -301,7 +301,8 @@ No clock is divided.
 
 The clock tree of the top starts at ``clk_core`` on the north edge and runs as
 a balanced trunk along the north channel. It reaches every slice's clock pin
-at the slice's north edge, with the same arrival at all eight. Top registers
+at the slice's north edge. The arrivals at the eight pins spread by 23.3 ps
+at SS and 20.6 ps at FF (run ``handoff_2``). Top registers
 that talk to a slice are balanced to the slice's internal insertion delay as
 its timing view gives it. Clock buffers are LVT or RVT. SLVT is kept for
 measured critical data paths.
@@ -422,7 +423,8 @@ same cycle leave the flag set.
 -------------
 
 Each reset is asserted asynchronously and released through ``sf_reset_sync``
-in its own domain. The two reset synchronisers are the only flops with an
+in its own domain. The flops of the top's four reset synchronisers (core,
+cfg, ready and the counters' cfg synchroniser) are the only flops with an
 asynchronous reset, because the ASAP7 scan flop has none. Every other flop
 has a synchronous reset or none. Each slice registers its ``rst_n`` once on
 the ungated clock. In ``test_mode`` the reset ports replace the synchronised
@@ -553,8 +555,10 @@ a short wire.
 
 The chain lengths follow from the flop counts of section 13. A slice has
 1,872 flops (1,024 in the write-data register, 608 in the queue), or 234 per
-chain. The top has 7,216 flops, about 902 per chain, so one top chain holds
-2,775 flops and shifts in about 27.8 us at 100 MHz.
+chain. The top has 7,217 scan flops (with the eight tail flops), 903 on
+chain 0 and 902 on the others, so chain 0 holds 2,775 flops and chains 1 to
+7 hold 2,774 (run ``scan_shift_top_3``). A load shifts in 27.75 us at
+100 MHz.
 
 9.3 Testbench runs
 ------------------
@@ -650,7 +654,8 @@ of 114 x 146 um and a die of about 1,030 x 172 um. The cell count per slice
 that synthesis measures replaces the planned 32,000.
 
 The first synthesis gave 7,504 cells, 7,546 um2 with the SRAMs, so the slice
-core is 100.0 x 121.8 um at 62.2% (run ``slice_place_1``). The measured slice
+core is 100.0 x 121.8 um (run ``slice_place_1``), with 62% of it placed once
+taps and repair are added. The measured slice
 is much smaller than the starting point, so steps 2 and 3 are applied with the
 slice fixed and the centre taking what the strip leaves:
 
@@ -693,8 +698,8 @@ Each SRAM is 33.25 x 46.8 um with all signal pins on its 46.8 um west edge on
 M4. A slice places its four SRAMs in two columns of two, along its west and
 east edges. The west column is mirrored, so both columns face their pins
 inwards. The queue and issue logic lie along the north edge, the merge and
-probe logic in the middle column (about 43 um wide), and the probe register
-at the south edge. The SRAMs take 93.6 um of the 146 um height.
+probe logic in the middle column (33.5 um wide), and the probe register at
+the south edge. The SRAMs take 93.8 um of the 121.77 um height.
 
 At the 0.128 um2 starting point the slice is 62% utilised, counting cells,
 taps and SRAMs over the slice core. At 0.09 to 0.10 um2 per cell, which is
@@ -722,8 +727,8 @@ and scan in the north.
 
 At the busiest point of the north channel, beside the centre, the four west
 links pass with 78 wires each (76 data, valid and credit), 312 in all. The
-channel holds 250 M4 and 187 M6 tracks over its 12 um, 437 in all, so the
-links use 71% of them. If global routing overflows there, the hash moves to
+channel holds 247 M4 and 185 M6 tracks over its 11.88 um, 432 in all, so
+the links use 72% of them. If global routing overflows there, the hash moves to
 the top and an eviction takes two link beats, so a link needs 46 wires.
 
 10.5 Slice link timing
@@ -731,18 +736,19 @@ the top and an eviction takes two link beats, so a link needs 46 wires.
 
 Every slice pin is registered inside the slice, so the link is one
 register-to-register path per cycle. Each slice pin is given an external
-delay of 450 ps, which leaves 714 - 450 - 21 = 243 ps inside the slice. The
-top side has 450 ps for the clock-to-output of its register and at most
-about 260 um of buffered wire to the far link stage or a near slice.
+delay of 430 ps (60% of the period), which leaves 714 - 430 - 21 = 263 ps
+inside the slice. The top side has 430 ps for the clock-to-output of its
+register and at most about 260 um of buffered wire to the far link stage or
+a near slice.
 
 11 Power grid and IR
 ====================
 
-Slices route signals on M1 to M6 and carry M1 rails and M5 and M6 straps.
-Their supply pins are the M6 straps. The top routes signals on M1 to M7, adds
+Slices route signals on M2 to M6 and carry M1 rails and M5 and M6 straps.
+Their supply pins are the M6 straps. The top routes signals on M2 to M7, adds
 M7 straps over the whole die and an M8 and M9 mesh used for power only. Bumps
-sit at a 50 um pitch over the whole outline, VDD and VSS alternating, about
-20 columns by 3 rows, and are the top's power sources on M9.
+sit at a 50 um pitch over the whole outline, VDD and VSS alternating, 18
+columns by 3 rows, and are the top's power sources on M9.
 
 Static IR drop scales with current, so the limit of 3% at 1.25 times
 full-load power is 3% / 1.25 = 2.4% at full-load power. The drops of the two
@@ -770,7 +776,7 @@ bump carries about 4.7 mA.
 
 The kit's upper layers are thin. M8 and M9 have 0.4 ohm a square and may be
 at most 2 um wide, so a 1.6 um strap has 0.25 ohm/um, and 20 um of it drops
-about 6 mV at one bump's current. Spreading that current from one feed
+about 23 mV, or 3.4%, if one bump's current flows along it. Spreading that current from one feed
 point into a mesh of single straps at 25 um took most of the first grid's
 drop of 4.2% on VDD and 4.9% on VSS, which peaked at the clock root in the
 north of the centre. The grid is therefore sized as below.
@@ -778,7 +784,7 @@ north of the centre. The grid is therefore sized as below.
 ===========  =============================  =============================================
 Layer        Straps                         Reason
 ===========  =============================  =============================================
-M9           1.8 um, a pair every 12.5 um   four times the metal of the first mesh, and
+M9           1.8 um, a pair every 12.5 um   2.25 times the metal of the first mesh, and
                                             a strap of each net under every 16 um pad
 M8           1.8 um, a pair every 7.2 um    spreads the bump current across the die
 M7           0.544 um, a pair every 10.8    lands on the slices' M6 straps; signal layer
@@ -793,14 +799,15 @@ Each of these steps was judged on a copy of the routed database of run
 ``argus_sf_signoff_2`` with its grid replaced, by the sign-off's own IR
 analysis script of that run pointed at the copy, before the layout was run
 again (exploration runs ``ir_grid_1`` to ``ir_grid_4``, whose regridding
-script is not kept in the repository): feeding along the pad took the drop
+script and reports are not kept, so the figures below have no other record): feeding along the pad took the drop
 from 4.2% to 3.0%, the M8 and M9 straps to 2.2%, and M5 and M6 at half
 pitch to 1.3% on each rail. The whole run ``argus_sf_signoff_3`` (commit
 c5987e2, layout ``top_route_15``) reads 1.25% on VDD and 1.17% on VSS. The
 aim is at most about 1.5% on each rail, so that the figure holds when the
 activity changes. The clock root stays at the north edge above the centre.
-Its own current is 49 uA against about 24 mA for the centre, so the spot
-was the region's, not the cell's, and no split of the root is needed.
+Its own power is 9.0 uW, about 13 uA, against 17.2 mW, about 25 mA, for the
+top's cells (sign-off power table of run ``argus_sf_signoff_4``), so the
+spot is the region's, not the cell's, and no split of the root is needed.
 
 The requirement itself is checked by ``make ir-budget``, which takes each
 level's worst drop from its whole sign-off run at full-load power, scales it
@@ -832,7 +839,7 @@ clk_core setup         714 ps at SS, 21 ps uncertainty, 5% OCV          sign-off
 request ports          285 ps outside, about 380 ps inside              sign-off
 response ports         355 ps outside, about 330 ps inside              sign-off
 register port          5.0 ns outside (50% of 10 ns)                    sign-off
-slice link pins        450 ps outside, 243 ps inside                    slice sign-off, flat timing script
+slice link pins        430 ps outside, 263 ps inside                    slice sign-off, flat timing script
 lookup latency         at most 10 cycles (8 far, 6 near)                testbench figure
                                                                         ``lookup_latency_cycles``
 throughput             4 requests per cycle at full load                testbench figure
@@ -866,8 +873,8 @@ for the top. The outline does not grow during closure.
 Level          Planned     First count     Latest count    SRAMs   Flops
 =============  ==========  ==============  ==============  ======  ========
 ``sf_slice``   7,500       7,504           7,500           4       1,872
-``argus_sf``   19,000      17,470          19,418          0       7,216
-block          79,000      77,502          79,418          32      22,192
+``argus_sf``   19,000      17,470          19,418          0       7,217
+block          79,000      77,502          79,418          32      22,193
 =============  ==========  ==============  ==============  ======  ========
 
 The slice is a quarter of the first estimate. Its merge logic is an AND-OR
@@ -875,8 +882,8 @@ per bit behind a two-way forward select, a few cells per bit where the
 estimate had assumed tens, and the queues and registers are as planned. The
 planned size of the block is therefore about 79,000 cells and 32 SRAMs. ``BUCKETS`` stays
 at 16, because nothing calls for less. Nothing was added to reach a size.
-The routed slice holds 8,420 instances with its taps, clock tree and 254
-hold buffers (run ``slice_route_5``), since its SRAM clock gates hang on the
+The routed slice holds 8,420 cells with its clock tree and 254 hold buffers,
+and 1,280 taps besides (run ``slice_route_5``), since its SRAM clock gates hang on the
 root gate's output. With them two levels lower it held 12,242 and 4,105
 (run ``slice_margin_1``).
 
