@@ -55,6 +55,14 @@ ir_budget_1            block     IR at 1.25 x      \-      \-        \-      \- 
 handoff_2              argus_sf  hand-off views    \-      \-        \-      \-        \-     \-       ``doc/integration.rst``
 power_block_3          block     power ratios      \-      \-        \-      \-        \-     \-       ``excerpts/power_block_3.txt``
 flat_8                 block     flat timing       0.0     \-        +8.4    \-        \-     \-       ``excerpts/flat_8.txt``
+ci9                    block     CI, make ci       \-      \-        \-      \-        \-     \-       ``excerpts/ci9.txt``
+sf_slice_signoff_6     sf_slice  whole sign-off    0       0         +10.2   0         0      7,612    ``excerpts/sf_slice_signoff_6.txt``
+argus_sf_signoff_4     argus_sf  whole sign-off    0       0         +8.0    0         0      \-       ``excerpts/argus_sf_signoff_4.txt``
+handoff_3              argus_sf  hand-off views    \-      \-        \-      \-        \-     \-       ``excerpts/handoff_3.txt``
+flat_9                 block     flat timing       0.0     \-        +8.4    \-        \-     \-       ``excerpts/flat_9.txt``
+ir_budget_2            block     IR at 1.25 x      \-      \-        \-      \-        \-     \-       ``excerpts/ir_budget_2.txt``
+power_block_4          block     power ratios      \-      \-        \-      \-        \-     \-       ``excerpts/power_block_4.txt``
+scan_shift_top_4       argus_sf  scan shift        \-      \-        \-      \-        \-     \-       ``excerpts/scan_shift_top_4.txt``
 =====================  ========  ================  ======  ========  ======  ========  =====  =======  ==========================
 
 Setup slack of 0 on the routed slice is the scan input's lockup latch, which
@@ -317,3 +325,25 @@ the integration datasheet, sections 4 and 9.
 Outside the rules, OpenROAD also read the abstract with no warning and
 found its 709 pins. Not checked: the views in a chip-level design, and the
 new layout that the RTL changes after c950cf9 call for.
+
+9 Clean checkout at commit 8569844
+==================================
+
+A clean clone of commit 8569844 ran ``make signoff`` from an empty build
+folder in 63 minutes (14:37 to 15:40 UTC). It rebuilt both layouts, whose
+``final.def`` files equal those of ``slice_route_5`` and ``top_route_15``
+by SHA-256, and both levels gave SIGNOFF PASS: ``sf_slice_signoff_6`` (29
+checks passed) and ``argus_sf_signoff_4`` (30 checks passed). In the same
+checkout ``make handoff`` (``handoff_3``), ``make flat-timing``
+(``flat_9``), ``make ir-budget`` (``ir_budget_2``), ``make
+power-ratios-block`` (``power_block_4``), ``make scan-shift-argus_sf``
+(``scan_shift_top_4``), ``make ci-share``, ``make margin-sf_slice`` and
+``make model`` passed, with the figures of the earlier runs on the same
+layouts. CI (``ci9``) passed on a separate clean clone of the same commit.
+
+The mutation check passed at both levels, but its notes list five
+surviving mutants: four of the slice's draw (a queue data bit, a write-data
+bit of the initial sweep, one core's column in the eviction mask, and the
+``init_done`` term of the issue logic) and one of the top's (the function-mode
+reset pipeline of one slice). The testbench is extended to catch them ahead
+of the release.
