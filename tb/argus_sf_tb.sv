@@ -23,6 +23,9 @@ module argus_sf_tb;
   localparam int HASH_POOL         = 64;
   localparam int LINES_PER_SET     = 16;
   localparam longint WINDOW_OPEN   = 64'h7fff_ffff_ffff_ffff;
+  localparam int BUCKET_WORD_BITS  = HASHES * BUCKET_BITS;
+  localparam int COLUMN_SET        = 24;
+  localparam int COLUMN_SETS       = 2;
 
   // Requests that one port and slice can hold with that port's responses held back
   localparam int PATH_CAPACITY     = REQ_QUEUE_DEPTH + SLICE_QUEUE_DEPTH
@@ -144,6 +147,12 @@ module argus_sf_tb;
   } expect_t;
 
   typedef enum int {
+    COLUMN_ALLOCATE,
+    COLUMN_FILL,
+    COLUMN_CUT
+  } column_step_t;
+
+  typedef enum int {
     CFG_TRIAL_IDLE,
     CFG_TRIAL_SNAPSHOT,
     CFG_TRIAL_CLEAR
@@ -209,6 +218,13 @@ module argus_sf_tb;
   int unsigned    held_updates    = 0;
 
   bit [HASH_IN-1:0] hash_pool [HASH_POOL];
+
+  // Lines with chosen bucket indices, hash h in bits 4h+3 to 4h of a word
+  typedef bit [BUCKET_WORD_BITS-1:0] bucket_word_t;
+
+  bit [HASH_IN-1:0] basis_line  [BUCKET_WORD_BITS];
+  bucket_word_t     basis_word  [BUCKET_WORD_BITS];
+  bit               basis_found [BUCKET_WORD_BITS];
 
   // Cores that hold or are filling each directed line
   bit             track_holders = 1'b0;
@@ -334,6 +350,57 @@ module argus_sf_tb;
     end
     return model.column(address_slice(address), address_set(address), core)
          & (random_word() | random_word());
+  endfunction
+
+  function automatic bucket_word_t bucket_word(bit [HASH_IN-1:0] hashed);
+    address_t     address = make_address(0, 0, hashed);
+    bucket_word_t word;
+    for (int h = 0; h < HASHES; h++) begin
+      word[BUCKET_BITS*h +: BUCKET_BITS] = bucket_index(h, address);
+    end
+    return word;
+  endfunction
+
+  // The indices are parities of the hash input, so the 29 single-bit inputs
+  // reduce to one basis line per bit of the word, and sums of basis lines
+  // reach every word because the 16 matrix rows have rank 16. Each input
+  // takes 16 steps of one flat loop, from the top bit of its word down.
+  function automatic void build_basis();
+    bit [HASH_IN-1:0] line;
+    bucket_word_t     word;
+
+    for (int step = 0; step < HASH_IN * BUCKET_WORD_BITS; step++) begin
+      int b = BUCKET_WORD_BITS - 1 - step % BUCKET_WORD_BITS;
+      if (b == BUCKET_WORD_BITS - 1) begin
+        line = HASH_IN'(1) << (step / BUCKET_WORD_BITS);
+        word = bucket_word(line);
+      end
+      if (word[b] && !basis_found[b]) begin
+        basis_line[b]  = line;
+        basis_word[b]  = word;
+        basis_found[b] = 1'b1;
+        word           = '0;
+      end else if (word[b]) begin
+        line ^= basis_line[b];
+        word ^= basis_word[b];
+      end
+    end
+  endfunction
+
+  function automatic address_t bucket_line(int slice, int set, bucket_word_t buckets);
+    bucket_word_t     rest = buckets;
+    bit [HASH_IN-1:0] line = '0;
+
+    for (int b = BUCKET_WORD_BITS - 1; b >= 0; b--) begin
+      if (rest[b] && basis_found[b]) begin
+        line ^= basis_line[b];
+        rest ^= basis_word[b];
+      end
+    end
+    if (bucket_word(line) != buckets) begin
+      fail($sformatf("no line has buckets %04h", buckets));
+    end
+    return make_address(slice, set, line);
   endfunction
 
   function automatic request_t random_request(int port, address_t address);
@@ -1288,7 +1355,69 @@ module argus_sf_tb;
     end
   endtask
 
+  // Every bucket of every core, in two new sets of each slice. All cores
+  // allocate one line V of the set, and each lookup has V's buckets in all
+  // hashes but one, so its probe shows one bucket of every core. The lookups
+  // run on the words that the sweep wrote, and again after each core's column
+  // was filled by one eviction and cut back to V's buckets by another. V has
+  // bucket 0 in one set and bucket 8 in the other, so all 64 buckets are seen.
+  function automatic address_t column_line(int slice, int index, int hash, int bucket);
+    bucket_word_t word;
+    for (int h = 0; h < HASHES; h++) begin
+      word[BUCKET_BITS*h +: BUCKET_BITS] = BUCKET_BITS'(h == hash ? bucket : 8 * index);
+    end
+    return bucket_line(slice, COLUMN_SET + index, word);
+  endfunction
+
+  // One flat loop each, so that the simulator does not unroll the nested
+  // loops into a thousand inlined copies of the line search.
+  task automatic column_updates(column_step_t step);
+    for (int i = 0; i < CORES * COLUMN_SETS * SLICES; i++) begin
+      int       slice = i % SLICES;
+      int       index = (i / SLICES) % COLUMN_SETS;
+      int       core  = i / (SLICES * COLUMN_SETS);
+      address_t line  = column_line(slice, index, -1, 0);
+      request_t request;
+      case (step)
+        COLUMN_ALLOCATE: request = allocate_request(line, core);
+        COLUMN_FILL:     request = evict_request(line, core, '1);
+        default:         request = evict_request(line, core, occupancy_of('{line}));
+      endcase
+      push(i % PORTS, request, cycle + 1);
+    end
+    drain();
+  endtask
+
+  task automatic column_lookups();
+    for (int i = 0; i < HASHES * BUCKETS * COLUMN_SETS * SLICES; i++) begin
+      int       slice  = i % SLICES;
+      int       index  = (i / SLICES) % COLUMN_SETS;
+      int       bucket = (i / (SLICES * COLUMN_SETS)) % BUCKETS;
+      int       hash   = i / (SLICES * COLUMN_SETS * BUCKETS);
+      int       port   = i % PORTS;
+      address_t line   = column_line(slice, index, hash, bucket);
+      probe_t   hits   = bucket == 8 * index ? '1 : '0;
+      if (model.probe(line) != hits) begin
+        fail($sformatf("slice %0d set %0d: the model probes hash %0d bucket %0d as %04h",
+                       slice, COLUMN_SET + index, hash, bucket, model.probe(line)));
+      end
+      push(port, lookup_request(port, line, pick(CORES)), cycle + 1);
+    end
+    drain();
+  endtask
+
+  task automatic probe_columns();
+    build_basis();
+    column_updates(COLUMN_ALLOCATE);
+    column_lookups();
+    column_updates(COLUMN_FILL);
+    column_updates(COLUMN_CUT);
+    column_lookups();
+  endtask
+
   task automatic test_latency();
+    probe_columns();
+
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < SLICES; s++) begin
         address_t address = pool_address(s);
