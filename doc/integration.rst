@@ -10,11 +10,12 @@ and response ports, its register port and eight hardened ``sf_slice``
 partitions with four 64x256 SRAMs each. It runs on ``clk_core`` at 1.4 GHz
 and ``clk_cfg`` at 100 MHz, from one supply pair.
 
-The figures of this datasheet come from run ``handoff_2``, which built the
-hand-off views with ``make handoff`` at commit c5987e2 from the routed
-layouts ``top_route_15`` and ``slice_route_5``, built by the committed flow
-at commit 2931e15. Figures from other runs name their run. Section 10 lists
-what is open.
+The figures of this datasheet come from release 1.0, commit ea497c1. In a
+clean checkout of it, ``make signoff`` rebuilt the layouts, whose
+``final.def`` files equal those of ``top_route_15`` and ``slice_route_5``,
+and run ``handoff_4`` built the hand-off views from them with ``make
+handoff``. Figures from other runs name their run. Section 10 lists what the
+views leave out.
 
 2 Outline and pins
 ==================
@@ -92,8 +93,22 @@ Count            27 ``VDD``, 27 ``VSS``
 
 The library corners are 0.63 V at 100 C (SS), 0.70 V at 25 C (TT) and
 0.77 V at 0 C (FF). The sign-off power check read 86.75 mW at TT on the
-``full_load`` workload (run ``argus_sf_signoff_3``, commit c5987e2). The figure is an
+``full_load`` workload (run ``argus_sf_signoff_5``, commit ea497c1). The figure is an
 estimate, because the SRAMs count only what their Liberty states.
+
+The power of each workload with gate-level activity from the routed
+netlists, and the SRAMs at the specified 2.0 mW an access every cycle and
+0.05 mW deselected, is listed below at TT (run ``power_block_5``). The
+specification's section 6.3 breaks it down by unit.
+
+============  ==========  ==========  ==========  ============
+Workload      Cells (mW)  SRAMs (mW)  Total (mW)  Cells, share
+                                                  of full load
+============  ==========  ==========  ==========  ============
+full load     47.558      48.417      95.975      100.0%
+idle          5.968       1.600       7.568       12.5%
+quarter load  7.651       3.549       11.200      16.1%
+============  ==========  ==========  ==========  ============
 
 3.2 IR drop
 -----------
@@ -107,13 +122,13 @@ specification, section 11).
 =====================  =========  =============================  ==========================
 Path                   Share      Measured at full load          Run
 =====================  =========  =============================  ==========================
-bumps to slice straps  1.8%       1.25% ``VDD``, 1.17% ``VSS``   ``argus_sf_signoff_3``
-inside a slice         0.6%       0.13% ``VDD``, 0.12% ``VSS``   ``sf_slice_signoff_5``
+bumps to slice straps  1.8%       1.25% ``VDD``, 1.17% ``VSS``   ``argus_sf_signoff_5``
+inside a slice         0.6%       0.13% ``VDD``, 0.12% ``VSS``   ``sf_slice_signoff_7``
 block                  2.4%       1.38% ``VDD``, 1.29% ``VSS``   both
 =====================  =========  =============================  ==========================
 
 At 1.25 times full load the two levels add to 1.73% on ``VDD`` and 1.61% on
-``VSS`` against 3% (run ``ir_budget_1``). The top's worst drop is at the
+``VSS`` against 3% (run ``ir_budget_3``). The top's worst drop is at the
 north edge above the centre, where the top's logic and clock tree are
 densest. The block leaves about 1.0% on ``VDD`` and 1.1% on ``VSS`` of its
 share at full load unused, but the specification gives none of it to the
@@ -147,7 +162,7 @@ Insertion is counted from the clock pin of the block to the clock pins of
 its registers, each taken midway between its early and late arrival. The
 slices' registers add the slice's median insertion, which its timing view
 records, to the arrival at the slice's clock pin. The figures of run
-``handoff_2`` are listed below, in ps.
+``handoff_4`` are listed below, in ps.
 
 ==================================  =====================  =====================
 Sinks                               SS (min, mean, max)    FF (min, mean, max)
@@ -165,7 +180,7 @@ Every port budget of section 7 counts from the balance point of its clock,
 which is the clock arrival at the register nearest the mean arrival of the
 top's own registers, the slices counted as hardened blocks. The constraints
 name that register, and the chip's registers that talk to the block must be
-clocked at the same point. The balance points of run ``handoff_2`` are
+clocked at the same point. The balance points of run ``handoff_4`` are
 listed below.
 
 ============  ==========  ==========  ===========================================================
@@ -320,7 +335,7 @@ section 4.3, so they apply to the netlist and not to the abstract.
 -------------
 
 Every view is read back in the rule that builds it, and ``make handoff``
-fails if one read-back fails. The read-backs of run ``handoff_2`` are listed
+fails if one read-back fails. The read-backs of run ``handoff_4`` are listed
 below.
 
 ================  ==========================================================  ====================================
@@ -378,15 +393,12 @@ No.   Item
 1     No capture mode is defined, so the reset bypass and the counters' registered reset
       stage are not exercised in a test mode other than shift.
 2     The SRAM has a typical view only, so its timing and power figures are estimates.
-3     The gate-level power ratios (idle 12.5%, quarter 16.1%, run ``power_block_3``) were
-      measured by CI on its own build of commit c5987e2, which the flow makes the same as
-      ``top_route_15``; that sameness was not compared file by file.
-4     The timing model leaves out the path exceptions that have ``-through`` or ``-to``, which
+3     The timing model leaves out the path exceptions that have ``-through`` or ``-to``, which
       are the bounds and false paths between ``clk_core`` and ``clk_cfg``, so the model may be
       tighter than the block on those arcs.
-5     The timing views hold function mode only. Shift-mode timing at the chip needs the
+4     The timing views hold function mode only. Shift-mode timing at the chip needs the
       netlists, the SPEF and the shift constraints.
-6     The SRAM derating of the constraints names cells inside the slices, so the written
+5     The SRAM derating of the constraints names cells inside the slices, so the written
       constraints leave it out. The slice's own constraints hold it, and a flat analysis must
       add it.
 ====  ===========================================================================================

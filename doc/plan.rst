@@ -302,7 +302,7 @@ No clock is divided.
 The clock tree of the top starts at ``clk_core`` on the north edge and runs as
 a balanced trunk along the north channel. It reaches every slice's clock pin
 at the slice's north edge. The arrivals at the eight pins spread by 23.3 ps
-at SS and 20.6 ps at FF (run ``handoff_2``). Top registers
+at SS and 20.6 ps at FF (run ``handoff_4``). Top registers
 that talk to a slice are balanced to the slice's internal insertion delay as
 its timing view gives it. Clock buffers are LVT or RVT. SLVT is kept for
 measured critical data paths.
@@ -347,8 +347,9 @@ behind a gate, against the requirement of 92%.
 The gating is judged by the power of the routed block on the activity of
 the three workloads, taken from a gate-level simulation of the routed
 netlists (``make activity``) with every pin annotated. The figures below are
-at TT from run ``power_block_3`` (layouts ``top_route_15`` and
-``slice_route_5``). Cell power counts every standard cell of the top and its
+at TT from run ``power_block_5``, made by CI on a clean clone of commit
+ea497c1 (release 1.0), whose layouts equal ``top_route_15`` and
+``slice_route_5`` file for file. Cell power counts every standard cell of the top and its
 eight slices, and SRAM power counts 2.0 mW for an access every cycle and
 0.05 mW for a deselected macro, as the requirements state.
 

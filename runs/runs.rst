@@ -63,6 +63,14 @@ flat_9                 block     flat timing       0.0     \-        +8.4    \- 
 ir_budget_2            block     IR at 1.25 x      \-      \-        \-      \-        \-     \-       ``excerpts/ir_budget_2.txt``
 power_block_4          block     power ratios      \-      \-        \-      \-        \-     \-       ``excerpts/power_block_4.txt``
 scan_shift_top_4       argus_sf  scan shift        \-      \-        \-      \-        \-     \-       ``excerpts/scan_shift_top_4.txt``
+sf_slice_signoff_7     sf_slice  whole sign-off    0       0         +10.2   0         0      7,612    ``excerpts/sf_slice_signoff_7.txt``
+argus_sf_signoff_5     argus_sf  whole sign-off    0       0         +8.0    0         0      \-       ``excerpts/argus_sf_signoff_5.txt``
+handoff_4              argus_sf  hand-off views    \-      \-        \-      \-        \-     \-       ``excerpts/handoff_4.txt``
+flat_10                block     flat timing       0.0     \-        +8.4    \-        \-     \-       ``excerpts/flat_10.txt``
+ir_budget_3            block     IR at 1.25 x      \-      \-        \-      \-        \-     \-       ``excerpts/ir_budget_3.txt``
+release_checks_1       block     own checks        \-      \-        \-      \-        \-     \-       ``excerpts/release_checks_1.txt``
+ci10                   block     CI, make ci       \-      \-        \-      \-        \-     \-       ``excerpts/ci10.txt``
+power_block_5          block     power ratios      \-      \-        \-      \-        \-     \-       ``excerpts/power_block_5.txt``
 =====================  ========  ================  ======  ========  ======  ========  =====  =======  ==========================
 
 Setup slack of 0 on the routed slice is the scan input's lockup latch, which
@@ -345,5 +353,55 @@ The mutation check passed at both levels, but its notes list five
 surviving mutants: four of the slice's draw (a queue data bit, a write-data
 bit of the initial sweep, one core's column in the eviction mask, and the
 ``init_done`` term of the issue logic) and one of the top's (the function-mode
-reset pipeline of one slice). The testbench is extended to catch them ahead
-of the release.
+reset pipeline of one slice).
+
+Each was rebuilt by hand as a copy of its RTL file and run through all 15
+testbench runs. The sweep's write-data bit and the eviction mask changed
+probes that no run looked up, because synthesis splits the mask into 64
+selects of 16 bits and the mutant sits in one of them. The ``latency`` run
+now looks up every bucket of every core in two fresh sets of each slice,
+after the sweep, after a full eviction and after a partial one (commit
+ea497c1), and both mutants fail it (``probe 1000, expected 0000`` and
+``probe 0800, expected 0000``). The other three pass every run with the
+same cycle, request and response counts as the design:
+
+- The link register's set bit 5 inverted relabels the set at every read,
+  write and forwarding compare, and the sweep clears all 64 words, so the
+  filter is the same with its words moved. No port shows it.
+- The slice issuing before ``init_done`` never meets a request, because the
+  top raises request ready only after every slice reports ``init_done``.
+- One slice's reset without its pipeline stage releases that slice one
+  cycle early, which the AND of the eight ``init_done`` signals hides. With
+  every slice mutated the ``reset_core`` run fails (ready 66 cycles after
+  release in test mode, 68 in function mode, where the specification fixes
+  the difference at 3).
+
+The last two need a testbench of ``sf_slice`` on its own, which offers
+requests while ``init_done`` is 0. The project has none yet, so they stay
+listed as survivors.
+
+10 Release 1.0
+==============
+
+Release 1.0 is commit ea497c1, which adds the testbench's bucket lookups to
+commit 8569844. A clean clone of it ran ``make signoff`` from an empty
+build folder in 51 minutes (17:28 to 18:19 UTC). Both layouts were
+rebuilt equal, by ``final.def`` SHA-256, to ``slice_route_5`` and
+``top_route_15``, and both
+levels gave SIGNOFF PASS: ``sf_slice_signoff_7`` (29 checks passed) and
+``argus_sf_signoff_5`` (30 checks passed), each with its ``record`` check
+passing against ``runs/signoff.csv``. The figures equal those of section 9.
+
+The same checkout then ran ``make handoff`` (``handoff_4``), ``make
+flat-timing`` (``flat_10``), ``make ir-budget`` (``ir_budget_3``) and
+``make model``, ``make margin-sf_slice``, ``make ci-share`` and ``make
+scan-shift-argus_sf`` (``release_checks_1``), and every one passed. Every
+hand-off view but the GDS is byte-equal to ``handoff_3``'s, and the GDS
+differs only in the date records of its library and cells. CI ran
+``.ci/run`` on a separate clean clone of the same commit at the same time
+and passed in 68 minutes (``ci10``), with the block's power ratios
+(``power_block_5``) equal to ``power_block_4``.
+
+The mutation check passes at both levels with three survivors, analysed in
+section 9: the slice's set bit 5 in its link register, the slice's issue
+before ``init_done``, and one slice's reset without its pipeline stage.
