@@ -331,6 +331,22 @@ register at the mean clock arrival. The written files hold the result and
 source nothing, and their port budgets name the balance-point register of
 section 4.3, so they apply to the netlist and not to the abstract.
 
+The activity of the three power workloads is not part of the hand-off
+folder, because the full-load dump alone is 340 MB. ``make activity``
+writes it into ``build/activity`` from the routed netlists: one VCD per
+workload, the netlists of the top and the slice simulated with the
+testbench and cut to the workload's steady window, and ``activity.json``
+with the netlists' checksums and the windows. The windows of release 1.0
+are listed below, at a ``clk_core`` period of 0.714 ns and seed 1.
+
+============  ==============  ============  ==========
+Workload      Window (ns)     VCD (bytes)   Run
+============  ==============  ============  ==========
+full load     3,165 to 5,307  340,161,611   ``ci10``
+idle          134 to 2,276    32,351,213    ``ci10``
+quarter load  194 to 2,336    42,283,458    ``ci10``
+============  ==============  ============  ==========
+
 9.2 Read-back
 -------------
 
