@@ -334,8 +334,8 @@ update counters of the top take that term from a registered reset stage of
 their own instead of the synchronised reset. The stage is a flop on the
 ungated clock beside their gates, loaded with the inverted synchronised reset
 on every edge, and it also clears the counters. The synchronised reset
-crosses the die, and the gate latches are clocked about 130 ps ahead of the
-registers behind them, so a direct reset term left no margin at the latches. The slice input
+crosses the die, and the gate latches were clocked about 130 ps ahead of the
+registers behind them (run ``argus_sf_signoff_2``), so a direct reset term left no margin at the latches. The slice input
 register, the slice reset flop, the reset hold counter, the sweep counter,
 ``init_done``, credit counters, credit pulse flops, order queue control and
 the synchronisers run on the ungated clock. An estimated 96% of flops sit
