@@ -378,7 +378,7 @@ repair and scan stitching, so they have no wire and no parasitics.
 
 OpenSTA passes no rising edge through an ASAP7 clock gate whose ``SE`` is
 held at 1, and it then leaves shift-mode endpoints untimed (11,168 in run
-``handoff_1``). The
+``handoff_1``, on the older layout ``top_route_12`` of commit c950cf9). The
 read-back therefore moves the constant of ``scan_en`` onto the ``SE`` pins of
 the 7,217 scan flops and the slices' ``scan_en`` pins, and a chip that times
 shift mode in OpenSTA must do the same.

@@ -700,7 +700,8 @@ M4. A slice places its four SRAMs in two columns of two, along its west and
 east edges. The west column is mirrored, so both columns face their pins
 inwards. The queue and issue logic lie along the north edge, the merge and
 probe logic in the middle column (33.5 um wide), and the probe register at
-the south edge. The SRAMs take 93.8 um of the 121.77 um height.
+the south edge. The SRAMs take 93.8 um of the 121.77 um height (layout
+``slice_route_5``, commit 2931e15).
 
 At the 0.128 um2 starting point the slice is 62% utilised, counting cells,
 taps and SRAMs over the slice core. At 0.09 to 0.10 um2 per cell, which is

@@ -71,6 +71,7 @@ ir_budget_3            block     IR at 1.25 x      \-      \-        \-      \- 
 release_checks_1       block     own checks        \-      \-        \-      \-        \-     \-       ``excerpts/release_checks_1.txt``
 ci10                   block     CI, make ci       \-      \-        \-      \-        \-     \-       ``excerpts/ci10.txt``
 power_block_5          block     power ratios      \-      \-        \-      \-        \-     \-       ``excerpts/power_block_5.txt``
+ci11                   block     CI, make ci       \-      \-        \-      \-        \-     \-       ``excerpts/ci11.txt``
 =====================  ========  ================  ======  ========  ======  ========  =====  =======  ==========================
 
 Setup slack of 0 on the routed slice is the scan input's lockup latch, which
@@ -405,3 +406,6 @@ and passed in 68 minutes (``ci10``), with the block's power ratios
 The mutation check passes at both levels with three survivors, analysed in
 section 9: the slice's set bit 5 in its link register, the slice's issue
 before ``init_done``, and one slice's reset without its pipeline stage.
+
+CI passed again (``ci11``, 65 minutes) on a clean clone of commit 3cb40ed,
+which adds only documents and records to the release.

@@ -12,7 +12,9 @@ serve. The slice was then built again from synthesis in a build folder of
 its own, with the SRAM clock gates at four places in the tree. Run
 ``slice_margin_1``. A rebuild with the settings unchanged gave the
 signed-off netlist bit for bit, so every build below starts from the same
-synthesis and placement.
+synthesis and placement. These builds ran in the working tree ahead of the
+commit of their settings. The chosen settings were committed in 2931e15,
+and ``slice_route_5`` is the layout that the committed flow built there.
 
 2 Setup margin
 ==============

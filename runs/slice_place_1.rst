@@ -7,7 +7,10 @@ Slice placement, first run
 
 The first synthesis of the slice at full size, ``BUCKETS`` = 16, followed by
 the floorplan, scan flop swap, power grid and placement with ideal clocks.
-Run ``slice_place_1`` in the table of runs.
+Run ``slice_place_1`` in the table of runs. Its commit was not recorded. The
+placement scripts were first committed in e44773b, and the run is older than
+every later change to the slice's sources, so its figures describe an early
+layout and not the signed-off one.
 
 2 Result
 ========
