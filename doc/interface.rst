@@ -586,3 +586,37 @@ requests before ``init_done`` is 1 because its request ports are not ready.
 Slices S0, S1, S6 and S7 are far slices. Their link has one register stage in
 each direction, on valid, data and credit, which adds one cycle each way and
 no other change. S2 to S5 have no stage.
+
+10.4 Slice reset and start-up
+-----------------------------
+
+The slice's ``rst_n`` is synchronous and active low. The slice registers it
+once, in its reset flop on the ungated clock, and the slice is in reset at
+every edge at which that flop holds 0. In ``test_mode`` the flop is bypassed
+and the slice is in reset at every edge at which ``rst_n`` is 0. The edges
+below are rising edges of ``clk_core``, and edge R is the first edge after a
+reset at which ``rst_n`` is sampled at 1.
+
+=========================  =============================  =============================
+Item                       ``test_mode`` 0                ``test_mode`` 1
+=========================  =============================  =============================
+Slice in reset up to       edge R, included               edge R - 1, included
+Sweep writes sets 0 to 63  edges R + 1 to R + 64          edges R to R + 63
+``init_done`` 1 after      edge R + 64                    edge R + 63
+First issue possible at    edge R + 65                    edge R + 64
+=========================  =============================  =============================
+
+``rst_n`` must be 0 at 3 consecutive edges at least. That is the slice's part
+of the count of the specification, section 8.3: the reset flop, then the
+ungated flops and the root gate's reset hold, then the flops behind the root
+gate. The top's synchronised reset is always far longer.
+
+A reset discards every request held in the slice and every lookup in its
+pipeline. No credit pulse and no response leaves the slice for them after the
+edge that resets it, and both credit counts return to 8, so the top resets its
+own counts at the same time. A request presented at an edge at which the
+slice is in reset is not taken. A request presented at the first edge at
+which ``rst_n`` is sampled at 0 is taken into the input register and
+discarded with the rest at the next edge. From the first edge after the
+reset, requests are taken and held, and the first of them issues at the
+first edge at which issue is possible (table above), when a credit allows.
