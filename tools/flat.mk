@@ -4,7 +4,7 @@
 # ============================================================================
 
 FLAT_DIR     ?= $(BUILD)/flat
-FLAT_CORES   ?= 4-7
+FLAT_CORES   ?= $(shell python3 scripts/cpu_set.py 4 4)
 FLAT_INPUTS  := $(TOP)/final/final.v $(TOP)/final/final.spef $(SLICE)/final/final.v $(SLICE)/final/final.spef $(SRAM_LIB_POWER) \
                 $(HANDOFF_SDCS)
 

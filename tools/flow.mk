@@ -99,8 +99,9 @@ check-floorplan-sf_slice: $(SLICE)/place/placed.odb
 # ----------------------------------------------------------------------------
 # Slice scan, clock tree, routing and finishing
 # ----------------------------------------------------------------------------
-# Each layout run keeps to four threads on its own cores
-PNR_CORES      ?= 12-15
+# Each layout run keeps to four threads on its own cores, taken from the
+# CPUs that make may use (scripts/cpu_set.py)
+PNR_CORES      ?= $(shell python3 scripts/cpu_set.py 12 4)
 PIN            := taskset -c $(PNR_CORES)
 
 # The tree builder trades skew for slack unless bounded

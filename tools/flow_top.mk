@@ -10,8 +10,9 @@ SLICE_LEF ?= $(BUILD)/sf_slice/views/sf_slice.lef
 SLICE_LIB ?= $(BUILD)/sf_slice/views/sf_slice_slow.lib
 SLICE_VIEWS := $(dir $(SLICE_LEF))
 
-# The top's layout runs keep to four threads on cores of their own
-TOP_CORES ?= 8-11
+# The top's layout runs keep to four threads on cores of their own, taken
+# from the CPUs that make may use
+TOP_CORES ?= $(shell python3 scripts/cpu_set.py 8 4)
 TOP_PIN   := taskset -c $(TOP_CORES)
 
 # The router's repairs buffer nets over and into the slices against

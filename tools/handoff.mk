@@ -8,8 +8,8 @@ HANDOFF_WORK    ?= $(BUILD)/handoff_work
 STA             ?= sta
 KLAYOUT         ?= klayout
 
-# Two threads on cores of their own
-HANDOFF_CORES   ?= 12-13
+# Two threads on cores of their own, taken from the CPUs that make may use
+HANDOFF_CORES   ?= $(shell python3 scripts/cpu_set.py 12 2)
 HANDOFF_THREADS ?= 2
 HANDOFF_PIN      = taskset -c $(HANDOFF_CORES)
 

@@ -82,7 +82,7 @@ power-ratios: $(POWER_BENCH) $(SLICE)/final/final.odb $(SRAM_LIB_POWER)
 # eight places, cell models made from the kit's TT Liberty. Each workload
 # runs once for its steady window and once dumping the block over it.
 ACTIVITY_DIR     ?= $(BUILD)/activity
-ACTIVITY_CORES   ?= 0-3
+ACTIVITY_CORES   ?= $(shell python3 scripts/cpu_set.py 0 4)
 ACTIVITY_THREADS ?= 4
 ACTIVITY_FILES   := $(addprefix $(ACTIVITY_DIR)/,full_load.vcd idle.vcd quarter.vcd activity.json)
 ACTIVITY_MODELS  := tb/models/icg_cell_model.sv tb/models/ao21_cell_model.sv
