@@ -38,6 +38,7 @@ help:
 	@echo "make ir-maps     drop maps of both levels' rails from their sign-off runs"
 	@echo "make handoff     the top's views for chip integration, each read back"
 	@echo "make margin-sf_slice  setup slack of the routed slice by path class"
+	@echo "make margin-argus_sf  setup and hold slack of the routed top by path group"
 
 sim: sim-all
 
@@ -117,11 +118,30 @@ margin-sf_slice: $(SLICE)/final/final.odb
 	  $(PIN) $(STA) -no_splash -exit scripts/slice_margin.tcl > $(SLICE)/final/margin.log 2>&1; \
 	  status=$$?; grep -h '^FIGURE\|^  from\|^FAIL\|^slice_margin' $(SLICE)/final/margin.log; exit $$status
 
+# Setup at SS and hold at FF of the routed top by path group, on the
+# parasitics that the top's sign-off run extracted, so that the figures are
+# sign-off's. Each mode and corner runs in a session of its own, and all four
+# run before the verdict.
+MARGIN_PARASITICS ?= $(BUILD)/signoff/argus_sf/parasitics
+TOP_MARGIN_INPUTS := $(TOP)/final/final.v \
+                     $(SLICE_VIEWS)sf_slice_slow.lib $(SLICE_VIEWS)sf_slice_fast.lib $(SRAM_LIB_POWER)
+
+margin-argus_sf: $(TOP_MARGIN_INPUTS)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  spef=$(MARGIN_PARASITICS)/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+	  MODE=$$mode CORNER=$$corner NETLIST=$(TOP)/final/final.v SPEF=$$spef \
+	  SLICE_VIEWS=$(SLICE_VIEWS) SRAM_LIB=$(SRAM_LIB_POWER) \
+	    $(PIN) $(STA) -no_splash -threads 4 -exit scripts/top_margin.tcl \
+	    > $(TOP)/final/margin_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h '^FIGURE\|^  from\|^  none\|^FAIL\|^top_margin' $(TOP)/final/margin_$${mode}_$$corner.log; \
+	done; done; \
+	[ $$status -eq 0 ] && echo "top_margin: pass" || { echo "top_margin: fail"; exit 1; }
+
 # Each own check must fail on a bad input
 ci-own-checks: $(SLICE)/final/final.odb $(TOP)/place/placed.odb $(TOP)/final/final.v $(HANDOFF)/manifest.txt $(ACTIVITY_FILES)
 	bash tests/run_bad_inputs.sh
 
-.PHONY: ci-slice ci-top ci-share ci-scan ci-power ci-sim ci-own-checks margin-sf_slice ir-budget ir-maps
+.PHONY: ci-slice ci-top ci-share ci-scan ci-power ci-sim ci-own-checks margin-sf_slice margin-argus_sf ir-budget ir-maps
 
 ci: ci-function-sf_slice ci-function-argus_sf ci-sim ci-slice ci-top ci-share ci-scan ci-power ci-own-checks
 
