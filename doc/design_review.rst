@@ -5,9 +5,9 @@ Argus-SF design review
 1 Findings
 ==========
 
-The plan was reviewed before design work by reviewers who had no part in it
-and got only the block's requirements and the plan. They worked concrete
-cases through it and recomputed its budgets. Each finding is listed below
+The plan was reviewed before design work. The review read only the block's
+requirements and the plan, worked concrete cases through the plan step by
+step and recomputed its budgets. Each finding is listed below
 with its failing case, the fix and the test or run that covers it. Run names
 are those of the testbench, and every named testbench run passes. A cover
 that has not yet run is marked so.
