@@ -170,6 +170,16 @@ expect_fail top_margin "register_to_register setup slack -" \
   SPEF="$build/argus_sf/final/final.spef" SLICE_VIEWS="$build/sf_slice/views" \
   SRAM_LIB="$build/lib/fakeram7_64x256.lib" sta -no_splash -exit scripts/top_margin.tcl
 
+# Electrical limits: the routed slice held to 150 ps of slew in a scratch SDC
+rm -rf "$scratch/slice_limits"
+mkdir -p "$scratch/slice_limits/final"
+ln -s "$(realpath "$build/sf_slice/final/final.odb")" "$scratch/slice_limits/final/final.odb"
+ln -s "$(realpath "$build/sf_slice/final/final.spef")" "$scratch/slice_limits/final/final.spef"
+{ cat constraints/sf_slice.func.sdc; echo 'set_max_transition 150 [current_design]'; } > "$scratch/slice_150ps.sdc"
+expect_fail slice_limits "pins over their limits at slow" \
+  make -s limits-sf_slice SLICE="$scratch/slice_limits" SLICE_LIMITS_SDC="$scratch/slice_150ps.sdc" \
+  -o "$scratch/slice_limits/final/final.odb"
+
 if [ "$failures" -ne 0 ]; then
   echo "bad inputs: $failures checks did not fail as they must"
   exit 1

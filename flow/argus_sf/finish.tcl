@@ -45,4 +45,3 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_tns -min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -32,6 +32,7 @@ write_verilog -remove_cells [list {*}$filler_masters TAPCELL_ASAP7_75t_R] $out_d
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
+read_spef  $out_dir/final.spef
 
 report_design_area
 report_clock_skew -digits 1
@@ -43,4 +44,3 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_tns -min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
