@@ -150,7 +150,7 @@ $(SLICE)/final/final.odb: $(SLICE)/finish.stamp
 
 $(SLICE)/final/final.def $(SLICE)/final/final.v: $(SLICE)/final/final.odb
 
-$(SLICE)/final/sf_slice.gds: $(SLICE)/gds.stamp
+$(SLICE)/final/sf_slice.gds: $(SLICE)/gds.stamp | $(SLICE)/final/limits.rpt
 	$(PIN) klayout -zz -rd def=$(SLICE)/final/final.def -rd out=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 \
 	  -r flow/sf_slice/gds_merge.py > $(SLICE)/final/gds.log 2>&1
@@ -159,17 +159,52 @@ scan-sf_slice:   $(SLICE)/scan/scan.odb
 cts-sf_slice:    $(SLICE)/cts/cts.odb
 route-sf_slice:  $(SLICE)/route/route.odb
 eco-sf_slice:    $(SLICE)/eco/eco.odb
-finish-sf_slice: $(SLICE)/final/final.odb
+finish-sf_slice: $(SLICE)/final/final.odb $(SLICE)/final/limits.rpt
 gds-sf_slice:    $(SLICE)/final/sf_slice.gds
 
 .PHONY: scan-sf_slice cts-sf_slice route-sf_slice eco-sf_slice finish-sf_slice gds-sf_slice
+
+# ----------------------------------------------------------------------------
+# Electrical limits of a finished layout, one run a mode and corner
+# ----------------------------------------------------------------------------
+# Sign-off times each mode and corner in a session of its own, and the
+# router adds no corner to a session once its libraries are read. The report
+# is written only when every run passes, so a failed check runs again.
+# $(call limits,LEVEL,FOLDER,SDC FILES,MACRO LEF,MACRO LIB WITH % FOR THE CORNER,PIN)
+LIMIT_CORNERS ?= slow typical fast
+
+define limits
+$(2)/final/limits.rpt: $(2)/limits.stamp
+	@rm -f $$@ $$@.new
+	for sdc in $(3); do for corner in $(LIMIT_CORNERS); do \
+	  mode=$$$$(basename $$$$sdc .sdc); mode=$$$${mode#*.}; name=limits_$$$${mode}_$$$$corner; \
+	  echo "== $$$$mode $$$$corner" >> $$@.new; \
+	  LEVEL=$(1) CORNER=$$$$corner DESIGN_DB=$(2)/final/final.odb SPEF=$(2)/final/final.spef \
+	    SDC=$$$$sdc MACRO_LEF=$(4) MACRO_LIB=$(subst %,$$$$corner,$(5)) REPORT=$$(@D)/$$$$name.rpt \
+	    $(6) $(PNR) -exit flow/slew_check.tcl > $$(@D)/$$$$name.log 2>&1 || { tail -1 $$(@D)/$$$$name.log; exit 1; }; \
+	  cat $$(@D)/$$$$name.rpt >> $$@.new; \
+	done; done
+	mv $$@.new $$@
+
+limits-$(1): $(2)/final/limits.rpt
+.PHONY: limits-$(1)
+endef
+
+SLICE_LIMITS_SDC ?= constraints/sf_slice.func.sdc constraints/sf_slice.shift.sdc
+SRAM_LEF_KIT     := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+
+$(eval $(call stamp,$(SLICE)/limits.stamp,$(SLICE)/final/final.odb $(SLICE)/final/final.spef flow/slew_check.tcl flow/sf_slice/settings.tcl $(SLICE_LIMITS_SDC),$(LIMIT_CORNERS)))
+
+$(SLICE)/limits.stamp: $(SLICE)/final/final.odb
+
+$(eval $(call limits,sf_slice,$(SLICE),$(SLICE_LIMITS_SDC),$(SRAM_LEF_KIT),$(SRAM_LIB_KIT),$(PIN)))
 
 # ----------------------------------------------------------------------------
 # Slice views, one run a corner
 # ----------------------------------------------------------------------------
 SLICE_VIEWS := $(SLICE)/views
 
-$(SLICE_VIEWS)/sf_slice_%.lib: $(SLICE)/final/final.odb flow/sf_slice/views.tcl
+$(SLICE_VIEWS)/sf_slice_%.lib: $(SLICE)/final/final.odb flow/sf_slice/views.tcl | $(SLICE)/final/limits.rpt
 	@mkdir -p $(@D)
 	DESIGN_DB=$(SLICE)/final/final.odb SDC=$(SLICE_SDC) OUT_DIR=$(@D) CORNER=$* \
 	  $(PIN) $(PNR) -exit flow/sf_slice/views.tcl > $(@D)/views_$*.log 2>&1

@@ -114,7 +114,7 @@ $(TOP)/final/final.odb: $(TOP)/finish.stamp
 
 $(TOP)/final/final.def $(TOP)/final/final.v: $(TOP)/final/final.odb
 
-$(TOP)/final/argus_sf.gds: $(TOP)/gds.stamp
+$(TOP)/final/argus_sf.gds: $(TOP)/gds.stamp | $(TOP)/final/limits.rpt
 	$(TOP_PIN) klayout -zz -rd def=$(TOP)/final/final.def -rd out=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd slice_lef=$(SLICE_LEF) \
 	  -rd slice_gds=$(BUILD)/sf_slice/final/sf_slice.gds \
@@ -124,7 +124,19 @@ scan-argus_sf:   $(TOP)/scan/scan.odb
 cts-argus_sf:    $(TOP)/cts/cts.odb
 route-argus_sf:  $(TOP)/route/route.odb
 eco-argus_sf:    $(TOP)/eco/eco.odb
-finish-argus_sf: $(TOP)/final/final.odb
+finish-argus_sf: $(TOP)/final/final.odb $(TOP)/final/limits.rpt
 gds-argus_sf:    $(TOP)/final/argus_sf.gds
 
 .PHONY: scan-argus_sf cts-argus_sf route-argus_sf eco-argus_sf finish-argus_sf gds-argus_sf
+
+# ----------------------------------------------------------------------------
+# Electrical limits, one run a mode and corner
+# ----------------------------------------------------------------------------
+TOP_LIMITS_SDC ?= $(TOP_SDC) $(TOP_SHIFT_SDC)
+TOP_LIMITS_IN  := $(SLICE_LEF) $(SLICE_VIEWS)sf_slice_slow.lib $(SLICE_VIEWS)sf_slice_typical.lib $(SLICE_VIEWS)sf_slice_fast.lib
+
+$(eval $(call stamp,$(TOP)/limits.stamp,$(TOP)/final/final.odb $(TOP)/final/final.spef flow/slew_check.tcl flow/argus_sf/settings.tcl $(TOP_LIMITS_SDC) $(TOP_LIMITS_IN),$(LIMIT_CORNERS)))
+
+$(TOP)/limits.stamp: $(TOP)/final/final.odb $(TOP_LIMITS_IN)
+
+$(eval $(call limits,argus_sf,$(TOP),$(TOP_LIMITS_SDC),$(SLICE_LEF),$(SLICE_VIEWS)sf_slice_%.lib,$(TOP_PIN)))
