@@ -105,9 +105,11 @@ term. Sign-off times them with the other paths and they meet.
 Run ``argus_sf_signoff_2`` had 9 pins over 320 ps, behind an INVx1 in the
 logic that synthesis made of the folded reset bypass and the request ports'
 ready. With the bypass kept as its own cell that logic is gone, and runs
-``top13_a`` and ``top15_a`` find no pin over the limit. Why the flow's own
-report at the finishing stage listed no violator on that net was not found,
-so the flow's slew report and sign-off's may still disagree on another net.
+``top13_a`` and ``top15_a`` find no pin over the limit. The flow's own
+report at the finishing stage listed no violator on that net because its
+timer gives no slew to a net whose driver has every input held by case
+analysis. The cause was found later, and every finished layout is now held
+to the limits by a check of its own (``slew_report_1.rst``).
 
 5 Reset crossings and netlist comparison
 ========================================
