@@ -25,40 +25,28 @@
     "sync": true
   },
   "bench": {
-    "top": "argus_sf_tb",
+    "top": "sf_slice_tb",
     "files": [
-      "rtl/sf_sync.sv",
-      "rtl/sf_reset_sync.sv",
-      "rtl/sf_link_stage.sv",
-      "rtl/sf_req_queue.sv",
-      "rtl/sf_req_xbar.sv",
-      "rtl/sf_rsp_buffer.sv",
-      "rtl/sf_rsp_xbar.sv",
-      "rtl/sf_rsp_queue.sv",
-      "rtl/sf_counters.sv",
-      "rtl/sf_regs.sv",
-      "rtl/argus_sf.sv",
       "tb/sf_ref_model.sv",
-      "tb/argus_sf_tb.sv"
+      "tb/sf_slice_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=full_load +seed=1",
-      "+test=idle +seed=1",
-      "+test=quarter +seed=1",
-      "+test=latency +seed=1",
-      "+test=random_backpressure +seed=1",
-      "+test=hazards +seed=3",
-      "+test=far_stream +seed=1",
-      "+test=isolated +seed=2",
-      "+test=reset_core +seed=4",
-      "+test=reset_cfg +seed=5",
-      "+test=reset_both +seed=6",
-      "+test=registers +seed=7"
+      "+test=lookup_stream +seed=2",
+      "+test=update_stream +seed=3",
+      "+test=same_set +seed=4",
+      "+test=random_backpressure +seed=5",
+      "+test=early_requests +seed=6",
+      "+test=reset_mid_traffic +seed=7",
+      "+test=init_timing +seed=8",
+      "+test=isolated +seed=9",
+      "+test=every_bucket +seed=10",
+      "+test=random_resets +seed=11",
+      "+test=response_stall +seed=12"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 6
+    "seconds": 0.11
   },
   "spec": null,
   "model": null,

@@ -98,6 +98,15 @@ model = ["tb/models/fakeram7_64x256.sv"]
 lib   = { slow = "build/lib/fakeram7_64x256.lib", typical = "build/lib/fakeram7_64x256.lib", fast = "build/lib/fakeram7_64x256.lib" }
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The slice's own bench presents the full-load stream as one slice sees it,
+# a request every two cycles and half of them updates
+[power]
+workload = "test=full_load,seed=1"
+mode     = "func"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
