@@ -26,7 +26,7 @@ include mk/model.mk
 
 help:
 	@echo "make ci          what continuous integration runs"
-	@echo "make sim         every testbench run in two-state simulation"
+	@echo "make sim         every run of both testbenches in two-state simulation"
 	@echo "make sim-four-state  the same runs in four-state simulation"
 	@echo "make signoff     whole sign-off of the slice, then the top"
 	@echo "make model       the protocol models (outside CI)"
@@ -40,7 +40,7 @@ help:
 	@echo "make margin-sf_slice  setup slack of the routed slice by path class"
 	@echo "make margin-argus_sf  setup and hold slack of the routed top by path group"
 
-sim: sim-all
+sim: sim-all sim-sf_slice
 
 # ----------------------------------------------------------------------------
 # Function at both levels
@@ -105,9 +105,9 @@ ci-scan: scan-shift-sf_slice
 # and its eight slices
 ci-power: power-ratios-block
 
-# Every testbench run in four-state simulation, the three directed runs that
-# the sign-off bench has no room for among them, with no unknown control
-# output or register read after reset
+# Every run of the top's and the slice's testbenches in four-state
+# simulation, the three directed top runs that the sign-off bench has no room
+# for among them, with no unknown control output or register read after reset
 ci-sim: sim-four-state
 
 # Setup slack of the routed slice on the paths that no lockup latch touches
