@@ -78,5 +78,23 @@ sim-poppy-all: $(SIM_SOURCES)
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
-# Every run in four-state simulation, under the project's own name
-sim-four-state: sim-poppy-all
+# ----------------------------------------------------------------------------
+# The slice's own bench, in both simulators
+# ----------------------------------------------------------------------------
+SLICE_SIM_BENCH ?= tb/sf_ref_model.sv tb/sf_slice_tb.sv
+SLICE_SIM_RUNS  ?= full_load:1 lookup_stream:2 update_stream:3 same_set:4 random_backpressure:5 \
+                   early_requests:6 reset_mid_traffic:7 init_timing:8 isolated:9 every_bucket:10 \
+                   random_resets:11 response_stall:12
+SLICE_SIM_ARGS   = SIM_TOP=sf_slice_tb SIM_BENCH="$(SLICE_SIM_BENCH)" SIM_DIR=$(BUILD)/sim_slice \
+                   SIM_RUNS="$(SLICE_SIM_RUNS)"
+
+.PHONY: sim-sf_slice sim-four-state-sf_slice
+
+sim-sf_slice:
+	$(MAKE) -s sim-all $(SLICE_SIM_ARGS)
+
+sim-four-state-sf_slice:
+	$(MAKE) -s sim-poppy-all $(SLICE_SIM_ARGS)
+
+# Every run of both benches in four-state simulation, under the project's own name
+sim-four-state: sim-poppy-all sim-four-state-sf_slice
