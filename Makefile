@@ -148,6 +148,9 @@ ci: ci-function-sf_slice ci-function-argus_sf ci-sim ci-slice ci-top ci-share ci
 # ----------------------------------------------------------------------------
 # Whole sign-off, outside CI
 # ----------------------------------------------------------------------------
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: gds-sf_slice views-sf_slice gds-argus_sf $(SRAM_LIB_POWER)
-	$(SIGNOFF) run signoff/sf_slice.toml --out $(BUILD)/signoff/sf_slice
-	$(SIGNOFF) run signoff/argus_sf.toml --out $(BUILD)/signoff/argus_sf
+	$(SIGNOFF) run signoff/sf_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sf_slice
+	$(SIGNOFF) run signoff/argus_sf.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/argus_sf
