@@ -9,8 +9,8 @@ The plan was reviewed before design work. The review read only the block's
 requirements and the plan, worked concrete cases through the plan step by
 step and recomputed its budgets. Each finding is listed below
 with its failing case, the fix and the test or run that covers it. Run names
-are those of the testbench, and every named testbench run passes. A cover
-that has not yet run is marked so.
+are those of the top's testbench unless they name the slice's, and every
+named testbench run passes. A cover that has not yet run is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,9 @@ that has not yet run is marked so.
      - serious
      - Credit counters and credit pulse flops run on the ungated clock, and a
        link stage clocks its credit flop on the credit itself.
-     - ``isolated``, ``quarter``, credit check at the end of every run
+     - ``isolated``, ``quarter``, credit check at the end of every run, and
+       the slice's ``isolated`` and its credit check, which time every
+       credit pulse at the slice's own ports
    * - R3
      - A core reset while every root gate is closed reaches no slice flop, so
        ``init_done`` stays 1 and the old filter bits survive.
@@ -45,7 +47,10 @@ that has not yet run is marked so.
      - Every gate enable includes the synchronised reset held two cycles past
        release. The sweep and ``init_done`` run on the ungated clock.
      - ``reset_core``, ``reset_both``, and every run in four-state
-       simulation from unknown flops
+       simulation from unknown flops, and the slice's ``init_timing``,
+       ``reset_mid_traffic`` and ``random_resets``, which reset an idle and
+       a busy slice at its 3-cycle minimum and check the sweep and
+       ``init_done`` edge by edge
    * - R4
      - A core reset clears the snapshot acknowledge after a completed
        snapshot, so the core sees a new request and overwrites the held
@@ -71,7 +76,8 @@ that has not yet run is marked so.
      - minor
      - Slice queues and response buffers have 8 entries, and both loops are
        derived in the specification.
-     - ``far_stream``, ``latency``
+     - ``far_stream``, ``latency``, and the slice's ``lookup_stream`` at
+       the far slices' credit loop lengths
    * - R7
      - With a random slice per request, two queue heads meet on one slice in
        59% of cycles and the block accepts about 3.2 requests per cycle.
@@ -171,4 +177,5 @@ read-modify-write, the IR split of 2.4% at full load, the share of gated
 flops and the cell count per level. It also counted the port schedule,
 forwarding, update rate and the lookup latency of 8 cycles far and 6 near
 edge by edge. All of these hold. The pipeline model covers the schedule and
-forwarding, and the ``latency`` run measures the latency.
+forwarding, the slice's ``same_set`` and ``update_stream`` runs check them at
+the slice's ports edge by edge, and the ``latency`` run measures the latency.

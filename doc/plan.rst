@@ -630,6 +630,46 @@ the core reset and the counters the last snapshot. A snapshot written just
 before may have been taken instead, and then both must show it. A later
 snapshot and clear must then work.
 
+9.4 Slice testbench
+-------------------
+
+The slice has a testbench of its own, which is its sign-off bench, because
+the top hides a slice that issues early or leaves reset early behind the
+eight ``init_done`` signals and its request ready. The bench takes the top's
+side of the link. It holds 8 request credits and a response buffer of 8
+entries that returns a ``rsp_credit`` pulse for every response that it
+drains, and it checks ``req_credit``, ``rsp_valid``, ``rsp_data`` and
+``init_done`` at every edge against the schedule of section 4 and the
+start-up edges of section 10.4 of the Argus-SF ports and registers
+document, with probes from the reference model. Every reset lasts exactly
+the slice's minimum of 3 cycles and is measured. Every run ends with a
+credit check, in which the slice, with its responses held, must issue
+exactly 8 lookups and fill its queue, and both counts then return to 8. The
+runs are listed below.
+
+=======================  ====  ===================================================================
+Run                      Seed  Content
+=======================  ====  ===================================================================
+``full_load``            1     every set filled, then one request every two cycles, half of them
+                               updates, activity for the slice's power
+``lookup_stream``        2     a lookup every cycle, also at the far slices' credit loop lengths
+``update_stream``        3     an update every two cycles, allocations and evictions
+``same_set``             4     updates to one set at full rate through the forwarding, at every
+                               spacing and mixed with lookups, and the schedule of section 4.2
+``random_backpressure``  5     random traffic with responses drained late and in bursts
+``early_requests``       6     requests offered in reset and while ``init_done`` is 0, in both
+                               ``test_mode`` settings
+``reset_mid_traffic``    7     the slice's reset in random traffic, in a read-modify-write and with
+                               lookups in the pipeline, and an access at the first edge after it
+``init_timing``          8     the edges of the sweep, ``init_done`` and the first issue after each
+                               reset, in both ``test_mode`` settings
+``isolated``             9     lookups with gaps in which every clock gate closes
+``every_bucket``         10    every bucket of every core after allocations and full and partial
+                               evictions
+``random_resets``        11    resets at random points of random traffic, in both modes
+``response_stall``       12    responses held for 300 to 1,500 cycles, the queue filling behind
+=======================  ====  ===================================================================
+
 10 Floorplan
 ============
 
