@@ -275,6 +275,26 @@ outside with a minimum of 0. The resets, ``test_mode`` and ``scan_en`` are
 held at 1 there, so their budgets time nothing. The resets have no budget in
 function mode (section 5).
 
+The margins that the routed top leaves against these budgets and inside it
+are listed below by path group, in ps, setup at SS and hold at FF in
+function mode (run ``top_margin_1``, ``make margin-argus_sf`` on the
+parasitics of sign-off run ``top_timing_1``). The sign-off figure for
+setup reads 0 because the scan lockup latches borrow, so these groups leave
+the latches out of setup. In shift mode every setup margin exceeds 4 ns,
+and hold is +8.0 ps, on the same path as in function mode.
+
+=========================  =======  =====  ===============================================
+Group                      Setup    Hold   Worst setup path
+=========================  =======  =====  ===============================================
+port to register           +19.4    +10.4  ``req3_data[66]`` into request queue 3, entry 1
+register to port           +141.5   +53.8  response queue 3 to ``rsp3_data[3]``
+register to register       +25.7    +8.0   response buffer 3's count into its head data
+into the slices' pins      +104.3   +43.3  core reset synchroniser to ``u_slice_0/rst_n``
+out of the slices' pins    +85.7    +18.1  ``u_slice_5/rsp_valid`` into response buffer 5
+clock-gate enables         +30.0    +37.1  ``rsp2_ready`` into response queue 2's head gate
+other port and slice pins  +41.3    +21.6  ``scan_in[1]`` to ``u_slice_0/scan_in[1]``
+=========================  =======  =====  ===============================================
+
 8 Flow control
 ==============
 
@@ -417,4 +437,9 @@ No.   Item
 5     The SRAM derating of the constraints names cells inside the slices, so the written
       constraints leave it out. The slice's own constraints hold it, and a flat analysis must
       add it.
+6     DRC is sampled. On ASAP7 the sign-off DRC check runs the deck on a draw of the die's
+      10 um windows, 36 of the slice's 143 and 264 of the top's 1,320 in each run, and does not
+      judge the rules that stock blocks break too (about 18,600 markers in 11 or 12 rules at the
+      slice and about 217,000 in 17 rules at the top). The run records, sections 11.5 and
+      12, list the draws that were run, and every one passed.
 ====  ===========================================================================================

@@ -72,6 +72,20 @@ release_checks_1       block     own checks        \-      \-        \-      \- 
 ci10                   block     CI, make ci       \-      \-        \-      \-        \-     \-       ``excerpts/ci10.txt``
 power_block_5          block     power ratios      \-      \-        \-      \-        \-     \-       ``excerpts/power_block_5.txt``
 ci11                   block     CI, make ci       \-      \-        \-      \-        \-     \-       ``excerpts/ci11.txt``
+top_timing_1           argus_sf  slack, clocks     0       \-        +8.0    \-        \-     \-       ``excerpts/top_timing_1.txt``
+layout_cpus_1          block     GDS, both levels  \-      \-        \-      \-        \-     \-       ``excerpts/layout_cpus_1.txt``
+drc_draws_1            block     DRC draws         \-      \-        \-      \-        0      \-       ``excerpts/drc_draws_1.txt``
+slice_bench_1          sf_slice  function checks   \-      \-        \-      \-        \-     \-       ``excerpts/slice_bench_1.txt``
+top_margin_1           argus_sf  margin by group   +19.4   \-        +8.0    \-        \-     \-       ``excerpts/top_margin_1.txt``
+hold_paths_1           argus_sf  hold analysis     \-      \-        +8.4    \-        \-     \-       ``hold_buffers_1.rst``
+top_route_12b          argus_sf  GDS               -6.4    -33.2     +10.0   0         0      \-       ``slew_report_1.rst``
+slew_check_1           argus_sf  electrical        \-      \-        \-      \-        \-     \-       ``slew_report_1.rst``
+limits_1               block     limit check       \-      \-        \-      \-        \-     \-       ``excerpts/limits_1.txt``
+top_bind_1             argus_sf  function checks   \-      \-        \-      \-        \-     \-       ``excerpts/top_bind_1.txt``
+sf_slice_signoff_8     sf_slice  whole sign-off    0       0         +10.2   0         0      7,612    ``excerpts/sf_slice_signoff_8.txt``
+argus_sf_signoff_6     argus_sf  whole sign-off    0       0         +8.0    0         0      \-       ``excerpts/argus_sf_signoff_6.txt``
+ir_budget_4            block     IR at 1.25 x      \-      \-        \-      \-        \-     \-       ``excerpts/ir_budget_4.txt``
+ci12                   block     CI, make ci       \-      \-        \-      \-        \-     \-       ``excerpts/ci12.txt``
 =====================  ========  ================  ======  ========  ======  ========  =====  =======  ==========================
 
 Setup slack of 0 on the routed slice is the scan input's lockup latch, which
@@ -409,3 +423,173 @@ before ``init_done``, and one slice's reset without its pipeline stage.
 
 CI passed again (``ci11``, 65 minutes) on a clean clone of commit 3cb40ed,
 which adds only documents and records to the release.
+
+11 Release 1.0.1 work
+=====================
+
+This round changed no layout. Every rebuild of both levels in it gave
+``final.def`` files equal by SHA-256 to those of ``slice_route_5`` and
+``top_route_15``, which are listed below so that the claim can be checked.
+
+=========  ==================================================================
+Level      SHA-256 of ``final.def``
+=========  ==================================================================
+sf_slice   45306b851b841a3192fb2c21da8629289942dce82b670f506a4ad953e9195752
+argus_sf   15ca023bedd6adf3b2b38cb7e83762a7d1912274ba7adc0ecf61d2ccbcd95b3a
+=========  ==================================================================
+
+11.1 CPU lists
+--------------
+
+The layout, flat-timing, hand-off and activity rules pinned their runs to
+the fixed CPU lists 12-15, 8-11, 4-7, 12-13 and 0-3, so the first pinned
+stage could not start on a host with fewer than 13 CPUs. Each list is now
+taken by ``scripts/cpu_set.py`` from the CPUs that make may use, at the same
+offsets, wrapping round the end of the list, and every run keeps its own
+thread count. Run ``layout_cpus_1`` (commit efc88b8) built both levels from
+an empty build folder under ``taskset -c 0-7``. The layout runs were pinned
+to 0-3 and 4-7 (17 pinned commands, none outside 0-7), the whole build took
+under 2 minutes, and both ``final.def`` files equal the checksums above.
+
+11.2 The slice's own testbench
+------------------------------
+
+The slice had been tested only through the top, whose request ready waits
+for all eight ``init_done`` signals, so two control mutants of the slice
+survived (section 9). The slice's reset and start-up were first stated edge
+by edge in section 10.4 of the ports and registers document, and a
+testbench of ``sf_slice`` at its own ports was then written from the
+specification (specification section 9.4). It is the slice's sign-off bench
+from commit 2def9b5. Run ``slice_bench_1`` judged it with the sign-off
+command's function checks alone, as listed below.
+
+===========================  ============================================================
+Check                        Result
+===========================  ============================================================
+design, bench                12 of 12 runs pass, full_load steady from 2,394 to 5,250 ns
+coverage                     111 of 111 lines and 45 of 45 branches
+mutants                      29 of 30 over all modules, 20 of 20 in control logic
+gatesim                      24 of 24, synthesized and routed netlists, four starts each
+four-state simulation        12 of 12 runs pass, no unknown credit or response after reset
+===========================  ============================================================
+
+The one survivor of the draw is the link register's set bit 5 inverted,
+which relabels the SRAM words at every access and is equivalent at every
+port, as before. Four more draws (``--seed 2`` to ``5``) passed as a review,
+and their survivors change nothing at the ports either: the root gate's
+reset term inverted, which only keeps the gate open outside reset and still
+reaches every flop within the 3-cycle minimum; bit 3 of the response credit
+decrement stuck at 0, which only an underflow below 0 could show; and bit 1
+of the sweep counter inverted, which sweeps the sets in another order and
+ends on the same edge.
+
+The two survivors of release 1.0 were each built by hand into a copy of the
+RTL and run through all twelve runs, and every run fails on both:
+
+====================================================  ==========================================================
+Mutant                                                First error, in every run
+====================================================  ==========================================================
+issue before ``init_done`` (survivor 95)              ``ERROR edge 9: req_credit pulse without an issue``
+reset without its pipeline stage (survivor 107)       ``ERROR edge 68: init_done 1, expected 0 (done at edge 69)``
+====================================================  ==========================================================
+
+Survivor 107 belongs to the top's draw, which the top's bench judges. A
+check bound into every ``sf_slice`` at the top, holding its ports to the
+edges of section 10.4, caught it in both simulators (run ``top_bind_1``),
+but the sign-off design check rejects a bind as a bench that reaches inside
+the design, so the check was withdrawn and the top's bench is as it was.
+The survivor stays in the top's draw with the analysis of section 9, and
+the slice's bench catches the same change of the slice at its own ports.
+
+The slice's power now comes from its own ``full_load`` run, which gives
+10.39 mW where the top's workload gave 8.69 mW for ``u_slice_0``.
+
+11.3 Margins of the routed top
+------------------------------
+
+The top's sign-off setup figure is 0 because the scan lockup latches borrow.
+``make margin-argus_sf`` times the routed top one mode and corner a session
+on the parasitics of the top's sign-off run and gives the worst slack of
+each path group. Run ``top_timing_1`` ran sign-off's slack, electrical and
+clocks checks on ``top_route_15`` alone (all passed, hold +8.0 ps), and run
+``top_margin_1`` timed its parasitics. The integration datasheet, section 7,
+lists the groups. The worst are +19.4 ps from ``req3_data[66]`` into request
+queue 3, +25.7 ps from response buffer 3's count into its head data, and
++8.0 ps of hold on an SI pin of response queue 1. On the flow's own
+parasitics the same script reads up to 17 ps differently at the slice pins,
+because the router's extraction differs from sign-off's, so the target
+reads sign-off's. It also counts the slices' clock pins in the mean clock
+arrival, which moves its reference register 0.4 ps from sign-off's and the
+input figure by 0.1 ps.
+
+11.4 Hold buffers and slew limits
+---------------------------------
+
+``hold_buffers_1.rst`` traces the 5,223 hold buffers of ``top_route_15`` to
+their causes from ``top_timing_1`` and its own sessions (``hold_paths_1``),
+and estimates what would recover them. ``slew_report_1.rst`` finds why the
+flow's finishing report missed the slew that sign-off flagged in
+``top_route_12`` (runs ``top_route_12b`` and ``slew_check_1``), and every
+finished layout is now held to the electrical limits by a check of its own.
+Run ``limits_1`` reran both finishing stages with that check in the shared
+build (commit fdd9387). Both levels passed in every mode and corner, and
+both ``final.def`` files equal the checksums above.
+
+11.5 DRC draws
+--------------
+
+On ASAP7 the sign-off DRC check runs the deck on a draw of the die's 10 um
+windows and does not judge the rules that stock blocks break too. Run
+``drc_draws_1`` took five more draws at each level with ``--only drc
+--seed N`` on the layouts above, each with its own output folder, and every
+draw passed. The windows and markers that the command reported are listed
+below.
+
+=========  ====  =======  ===============  ==========================
+Level      Seed  Verdict  Windows          Markers not judged (rules)
+=========  ====  =======  ===============  ==========================
+sf_slice   1     pass     36 of 143        18,335 (11)
+sf_slice   2     pass     36 of 143        18,581 (11)
+sf_slice   3     pass     36 of 143        19,330 (11)
+sf_slice   4     pass     36 of 143        17,706 (12)
+sf_slice   5     pass     36 of 143        19,065 (11)
+argus_sf   1     pass     264 of 1,320     223,594 (17)
+argus_sf   2     pass     264 of 1,320     215,521 (17)
+argus_sf   3     pass     264 of 1,320     219,949 (17)
+argus_sf   4     pass     264 of 1,320     217,608 (17)
+argus_sf   5     pass     264 of 1,320     218,576 (17)
+=========  ====  =======  ===============  ==========================
+
+The command reports how many windows each draw ran, not which, and draws
+can repeat windows, so how much of each die the draws covered together is
+not known. The DRC verdict therefore rests on samples of a quarter of the
+slice and a fifth of the top in each draw.
+
+11.6 Whole sign-off with the slice's bench
+------------------------------------------
+
+Run ``make signoff SIGNOFF_FLAGS=--record`` at commit 9248175, on the
+layouts above, gave SIGNOFF PASS at both levels: ``sf_slice_signoff_8`` (28
+checks passed) and ``argus_sf_signoff_6`` (29 passed), and wrote their
+figures to ``runs/signoff.csv``. Only the figures that the slice's bench
+sets moved, as listed below. The slice's bench prints no throughput or
+latency figure, so those rows of the slice are gone.
+
+==========================================  ==============  ==============
+Figure                                      Release 1.0     This run
+==========================================  ==============  ==============
+``sf_slice`` power (own workload, TT)       8.69 mW         10.39 mW
+``sf_slice`` steady window                  3,165-5,307 ns  2,394-5,250 ns
+``argus_sf`` power, slices at their own     86.75 mW        100.36 mW
+``sf_slice`` static IR, VDD and VSS         0.13, 0.12 %    0.15, 0.13 %
+``argus_sf`` static IR, VDD and VSS         1.25, 1.17 %    1.26, 1.19 %
+sum at 1.25 x full load, VDD and VSS        1.73, 1.61 %    1.76, 1.65 %
+==========================================  ==============  ==============
+
+Why the slice's own workload draws 20 % more than slice 0 under the top's
+``full_load`` was not analysed. Both give the slice a request every two
+cycles with half of them updates, but the slice's bench draws its lines and
+occupancy vectors in its own way. The IR sum is run ``ir_budget_4``. The block's power
+ratios are measured by ``make power-ratios-block`` on the top's own
+workloads and did not change (12.5 % idle and 16.1 % quarter load in
+``ci12``, which passed ``.ci/run`` on a clean clone of the same commit).

@@ -11,15 +11,13 @@ argus_sf,exceptions,13
 argus_sf,hold_slack_ns,0.008031
 argus_sf,max_delays_ns,10.714
 argus_sf,period_ns,0.714
-argus_sf,power_mw,86.7503
+argus_sf,power_mw,100.362
 argus_sf,setup_slack_ns,0
 argus_sf,synth_cells,19418
 argus_sf,timed_endpoints,30902
 argus_sf,wire_length_um,354504
-sf_slice,bench_lookup_latency_cycles,8
-sf_slice,bench_requests_per_kcycle,4000
-sf_slice,bench_steady_from_ns,3165
-sf_slice,bench_steady_to_ns,5307
+sf_slice,bench_steady_from_ns,2394
+sf_slice,bench_steady_to_ns,5250
 sf_slice,cell_area_um2,1352
 sf_slice,core_area_um2,12178
 sf_slice,die_area_um2,12178
@@ -27,7 +25,7 @@ sf_slice,excepted_endpoints,0
 sf_slice,exceptions,4
 sf_slice,hold_slack_ns,0.010153
 sf_slice,period_ns,0.714
-sf_slice,power_mw,8.69155
+sf_slice,power_mw,10.393
 sf_slice,setup_slack_ns,0
 sf_slice,synth_cells,7500
 sf_slice,timed_endpoints,9732
