@@ -92,9 +92,11 @@ Count            27 ``VDD``, 27 ``VSS``
 ===============  ==================================================
 
 The library corners are 0.63 V at 100 C (SS), 0.70 V at 25 C (TT) and
-0.77 V at 0 C (FF). The sign-off power check read 86.75 mW at TT on the
-``full_load`` workload (run ``argus_sf_signoff_5``, commit ea497c1). The figure is an
-estimate, because the SRAMs count only what their Liberty states.
+0.77 V at 0 C (FF). The sign-off power check read 100.36 mW at TT on the
+``full_load`` workload, each slice counted with the 10.39 mW of its own
+testbench's ``full_load`` (run ``argus_sf_signoff_6``, commit 9248175). The
+figure is an estimate, because the SRAMs count only what their Liberty
+states.
 
 The power of each workload with gate-level activity from the routed
 netlists, and the SRAMs at the specified 2.0 mW an access every cycle and
@@ -122,13 +124,13 @@ specification, section 11).
 =====================  =========  =============================  ==========================
 Path                   Share      Measured at full load          Run
 =====================  =========  =============================  ==========================
-bumps to slice straps  1.8%       1.25% ``VDD``, 1.17% ``VSS``   ``argus_sf_signoff_5``
-inside a slice         0.6%       0.13% ``VDD``, 0.12% ``VSS``   ``sf_slice_signoff_7``
-block                  2.4%       1.38% ``VDD``, 1.29% ``VSS``   both
+bumps to slice straps  1.8%       1.26% ``VDD``, 1.19% ``VSS``   ``argus_sf_signoff_6``
+inside a slice         0.6%       0.15% ``VDD``, 0.13% ``VSS``   ``sf_slice_signoff_8``
+block                  2.4%       1.41% ``VDD``, 1.32% ``VSS``   both
 =====================  =========  =============================  ==========================
 
-At 1.25 times full load the two levels add to 1.73% on ``VDD`` and 1.61% on
-``VSS`` against 3% (run ``ir_budget_3``). The top's worst drop is at the
+At 1.25 times full load the two levels add to 1.76% on ``VDD`` and 1.65% on
+``VSS`` against 3% (run ``ir_budget_4``). The top's worst drop is at the
 north edge above the centre, where the top's logic and clock tree are
 densest. The block leaves about 1.0% on ``VDD`` and 1.1% on ``VSS`` of its
 share at full load unused, but the specification gives none of it to the

@@ -864,6 +864,11 @@ VDD    0.133%      1.247%      0.167%      1.559%      1.725%  3.0%
 VSS    0.119%      1.168%      0.149%      1.460%      1.609%  3.0%
 =====  ==========  ==========  ==========  ==========  ======  ======
 
+Since the slice's power comes from its own testbench (10.39 mW against
+8.69 mW), run ``ir_budget_4`` (runs ``sf_slice_signoff_8`` and
+``argus_sf_signoff_6``) reads 0.151% and 1.260% on VDD, 1.764% in all, and
+0.130% and 1.186% on VSS, 1.645% in all.
+
 12 Budgets
 ==========
 
