@@ -161,8 +161,9 @@ flow's extraction still differs from sign-off's. Over 308 of the worst pins
 of ``top_route_12b`` the flow's slew is 0.95 to 1.28 times sign-off's
 (median 1.06), so a pin within about 5 % of its limit can pass the flow and
 fail sign-off, and the check keeps no margin for it. The
-comparison of the two timers covered function mode at SS only. Only the new
-block of the bad inputs script was run, and ``make ci`` was not. At both
+comparison of the two timers covered function mode at SS only. The whole
+bad inputs script and ``make ci`` later passed with the check in place (run
+``ci12``). At both
 commits the top's scan stage reads the slice's fast view and its GDS stage
 the slice's GDS without asking make for them, so the builds from empty named
 ``views-sf_slice`` and ``gds-sf_slice`` first.
