@@ -86,6 +86,11 @@ sf_slice_signoff_8     sf_slice  whole sign-off    0       0         +10.2   0  
 argus_sf_signoff_6     argus_sf  whole sign-off    0       0         +8.0    0         0      \-       ``excerpts/argus_sf_signoff_6.txt``
 ir_budget_4            block     IR at 1.25 x      \-      \-        \-      \-        \-     \-       ``excerpts/ir_budget_4.txt``
 ci12                   block     CI, make ci       \-      \-        \-      \-        \-     \-       ``excerpts/ci12.txt``
+sf_slice_signoff_9     sf_slice  whole sign-off    0       0         +10.2   0         0      7,612    ``excerpts/sf_slice_signoff_9.txt``
+argus_sf_signoff_7     argus_sf  whole sign-off    0       0         +8.0    0         0      \-       ``excerpts/argus_sf_signoff_7.txt``
+release_checks_2       block     margins           +19.4   \-        +8.0    \-        \-     \-       ``excerpts/release_checks_2.txt``
+drc_draws_2            block     DRC draws         \-      \-        \-      \-        0      \-       ``excerpts/drc_draws_2.txt``
+ci13                   block     CI, make ci       \-      \-        \-      \-        \-     \-       ``excerpts/ci13.txt``
 =====================  ========  ================  ======  ========  ======  ========  =====  =======  ==========================
 
 Setup slack of 0 on the routed slice is the scan input's lockup latch, which
@@ -593,3 +598,45 @@ occupancy vectors in its own way. The IR sum is run ``ir_budget_4``. The block's
 ratios are measured by ``make power-ratios-block`` on the top's own
 workloads and did not change (12.5 % idle and 16.1 % quarter load in
 ``ci12``, which passed ``.ci/run`` on a clean clone of the same commit).
+
+12 Release 1.0.1
+================
+
+Release 1.0.1 is commit 8e08861. A clean clone of it, with ``shared``
+beside it and an empty build folder, ran ``make signoff`` from 23:35 to
+00:00 UTC, then ``make margin-argus_sf`` and ``make margin-sf_slice``
+(``release_checks_2``). Both layouts were rebuilt equal by ``final.def``
+SHA-256 to ``slice_route_5`` and ``top_route_15`` (section 11), and both
+levels gave SIGNOFF PASS with their ``record`` check passing against
+``runs/signoff.csv``: ``sf_slice_signoff_9`` (29 checks passed) and
+``argus_sf_signoff_7`` (30 checks passed). Their figures equal those of
+``sf_slice_signoff_8`` and ``argus_sf_signoff_6``. The margins equal those
+of ``top_margin_1`` and ``release_checks_1``.
+
+In the same checkout four more DRC draws of each level ran beside the
+sign-off, with ``--only drc --seed N`` and an output folder each (run
+``drc_draws_2``). Every draw passed, as listed below with the windows and
+markers that the command reported.
+
+=========  ====  =======  ===============  ==========================
+Level      Seed  Verdict  Windows          Markers not judged (rules)
+=========  ====  =======  ===============  ==========================
+sf_slice   6     pass     36 of 143        19,041 (11)
+sf_slice   7     pass     36 of 143        18,763 (11)
+sf_slice   8     pass     36 of 143        18,878 (11)
+sf_slice   9     pass     36 of 143        19,153 (12)
+argus_sf   6     pass     264 of 1,320     217,615 (16)
+argus_sf   7     pass     264 of 1,320     218,100 (16)
+argus_sf   8     pass     264 of 1,320     220,536 (17)
+argus_sf   9     pass     264 of 1,320     221,471 (17)
+=========  ====  =======  ===============  ==========================
+
+With the default draw of the sign-off runs, the draws of seeds 1 to 9 have
+passed at each level in this round, all on the same layouts (sections 11.5
+and 12). Whether the default draw equals one of the seeded ones is not
+reported.
+
+CI ran ``.ci/run`` on a separate clean clone of the same commit at the same
+time, from an empty build folder and an empty home folder, and passed in 31
+minutes (``ci13``), with 96.6 % gated flops, 0.0 % SLVT, and power ratios of
+12.5 % idle and 16.1 % quarter load.
