@@ -11,7 +11,9 @@ slice. They were recounted from the final netlist, traced to the pins that
 they feed and grouped by cause, and the worst path of each group was timed
 with and without their delay. The layout was not changed.
 
-Two runs give the figures. ``top_timing_1`` is sign-off's slack, electrical
+Two runs give the figures, both on the layout of ``top_route_15`` as rebuilt
+at commit efc88b8 (equal by ``final.def`` SHA-256) with the sources of
+commit 7b052ff. ``top_timing_1`` is sign-off's slack, electrical
 and clocks checks of this layout. All three pass, and the verdict is partial
 because nothing else ran. It printed::
 

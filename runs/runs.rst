@@ -515,9 +515,9 @@ The slice's power now comes from its own ``full_load`` run, which gives
 The top's sign-off setup figure is 0 because the scan lockup latches borrow.
 ``make margin-argus_sf`` times the routed top one mode and corner a session
 on the parasitics of the top's sign-off run and gives the worst slack of
-each path group. Run ``top_timing_1`` ran sign-off's slack, electrical and
+each path group. Run ``top_timing_1`` (commit 7b052ff) ran sign-off's slack, electrical and
 clocks checks on ``top_route_15`` alone (all passed, hold +8.0 ps), and run
-``top_margin_1`` timed its parasitics. The integration datasheet, section 7,
+``top_margin_1`` (commit d4aafbc) timed its parasitics. The integration datasheet, section 7,
 lists the groups. The worst are +19.4 ps from ``req3_data[66]`` into request
 queue 3, +25.7 ps from response buffer 3's count into its head data, and
 +8.0 ps of hold on an SI pin of response queue 1. On the flow's own
