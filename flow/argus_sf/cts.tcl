@@ -101,8 +101,12 @@ foreach side {west east} first {0 4} {
   }
 }
 
-clock_buffer $tap_buffer clock_tap $clock_x [expr {$trunk_y - 2.0}] $trunk $registers
+# The register tap hangs on the port beside the trunk's root, so that the
+# top's registers do not wait behind the root's long load
+clock_buffer $tap_buffer clock_tap $clock_x [expr {$trunk_y - 2.0}] $port_net $registers
 lappend trunk_cells clock_tap
+
+source [file dirname [info script]]/scan_order.tcl
 
 global_connect
 set_propagated_clock [all_clocks]
@@ -113,9 +117,10 @@ estimate_parasitics -placement
 # Balance against the slices
 # ----------------------------------------------------------------------------
 # A slice's own registers clock behind its pin by the median insertion that
-# its slow view's run measured. The top's registers are brought to the slice
-# pins' arrival plus that median, by delay buffers ahead of whichever side is
-# early.
+# its slow view's run measured. No cell is added to balance the two sides:
+# placement estimates here read both about 30 ps late and 20 ps apart from
+# the routed layout, and the routed balance point is judged on sign-off's
+# extraction at both corners. The figures below are for the log.
 set slice_insertion [string trim [read [open [file join $::env(SLICE_VIEWS) sf_slice_slow.insertion]]]]
 
 proc mean_register_arrival {} {
@@ -137,32 +142,9 @@ proc slice_target {} {
   expr {$total / [llength [get_pins u_slice_*/clk_core]]}
 }
 
-# A balance buffer moves either side by about 25 ps at SS, so the loop stops
-# within half of that; a finer bound makes it add buffers to both sides in
-# turn.
-set balance_tolerance 13.0
-set balance_count 0
-for {set round 0} {$round < 24} {incr round} {
-  set target  [slice_target]
-  set arrival [mean_register_arrival]
-  puts [format "Clock balance: slices at %.1f ps, top registers at %.1f ps" $target $arrival]
-  if {abs($target - $arrival) < $balance_tolerance} break
+puts [format "Clock balance: slices at %.1f ps, top registers at %.1f ps" [slice_target] [mean_register_arrival]]
 
-  # Registers early: delay the register tap; slices early: delay the trunk
-  if {$arrival < $target} {
-    set loads [get_pins clock_tap/A]
-  } else {
-    set loads [get_pins {clock_trunk_west/A clock_trunk_east/A}]
-  }
-  set buffer [insert_buffer -buffer_cell $balance_buffer -load_pins $loads \
-    -buffer_name clock_balance_$balance_count -net_name clock_balance_$balance_count]
-  lappend trunk_cells [get_full_name $buffer]
-  incr balance_count
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-# Repairs keep the trunk and the balance as built
+# Repairs keep the trunk as built
 set_dont_touch [get_cells $trunk_cells]
 
 report_clock_latency -include_internal_latency -clock clk_core -digits 1
@@ -188,7 +170,14 @@ report_clock_skew -digits 1
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# The kit's delay cells give two to three times a BUFx2's hold delay for its
+# area. The platform bars them with every fractional-drive cell, so they are
+# freed for hold repair alone.
+unset_dont_use [get_lib_cells $hold_cells]
+source [file dirname [info script]]/port_hold.tcl
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 
 detailed_placement
 check_placement -verbose

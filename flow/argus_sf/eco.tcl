@@ -43,5 +43,5 @@ report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_tns -min -digits 1
 
-write_db  $out_dir/eco.odb
-write_def $out_dir/eco.def
+write_db  $out_dir/repair.odb
+write_def $out_dir/repair.def

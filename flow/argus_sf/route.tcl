@@ -23,10 +23,12 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+# Hold is left to the tree stage and the routed layout: on these estimates
+# the repair buffered scan links and response ports that the extracted
+# layout did not need.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 

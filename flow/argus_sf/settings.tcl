@@ -28,18 +28,20 @@ set tail_offset      3.0
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer  BUFx12f_ASAP7_75t_L
-set trunk_buffer       BUFx12f_ASAP7_75t_L
-set tap_buffer         BUFx8_ASAP7_75t_L
-set balance_buffer     BUFx4_ASAP7_75t_L
-set clock_wire_layer   M6
-set clock_max_skew     25
-set hold_margin        5
-set shift_hold_margin  25
-set shift_hold_buffers 32
-set shift_delay_buffer BUFx2_ASAP7_75t_R
-set setup_margin       10
+set clock_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer        BUFx12f_ASAP7_75t_L
+set trunk_buffer             BUFx12f_ASAP7_75t_L
+set tap_buffer               BUFx8_ASAP7_75t_L
+set clock_wire_layer         M6
+set clock_max_skew           25
+set hold_margin              5
+set hold_cells               {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set shift_hold_margin        25
+set shift_hold_buffers       32
+set shift_delay_buffer       HB4xp67_ASAP7_75t_R
+set setup_margin             10
+set eco_port_hold_allowance  2
+set eco_setup_margin         25
 
 # ----------------------------------------------------------------------------
 # Routing
