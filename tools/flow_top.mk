@@ -61,10 +61,11 @@ TOP_CTS_ARGS ?= -max_skew 25
 TOP_SHIFT_SDC := constraints/argus_sf.shift.sdc
 
 # Routed-database repair: the router's own command, which re-extracts and
-# reroutes the nets that it changed. With the slice views timed on their
-# wires, sign-off's hold agrees with the router's within 1 ps, and the
-# setup margin covers the rest.
-TOP_ECO_REPAIR ?= repair_routed_timing -setup_margin 10 -hold_margin 5 -more_rounds \
+# reroutes the nets that it changed, pads only the ends that miss hold, and
+# times on the router's extraction. That reads long wires faster than
+# sign-off's, so flow/argus_sf/eco_extracted.tcl then mends what is left on
+# OpenROAD's extraction, the one that sign-off uses.
+TOP_ECO_REPAIR ?= repair_routed_timing -setup_margin 10 -hold_margin 5 -more_rounds -hold_args "-hold_missed_only" \
                   -extract_args "-ext_model_file $$platform_dir/rcx_patterns.rules"
 TOP_CORNERS  := flow/argus_sf/settings.tcl flow/argus_sf/read_corners.tcl $(TOP_SDC) \
                 $(SLICE_LEF) $(SLICE_VIEWS)sf_slice_slow.lib $(SLICE_VIEWS)sf_slice_fast.lib
@@ -74,16 +75,21 @@ TOP_ENV       = SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS)
 $(eval $(call stamp,$(TOP)/scan.stamp,$(TOP)/place/placed.odb flow/argus_sf/scan_stitch.tcl $(TOP_CORNERS),))
 $(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/scan/scan.odb flow/argus_sf/cts.tcl flow/argus_sf/shift_hold.tcl $(TOP_SHIFT_SDC) $(SLICE_VIEWS)sf_slice_slow.insertion $(TOP_CORNERS),$(TOP_CTS_ARGS)))
 $(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/cts/cts.odb flow/argus_sf/route.tcl $(TOP_CORNERS),))
-$(eval $(call stamp,$(TOP)/eco.stamp,$(TOP)/route/route.odb flow/argus_sf/eco.tcl $(TOP_CORNERS),$(TOP_ECO_REPAIR)))
-$(eval $(call stamp,$(TOP)/finish.stamp,$(TOP)/eco/eco.odb flow/argus_sf/finish.tcl $(TOP_CORNERS),))
+$(eval $(call stamp,$(TOP)/eco.stamp,$(TOP)/route/route.odb flow/argus_sf/eco.tcl flow/argus_sf/extract.tcl flow/argus_sf/eco_extracted.tcl $(TOP_CORNERS),$(TOP_ECO_REPAIR)))
+$(eval $(call stamp,$(TOP)/finish.stamp,$(TOP)/eco/eco.odb flow/argus_sf/finish.tcl flow/argus_sf/extract.tcl flow/argus_sf/final_report.tcl $(TOP_CORNERS),))
 $(eval $(call stamp,$(TOP)/gds.stamp,$(TOP)/final/final.def $(BUILD)/sf_slice/final/sf_slice.gds flow/argus_sf/gds_merge.py,))
 
 $(TOP)/scan.stamp:   $(TOP)/place/placed.odb
-$(TOP)/cts.stamp:    $(TOP)/scan/scan.odb
+$(TOP)/cts.stamp:    $(TOP)/scan/scan.odb $(SLICE_VIEWS)sf_slice_slow.insertion
 $(TOP)/route.stamp:  $(TOP)/cts/cts.odb
 $(TOP)/eco.stamp:    $(TOP)/route/route.odb
 $(TOP)/finish.stamp: $(TOP)/eco/eco.odb
-$(TOP)/gds.stamp:    $(TOP)/final/final.def
+$(TOP)/gds.stamp:    $(TOP)/final/final.def $(BUILD)/sf_slice/final/sf_slice.gds
+
+# Every stage after placement reads the slice's abstract and both corners'
+# views, so that make -j builds them first
+$(TOP)/scan.stamp $(TOP)/cts.stamp $(TOP)/route.stamp $(TOP)/eco.stamp $(TOP)/finish.stamp: \
+  $(SLICE_LEF) $(SLICE_VIEWS)sf_slice_slow.lib $(SLICE_VIEWS)sf_slice_fast.lib
 
 $(TOP)/scan/scan.odb: $(TOP)/scan.stamp
 	@mkdir -p $(@D)
@@ -106,13 +112,21 @@ $(TOP)/eco/eco.odb: $(TOP)/eco.stamp
 	@mkdir -p $(@D)
 	DESIGN_DB=$(TOP)/route/route.odb $(TOP_ENV) CLOCK_TREE_BUILT=1 ECO_REPAIR='$(TOP_ECO_REPAIR)' \
 	  $(TOP_PIN) $(PNR) -exit flow/argus_sf/eco.tcl > $(@D)/eco.log 2>&1
+	DEF=$(@D)/repair.def SLICE_LEF=$(SLICE_LEF) SPEF=$(@D)/repair.spef \
+	  $(TOP_PIN) $(VIEWER) -no_splash -threads 4 -exit flow/argus_sf/extract.tcl > $(@D)/extract.log 2>&1
+	DESIGN_DB=$(@D)/repair.odb SPEF=$(@D)/repair.spef $(TOP_ENV) CLOCK_TREE_BUILT=1 \
+	  $(TOP_PIN) $(PNR) -exit flow/argus_sf/eco_extracted.tcl > $(@D)/eco_extracted.log 2>&1
 
 $(TOP)/final/final.odb: $(TOP)/finish.stamp
 	@mkdir -p $(@D)
 	DESIGN_DB=$(TOP)/eco/eco.odb $(TOP_ENV) CLOCK_TREE_BUILT=1 \
 	  $(TOP_PIN) $(PNR) -exit flow/argus_sf/finish.tcl > $(@D)/finish.log 2>&1
+	DEF=$(@D)/final.def SLICE_LEF=$(SLICE_LEF) SPEF=$(@D)/final.spef \
+	  $(TOP_PIN) $(VIEWER) -no_splash -threads 4 -exit flow/argus_sf/extract.tcl > $(@D)/extract.log 2>&1
+	DESIGN_DB=$(@D)/final.odb SPEF=$(@D)/final.spef $(TOP_ENV) CLOCK_TREE_BUILT=1 \
+	  $(TOP_PIN) $(PNR) -exit flow/argus_sf/final_report.tcl > $(@D)/report.log 2>&1
 
-$(TOP)/final/final.def $(TOP)/final/final.v: $(TOP)/final/final.odb
+$(TOP)/final/final.def $(TOP)/final/final.v $(TOP)/final/final.spef: $(TOP)/final/final.odb
 
 $(TOP)/final/argus_sf.gds: $(TOP)/gds.stamp | $(TOP)/final/limits.rpt
 	$(TOP_PIN) klayout -zz -rd def=$(TOP)/final/final.def -rd out=$@ \
