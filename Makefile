@@ -18,6 +18,7 @@ include tools/power.mk
 include tools/handoff.mk
 include tools/flat.mk
 include mk/model.mk
+include mk/hold_report.mk
 
 # ----------------------------------------------------------------------------
 # Entry points
@@ -39,6 +40,7 @@ help:
 	@echo "make handoff     the top's views for chip integration, each read back"
 	@echo "make margin-sf_slice  setup slack of the routed slice by path class"
 	@echo "make margin-argus_sf  setup and hold slack of the routed top by path group"
+	@echo "make hold-report-argus_sf  hold cells of the routed top, chained, grouped and timed"
 
 sim: sim-all sim-sf_slice
 

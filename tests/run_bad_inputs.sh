@@ -180,6 +180,28 @@ expect_fail slice_limits "pins over their limits at slow" \
   make -s limits-sf_slice SLICE="$scratch/slice_limits" SLICE_LIMITS_SDC="$scratch/slice_150ps.sdc" \
   -o "$scratch/slice_limits/final/final.odb"
 
+# Hold report: the top's netlist cut off after 100,000 lines
+head -n 100000 "$build/argus_sf/final/final.v" > "$scratch/top_cut.v"
+expect_fail hold_report_cut "the netlist is cut short" \
+  python3 scripts/hold_report.py --netlist "$scratch/top_cut.v" \
+  --spef-slow "$build/argus_sf/final/final.spef" --spef-fast "$build/argus_sf/final/final.spef" \
+  --slice-views "$build/sf_slice/views" --sram-lib "$build/lib/fakeram7_64x256.lib" \
+  --out "$scratch/hold_report_cut"
+
+# Delay cells: the fast RVT library with HB2xp67 renamed
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+rm -rf "$scratch/delay_kit"
+mkdir -p "$scratch/delay_kit/lib/NLDM" "$scratch/delay_kit/lef" "$scratch/delay_kit/openRoad"
+ln -s "$kit"/lef/asap7_tech_1x_201209.lef "$kit"/lef/asap7sc7p5t_28_*_1x_220121a.lef "$scratch/delay_kit/lef/"
+ln -s "$kit/openRoad/make_tracks.tcl" "$scratch/delay_kit/openRoad/"
+ln -s "$kit"/lib/NLDM/asap7sc7p5t_INVBUF_*_nldm_*.lib.gz "$scratch/delay_kit/lib/NLDM/"
+fast_rvt=$(basename "$kit"/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_*.lib.gz)
+rm "$scratch/delay_kit/lib/NLDM/$fast_rvt"
+zcat "$kit/lib/NLDM/$fast_rvt" | sed 's/cell (HB2xp67_ASAP7_75t_R)/cell (HB2xp68_ASAP7_75t_R)/' | gzip \
+  > "$scratch/delay_kit/lib/NLDM/$fast_rvt"
+expect_fail delay_cells_missing "no cell HB2xp67_ASAP7_75t_R" \
+  python3 scripts/delay_cells.py --platform "$scratch/delay_kit" --out "$scratch/delay_cells"
+
 if [ "$failures" -ne 0 ]; then
   echo "bad inputs: $failures checks did not fail as they must"
   exit 1
