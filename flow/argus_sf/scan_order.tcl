@@ -145,6 +145,17 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   set d [$stop findITerm D]
   $d disconnect
   $d connect $previous
+
+  # The latch moves beside its share's new first flop and takes that flop's
+  # leaf clock, so that the wire from the slice stays ahead of it and its
+  # own clock wire stays short
+  set first_flop [lindex $order 0]
+  lassign [scan_location $first_flop] x y
+  $head setLocation [expr {round($x * $scan_dbu)}] [expr {round(($y + 1.0) * $scan_dbu)}]
+  $head setPlacementStatus PLACED
+  set latch_clock [$head findITerm CLK]
+  $latch_clock disconnect
+  $latch_clock connect [[$first_flop findITerm CLK] getNet]
 }
 
 set removed 1
