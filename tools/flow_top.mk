@@ -18,9 +18,11 @@ TOP_PIN   := taskset -c $(TOP_CORES)
 # The router's repairs buffer nets over and into the slices against
 # neighbours' noise, for which sign-off sets no limit; those buffers filled
 # the channels. Its setup repair also removes lone port buffers, which
-# sign-off wants on every port. Both settings are kept in the database from
+# sign-off wants on every port. Placement draws the registers of a clock
+# together, for a shorter register tree that draws less power at idle
+# (runs/clock_recovery_1.rst). The settings are kept in the database from
 # placement on.
-TOP_PNR_SETTINGS ?= set_signoff_parts -noise_cures 0; set_opt_config -keep_port_buffers 1
+TOP_PNR_SETTINGS ?= set_signoff_parts -noise_cures 0 -clock_power 1; set_opt_config -keep_port_buffers 1
 
 # ----------------------------------------------------------------------------
 # Placement
