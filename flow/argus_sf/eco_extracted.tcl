@@ -23,10 +23,12 @@ read_spef $::env(SPEF)
 # Ports
 # ----------------------------------------------------------------------------
 # Sign-off picks the port budgets' reference register at each corner alone,
-# the router from both corners together, and the two picks differ by up to
-# 2 ps at FF. Port hold here is held to that much more.
+# the router from both corners together, and the hand-off constraints name
+# one register for every corner, which flat timing uses. The three differ by
+# up to 3 ps at FF, so hold from the clk_core data inputs is held to that
+# much more.
 set port_allowance $eco_port_hold_allowance
-set budget_inputs [get_ports {req*_valid req*_data[*] rsp*_ready}]
+set budget_inputs [get_ports {req*_valid req*_data[*] rsp*_ready scan_in[*]}]
 set reference [at_mean_arrival clk_core]
 set_input_delay {*}$reference -min [expr {-$port_allowance}] $budget_inputs
 

@@ -40,7 +40,7 @@ set shift_hold_margin        25
 set shift_hold_buffers       32
 set shift_delay_buffer       HB4xp67_ASAP7_75t_R
 set setup_margin             10
-set eco_port_hold_allowance  2
+set eco_port_hold_allowance  3
 set eco_setup_margin         25
 
 # ----------------------------------------------------------------------------
