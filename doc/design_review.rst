@@ -179,3 +179,84 @@ forwarding, update rate and the lookup latency of 8 cycles far and 6 near
 edge by edge. All of these hold. The pipeline model covers the schedule and
 forwarding, the slice's ``same_set`` and ``update_stream`` runs check them at
 the slice's ports edge by edge, and the ``latency`` run measures the latency.
+
+3 Hold and clock recovery plan
+==============================
+
+The plan for the recovery of hold cells, insertion and clock power at the
+top (release 1.1) was reviewed in the same way before layout work. The
+review read the requirements, the plan, the hold-buffer analysis of the
+routed top (``hold_buffers_1.rst``), the locked limits and the top's
+constraints and layout scripts, and worked cases through them. Each finding
+is listed below with the run that covers it. The runs are described in
+``clock_recovery_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Raising the routed hold margin from 5 to 17 ps on every endpoint,
+       to cover the 17 ps by which the router's extraction read the slice
+       clock pins early, adds about one buffer to each of 1,180 chains and
+       takes about 29 ps of setup from ``req3_data[66]``, which has
+       +19.4 ps.
+     - serious
+     - The general hold margin stays 5 ps. The difference was traced to
+       the router's extractor, which splits long wires into short
+       resistors where sign-off lumps each straight run
+       (``extraction_1``). The last repair now times on OpenROAD's
+       extraction, which equals sign-off's, and only the port inputs are
+       held 2 ps further there, for the reference register that sign-off
+       picks at each corner alone.
+     - ``extraction_1``; the ECO stage of ``top_route_16``; hold of
+       ``argus_sf_signoff_8`` and ``make margin-argus_sf``
+   * - P2
+     - Without the 45 ps trunk balance step the slice pins reach about
+       222 ps at SS, so the top's registers balanced to them sit near
+       440 ps, above a goal of 420 ps.
+     - serious
+     - The goal is 445 ps. No balance cell is added, and the register tree's
+       tap hangs on the clock port beside the trunk's root. A trunk at
+       twice the width on M6 and M7 was estimated and not kept, because on
+       sign-off's extraction its delay did not change at either corner.
+     - ``recovery_6``; clock arrivals of ``argus_sf_signoff_8`` and
+       ``handoff_5``
+   * - P3
+     - The top's register path scales 0.643 from SS to FF and the slice
+       path 0.588, so balanced at SS the slices launch about 24 ps early at
+       FF, and balanced at FF the setup out of the slices falls to about
+       +44 ps at SS.
+     - serious
+     - The balance point sits where the trunk and register tree meet as
+       built: the slices' registers clock 36 ps after the top's at SS and
+       17 ps after them at FF. Each path group's setup floor is the lower
+       of its 1.0.1 figure and +30 ps.
+     - ``make margin-argus_sf`` by group at SS and FF on
+       ``argus_sf_signoff_8``
+   * - P4
+     - Moving the 1,920 queue-entry flops 20 ps earlier moves the mean and
+       the input reference by 5.6 ps, which gives the request ports 14.4 ps
+       and takes 5.6 ps from every other input. Moved at their clock gates,
+       the gates' enables lose about 23 ps.
+     - serious
+     - Two ways to clock the entries earlier below their gates were built
+       and neither is kept: skew built by the tree builder raised the mean
+       to 452.3 ps, and taking out the buffer below each gate left the
+       entries 53 ps late behind the RTL's ICGx1. The request ports meet
+       hold with one delay cell behind each port's input buffer.
+     - ``recovery_p4a``, ``recovery_p4b``; the margin report's input and
+       gate-enable groups and the clocks check's port-register skew of
+       ``argus_sf_signoff_8``
+   * - P5
+     - 487.6 ps is the mean of the top's registers, while 266.8 + 218 =
+       484.8 ps is the slices' registers. The top's tree is 43.7% of the
+       block's idle power with the SRAMs and 76% of the top's own.
+     - minor
+     - Both figures are stated so in the release's before-and-after table.
+     - README, release 1.1
