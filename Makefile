@@ -115,8 +115,12 @@ ci-sim: sim-four-state
 # Setup slack of the routed slice on the paths that no lockup latch touches
 STA ?= sta
 
+# On the slow parasitics of the slice's sign-off run, which the router's
+# extraction reads differently on long wires
+SLICE_MARGIN_SPEF ?= $(BUILD)/signoff/sf_slice/parasitics/SS.spef
+
 margin-sf_slice: $(SLICE)/final/final.odb
-	@NETLIST=$(SLICE)/final/final.v SPEF=$(SLICE)/final/final.spef \
+	@NETLIST=$(SLICE)/final/final.v SPEF=$(SLICE_MARGIN_SPEF) \
 	  $(PIN) $(STA) -no_splash -exit scripts/slice_margin.tcl > $(SLICE)/final/margin.log 2>&1; \
 	  status=$$?; grep -h '^FIGURE\|^  from\|^FAIL\|^slice_margin' $(SLICE)/final/margin.log; exit $$status
 
