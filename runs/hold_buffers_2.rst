@@ -180,4 +180,114 @@ The bare slacks are estimates that keep every other cell, wire and load.
 TT was not timed, and the report judges no slack. The full bad inputs
 script and CI were not run with the new case.
 
-The figures of the release 1.1 layout will follow in a second section.
+2 Release 1.1
+=============
+
+2.1 Run
+-------
+
+The routed top of release 1.1 (``top_route_18``, commit be1b76b) was
+counted and timed by the same rule as run ``hold_report_18``, with
+``HOLD_PARASITICS_DIR`` on a folder that names the flow's ``final.spef``
+for both corners. That file is OpenROAD's extraction, which equals
+sign-off's. The rule printed::
+
+    FIGURE hold_cells 554
+    FIGURE hold_cell_area_um2 46.4
+    FIGURE hold_chains 533
+    FIGURE hold_chains_other 17
+    FIGURE hold_endpoints 1995
+    FIGURE hold_func_ff_worst_ps 6.3
+    FIGURE hold_func_ff_bare_worst_ps -30.6
+    FIGURE hold_func_ff_bare_negative 1950
+    FIGURE hold_shift_ff_worst_ps 33.0
+    FIGURE hold_shift_ff_bare_negative 3
+    FIGURE setup_func_ss_worst_ps 26.3
+    FIGURE setup_func_ss_cell_delay_mean_ps 101.0
+
+2.2 Count and groups
+--------------------
+
+The top holds 554 hold cells, 46.4 um2 or 1.1 % of its 4,329.0 um2 of
+standard cells. Of these, 466 are the port pass's delay cells
+(``hold_port_<...>``, 478 inserted at the clock-tree stage less 12 that
+later repairs took out), 74 are the repairs' own (``hold<N>``) and 14 the
+shift-mode pass's (``shift_hold_<N>``). The cell types are listed below.
+
+===================  =====  ==========
+Cell type            Cells  Area, um2
+===================  =====  ==========
+HB2xp67_ASAP7_75t_R  161    11.7
+HB4xp67_ASAP7_75t_R  158    16.1
+HB3xp67_ASAP7_75t_R  154    13.5
+HB1xp67_ASAP7_75t_R  66     3.8
+BUFx2_ASAP7_75t_R    11     0.8
+BUFx4_ASAP7_75t_R    4      0.4
+total                554    46.4
+===================  =====  ==========
+
+The groups of both releases are compared below.
+
+===================================  ===============  ===============  ================
+Group                                Cells, 1.0.1     Cells, 1.1       Endpoints, 1.1
+===================================  ===============  ===============  ================
+request ports to queue D             2,725            499              1,954
+other port paths through logic       118              23               20
+scan SI pins, eight units            1,551            1                1
+slice outputs to response buffer D   213              0                0
+slice outputs to far link D          412              0                0
+response queues to ``rsp*_data``     102              0                0
+shift, ``clk_cfg`` to synchronisers  50               14               3
+other                                52               17               17
+total                                5,223            554              1,995
+===================================  ===============  ===============  ================
+
+Each cause of ``hold_buffers_1`` section 5 was met as follows
+(``clock_recovery_1.rst``). The scan chains follow the clock tree, and one
+SI pin keeps a cell. The slices' registers clock after the top's at both
+corners, so no slice output needs one. Hold is no longer repaired on
+global-route estimates, which had padded the response ports. The request
+ports take one delay cell behind each port's buffer, shared by the queue
+entries of that bit, and 1,938 of their 1,954 endpoints would still miss
+hold without it. The synchronisers take delay cells in place of BUFx2.
+
+2.3 Timing
+----------
+
+The slack at FF of each group is listed below (ps), in function mode except
+the synchronisers.
+
+==================================  =========  ============  ==========  ==============  ========
+Group                               Endpoints  Slack, mean,  Cell delay  Bare, mean,     Bare < 0
+                                               worst                     worst
+==================================  =========  ============  ==========  ==============  ========
+request ports to queue D            1,954      +21.2, +6.3   42.7        -21.5, -30.6    1,938
+other port paths through logic      20         +17.0, +6.8   20.0        -3.1, -25.5     10
+SI, response buffers                1          +33.0, +33.0  20.9        +12.1, +12.1    0
+shift synchronisers                 3          +54.5, +46.5  169.8       -115.3, -121.4  3
+other                               17         +28.2, +8.6   23.1        +5.2, -11.4     2
+==================================  =========  ============  ==========  ==============  ========
+
+The setup at SS of the same endpoints is listed below (ps).
+
+==================================  ==============  ==========  ==============
+Group                               Slack, mean,    Cell delay  Bare, mean,
+                                    worst                       worst
+==================================  ==============  ==========  ==============
+request ports to queue D            +160.9, +40.4   101.3       +262.2, +42.4
+other port paths through logic      +74.0, +42.7    46.3        +120.4, +72.8
+shift synchronisers, 714 ps bound   +46.6, +26.3    519.7       +566.4, +540.7
+other                               +370.8, +319.1  58.4        +429.1, +391.1
+==================================  ==============  ==========  ==============
+
+The request ports' mean cell delay at FF fell from 58.4 to 42.7 ps and at
+SS from 143.7 to 101.3 ps, because their registers clock about 100 ps
+earlier and the reference's early-to-late spread shrank with the insertion.
+Their worst setup endpoint keeps +40.4 ps against +19.4 ps in release 1.0.1.
+
+2.4 Not checked
+---------------
+
+The bare slacks are estimates, as in section 1. The release's own
+``make hold-report-argus_sf`` on sign-off's parasitics is listed in
+``runs/runs.rst``, section 14.

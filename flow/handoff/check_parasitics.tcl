@@ -57,14 +57,17 @@ foreach line [split $after "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name] || [string match "*unannotated drivers*" $name]} continue
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
+  set net ""
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    # An input port names its own net, and one that drives nothing has none
+    set pin [get_ports $name]
+    set net [get_nets -quiet $name]
+  } else {
     lappend failures "unannotated driver $name is neither a pin nor a port"
     continue
   }
-  set net [get_nets -quiet -of_objects $pin]
   set others 0
   if {$net ne "" && $net ne "NULL"} {
     set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]

@@ -52,11 +52,11 @@ source $platform_dir/setRC.tcl
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The kit has one set of extraction rules, so every corner's file holds the
-# same values. Timing sees them only once they are read back.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/argus_sf_$corner.spef
-read_spef  $out_dir/argus_sf_$corner.spef
+# The layout's final parasitics are OpenROAD's extraction, which equals
+# sign-off's, where the router's own reads long wires faster. The kit has one
+# set of extraction rules, so every corner's file holds the same values.
+file copy -force $::env(TOP_SPEF) $out_dir/argus_sf_$corner.spef
+read_spef $out_dir/argus_sf_$corner.spef
 
 set_propagated_clock [all_clocks]
 
