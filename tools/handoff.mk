@@ -104,7 +104,7 @@ $(HANDOFF_SLICE) &: $(SLICE_VIEW_FILES) $(HANDOFF_NETLISTS) flow/handoff/check_p
 # ----------------------------------------------------------------------------
 # Abstract, timing views and parasitics of the top, one session a corner
 # ----------------------------------------------------------------------------
-HANDOFF_VIEW_INPUTS := $(TOP)/final/final.odb $(TOP_SDC) $(SLICE_LEF) \
+HANDOFF_VIEW_INPUTS := $(TOP)/final/final.odb $(TOP)/final/final.spef $(TOP_SDC) $(SLICE_LEF) \
                        $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)sf_slice_$(corner).lib) \
                        flow/argus_sf/settings.tcl flow/handoff/views.tcl flow/handoff/check_abstract.tcl \
                        flow/handoff/check_parasitics.tcl scripts/handoff_parent.py
@@ -113,8 +113,8 @@ $(HANDOFF)/argus_sf.lef $(HANDOFF_LIBS) $(HANDOFF_SPEFS) &: $(HANDOFF_VIEW_INPUT
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "views of argus_sf, $$corner"; \
-	  DESIGN_DB=$(TOP)/final/final.odb SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS) \
-	  CORNER=$$corner OUT_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) THREADS=$(HANDOFF_THREADS) \
+	  DESIGN_DB=$(TOP)/final/final.odb TOP_SPEF=$(TOP)/final/final.spef SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) \
+	  SLICE_VIEWS=$(SLICE_VIEWS) CORNER=$$corner OUT_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) THREADS=$(HANDOFF_THREADS) \
 	    $(HANDOFF_PIN) $(PNR) -exit flow/handoff/views.tcl > $(HANDOFF_WORK)/views_$$corner.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	done
