@@ -63,10 +63,18 @@ proc measure {} {
     error "$partial drivers are partly annotated"
   }
   foreach line [lrange [split [string trim $report] "\n"] 1 $bare] {
-    set pin [get_pins [string map {\\ {}} [string trim $line]]]
-    set net [get_nets -of_objects $pin]
-    if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-      error "driver [get_full_name $pin] has loads but no parasitics"
+    set name [string map {\\ {}} [string trim $line]]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      # An input port names its own net
+      set net [get_nets -quiet $name]
+    } else {
+      error "unannotated driver $name is neither a pin nor a port"
+    }
+    if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      error "driver $name has loads but no parasitics"
     }
   }
 

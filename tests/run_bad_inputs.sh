@@ -163,10 +163,10 @@ expect_fail flat_no_reference "name no reference register for clk_cfg" \
   make -s flat-timing HANDOFF="$scratch/handoff_flat" FLAT_DIR="$scratch/flat" \
   -o "$scratch/handoff_flat/argus_sf.func.sdc" -o "$scratch/handoff_flat/argus_sf.shift.sdc"
 
-# Top margin: the routed top timed at a 690 ps period
-sed 's/-period 714 /-period 690 /' constraints/argus_sf.func.sdc > "$scratch/top_690ps.sdc"
+# Top margin: the routed top timed at a 650 ps period
+sed 's/-period 714 /-period 650 /' constraints/argus_sf.func.sdc > "$scratch/top_650ps.sdc"
 expect_fail top_margin "register_to_register setup slack -" \
-  env SDC="$scratch/top_690ps.sdc" MODE=func CORNER=slow NETLIST="$build/argus_sf/final/final.v" \
+  env SDC="$scratch/top_650ps.sdc" MODE=func CORNER=slow NETLIST="$build/argus_sf/final/final.v" \
   SPEF="$build/argus_sf/final/final.spef" SLICE_VIEWS="$build/sf_slice/views" \
   SRAM_LIB="$build/lib/fakeram7_64x256.lib" sta -no_splash -exit scripts/top_margin.tcl
 
