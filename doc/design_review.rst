@@ -211,11 +211,11 @@ is listed below with the run that covers it. The runs are described in
        the router's extractor, which splits long wires into short
        resistors where sign-off lumps each straight run
        (``extraction_1``). The last repair now times on OpenROAD's
-       extraction, which equals sign-off's, and only the port inputs are
-       held 2 ps further there, for the reference register that sign-off
-       picks at each corner alone.
-     - ``extraction_1``; the ECO stage of ``top_route_16``; hold of
-       ``argus_sf_signoff_8`` and ``make margin-argus_sf``
+       extraction, which equals sign-off's, and only the ``clk_core`` data
+       inputs are held 3 ps further there, for the reference register that
+       sign-off picks at each corner alone.
+     - ``extraction_1``; the ECO stage of ``top_route_18``; hold of
+       ``argus_sf_signoff_10`` and ``make margin-argus_sf``
    * - P2
      - Without the 45 ps trunk balance step the slice pins reach about
        222 ps at SS, so the top's registers balanced to them sit near
@@ -225,7 +225,7 @@ is listed below with the run that covers it. The runs are described in
        tap hangs on the clock port beside the trunk's root. A trunk at
        twice the width on M6 and M7 was estimated and not kept, because on
        sign-off's extraction its delay did not change at either corner.
-     - ``recovery_6``; clock arrivals of ``argus_sf_signoff_8`` and
+     - ``recovery_6``; clock arrivals of ``argus_sf_signoff_10`` and
        ``handoff_5``
    * - P3
      - The top's register path scales 0.643 from SS to FF and the slice
@@ -234,11 +234,11 @@ is listed below with the run that covers it. The runs are described in
        +44 ps at SS.
      - serious
      - The balance point sits where the trunk and register tree meet as
-       built: the slices' registers clock 36 ps after the top's at SS and
-       17 ps after them at FF. Each path group's setup floor is the lower
+       built: the slices' registers clock 65.5 ps after the top's at SS
+       and 49.2 ps after them at FF, so no slice launches early. Each path group's setup floor is the lower
        of its 1.0.1 figure and +30 ps.
      - ``make margin-argus_sf`` by group at SS and FF on
-       ``argus_sf_signoff_8``
+       ``argus_sf_signoff_10``
    * - P4
      - Moving the 1,920 queue-entry flops 20 ps earlier moves the mean and
        the input reference by 5.6 ps, which gives the request ports 14.4 ps
@@ -252,7 +252,7 @@ is listed below with the run that covers it. The runs are described in
        hold with one delay cell behind each port's input buffer.
      - ``recovery_p4a``, ``recovery_p4b``; the margin report's input and
        gate-enable groups and the clocks check's port-register skew of
-       ``argus_sf_signoff_8``
+       ``argus_sf_signoff_10``
    * - P5
      - 487.6 ps is the mean of the top's registers, while 266.8 + 218 =
        484.8 ps is the slices' registers. The top's tree is 43.7% of the

@@ -10,10 +10,10 @@ and response ports, its register port and eight hardened ``sf_slice``
 partitions with four 64x256 SRAMs each. It runs on ``clk_core`` at 1.4 GHz
 and ``clk_cfg`` at 100 MHz, from one supply pair.
 
-The figures of this datasheet come from release 1.0, commit ea497c1. In a
-clean checkout of it, ``make signoff`` rebuilt the layouts, whose
-``final.def`` files equal those of ``top_route_15`` and ``slice_route_5``,
-and run ``handoff_4`` built the hand-off views from them with ``make
+The figures of this datasheet come from release 1.1, commit 7f0cb49. In a
+clean checkout of it, ``make -j4 signoff`` rebuilt the layouts, whose
+``final.def`` files equal those of ``top_route_18`` and ``slice_route_5``,
+and run ``handoff_5`` built the hand-off views from them with ``make
 handoff``. Figures from other runs name their run. Section 10 lists what the
 views leave out.
 
@@ -92,24 +92,23 @@ Count            27 ``VDD``, 27 ``VSS``
 ===============  ==================================================
 
 The library corners are 0.63 V at 100 C (SS), 0.70 V at 25 C (TT) and
-0.77 V at 0 C (FF). The sign-off power check read 100.36 mW at TT on the
+0.77 V at 0 C (FF). The sign-off power check read 98.46 mW at TT on the
 ``full_load`` workload, each slice counted with the 10.39 mW of its own
-testbench's ``full_load`` (run ``argus_sf_signoff_6``, commit 9248175). The
-figure is an estimate, because the SRAMs count only what their Liberty
-states.
+testbench's ``full_load`` (run ``argus_sf_signoff_10``). The figure is an
+estimate, because the SRAMs count only what their Liberty states.
 
 The power of each workload with gate-level activity from the routed
 netlists, and the SRAMs at the specified 2.0 mW an access every cycle and
-0.05 mW deselected, is listed below at TT (run ``power_block_5``). The
+0.05 mW deselected, is listed below at TT (run ``power_block_6``). The
 specification's section 6.3 breaks it down by unit.
 
 ============  ==========  ==========  ==========  ============
 Workload      Cells (mW)  SRAMs (mW)  Total (mW)  Cells, share
                                                   of full load
 ============  ==========  ==========  ==========  ============
-full load     47.558      48.417      95.975      100.0%
-idle          5.968       1.600       7.568       12.5%
-quarter load  7.651       3.549       11.200      16.1%
+full load     45.282      48.417      93.699      100.0%
+idle          5.443       1.600       7.043       12.0%
+quarter load  6.973       3.549       10.522      15.4%
 ============  ==========  ==========  ==========  ============
 
 3.2 IR drop
@@ -124,15 +123,15 @@ specification, section 11).
 =====================  =========  =============================  ==========================
 Path                   Share      Measured at full load          Run
 =====================  =========  =============================  ==========================
-bumps to slice straps  1.8%       1.26% ``VDD``, 1.19% ``VSS``   ``argus_sf_signoff_6``
-inside a slice         0.6%       0.15% ``VDD``, 0.13% ``VSS``   ``sf_slice_signoff_8``
-block                  2.4%       1.41% ``VDD``, 1.32% ``VSS``   both
+bumps to slice straps  1.8%       1.06% ``VDD``, 1.02% ``VSS``   ``argus_sf_signoff_10``
+inside a slice         0.6%       0.15% ``VDD``, 0.13% ``VSS``   ``sf_slice_signoff_12``
+block                  2.4%       1.21% ``VDD``, 1.15% ``VSS``   both
 =====================  =========  =============================  ==========================
 
-At 1.25 times full load the two levels add to 1.76% on ``VDD`` and 1.65% on
-``VSS`` against 3% (run ``ir_budget_4``). The top's worst drop is at the
+At 1.25 times full load the two levels add to 1.51% on ``VDD`` and 1.43% on
+``VSS`` against 3% (run ``ir_budget_5``). The top's worst drop is at the
 north edge above the centre, where the top's logic and clock tree are
-densest. The block leaves about 1.0% on ``VDD`` and 1.1% on ``VSS`` of its
+densest. The block leaves about 1.2% on each rail of its
 share at full load unused, but the specification gives none of it to the
 chip, so the chip's own drop counts from the bumps as stated above.
 
@@ -164,16 +163,22 @@ Insertion is counted from the clock pin of the block to the clock pins of
 its registers, each taken midway between its early and late arrival. The
 slices' registers add the slice's median insertion, which its timing view
 records, to the arrival at the slice's clock pin. The figures of run
-``handoff_4`` are listed below, in ps.
+``handoff_5`` are listed below, in ps.
 
 ==================================  =====================  =====================
 Sinks                               SS (min, mean, max)    FF (min, mean, max)
 ==================================  =====================  =====================
-``clk_core``, 6,919 top registers   481.8, 487.6, 504.5    292.7, 303.2, 314.8
-``clk_core``, 8 slice clock pins    256.5, 266.8, 279.8    147.5, 156.9, 168.1
+``clk_core``, 6,919 top registers   371.4, 379.7, 392.0    218.5, 226.7, 249.3
+``clk_core``, 8 slice clock pins    211.3, 227.2, 249.7    131.2, 145.9, 165.3
 slice median insertion              218.0                  130.0
-``clk_cfg``, 306 top registers      254.3, 258.8, 266.2    145.5, 150.0, 156.6
+``clk_cfg``, 306 top registers      168.2, 171.1, 173.4    91.1, 93.6, 95.5
 ==================================  =====================  =====================
+
+The top's registers and the slices' trunk are fed side by side from the
+clock pin, with no balancing cell between them. The slices' registers
+therefore clock 65.5 ps after the top's at SS and 49.2 ps after them at
+FF, so a slice never launches ahead of the top's registers that capture
+its outputs.
 
 4.3 Balance point
 -----------------
@@ -182,23 +187,24 @@ Every port budget of section 7 counts from the balance point of its clock,
 which is the clock arrival at the register nearest the mean arrival of the
 top's own registers, the slices counted as hardened blocks. The constraints
 name that register, and the chip's registers that talk to the block must be
-clocked at the same point. The balance points of run ``handoff_4`` are
+clocked at the same point. The balance points of run ``handoff_5`` are
 listed below.
 
-============  ==========  ==========  ===========================================================
+============  ==========  ==========  ===============================================================
 Clock         SS (ps)     FF (ps)     Register
-============  ==========  ==========  ===========================================================
-``clk_core``  487.6       305.5       ``u_req_xbar.g_slice[5].data_q[60]$_DFF_P_``
-``clk_cfg``   258.8       150.6       ``u_regs.shadow_update[110]$_DFF_P_``
-============  ==========  ==========  ===========================================================
+============  ==========  ==========  ===============================================================
+``clk_core``  379.7       229.8       ``g_rsp_buffer[2].u_rsp_buffer.g_entry[4].data_q[17]$_DFF_P_``
+``clk_cfg``   171.1       93.2        ``u_regs.shadow_update[44]$_DFF_P_``
+============  ==========  ==========  ===============================================================
 
 Flat timing of the top with its eight slices, with the budgets counted from
-these registers, meets hold by 8.4 ps at FF in both modes (run ``flat_8``).
-The mean over every register of the block, the slices' included, lies
-17.8 ps earlier at FF, and counted from there the minimum input delay of 0
-misses hold by 5.3 ps on ten input-port paths (run ``flat_7``). Where the
-chip's registers that drive the block's inputs are clocked ahead of the
-balance point, the difference must be added to their hold margin.
+these registers, meets hold by 8.6 ps at FF in both modes (run
+``flat_11``). Sign-off picks the register nearest the mean at each corner
+alone, and at FF its register clocks about 3 ps ahead of the one named
+above. The layout keeps 3 ps more hold on every ``clk_core`` input for
+that. Where the chip's registers that drive the block's inputs are clocked
+ahead of the balance point, the difference must be added to their hold
+margin.
 
 5 Resets
 ========
@@ -245,11 +251,16 @@ hands the block's resets to the reset ports directly. Capture with
 
 Scan is full, and every flop but the eight flops of the top's four reset
 synchronisers is on a chain. The block has 8 chains from ``scan_in[k]`` to
-``scan_out[k]``. Chain 0 holds 2,775 flops and chains 1 to 7 hold 2,774
-each (run ``scan_shift_top_3``), so one load shifts in 27.75 us at 100 MHz.
-Every segment starts behind a lockup latch. The chains invert in places,
-because the ASAP7 scan flop has an inverting output, so the order and
-polarity of every chain must be taken from the hand-off netlist.
+``scan_out[k]``. Chain k runs through chain k of the slices S0 to S7, then
+through 863 or 864 of the top's ``clk_core`` flops, its share of the top's
+``clk_cfg`` flops and a tail flop beside ``scan_out[k]``. The top's
+``clk_core`` flops follow the clock tree, leaf by leaf, so that 6,602 of
+their 6,904 links join two flops of one leaf buffer. Chain 0 holds 2,775
+flops and chains 1 to 7 hold 2,774 each (run ``release_checks_3``), so one
+load shifts in 27.75 us at 100 MHz. Every segment starts behind a lockup
+latch. The chains invert in places, because the ASAP7 scan flop has an
+inverting output, so the order and polarity of every chain must be taken
+from the hand-off netlist.
 
 7 Port timing budgets
 =====================
@@ -279,23 +290,23 @@ function mode (section 5).
 
 The margins that the routed top leaves against these budgets and inside it
 are listed below by path group, in ps, setup at SS and hold at FF in
-function mode (run ``top_margin_1``, ``make margin-argus_sf`` on the
-parasitics of sign-off run ``top_timing_1``). The sign-off figure for
-setup reads 0 because the scan lockup latches borrow, so these groups leave
-the latches out of setup. In shift mode every setup margin exceeds 4 ns,
-and hold is +8.0 ps, on the same path as in function mode.
+function mode (run ``release_checks_3``, ``make margin-argus_sf`` on the
+parasitics of sign-off run ``argus_sf_signoff_10``). The sign-off figure
+for setup reads 0 because the scan lockup latches borrow, so these groups
+leave the latches out of setup. In shift mode every setup margin exceeds
+4 ns, and hold is +8.6 ps, on the same path as in function mode.
 
-=========================  =======  =====  ===============================================
+=========================  =======  =====  =============================================================
 Group                      Setup    Hold   Worst setup path
-=========================  =======  =====  ===============================================
-port to register           +19.4    +10.4  ``req3_data[66]`` into request queue 3, entry 1
-register to port           +141.5   +53.8  response queue 3 to ``rsp3_data[3]``
-register to register       +25.7    +8.0   response buffer 3's count into its head data
-into the slices' pins      +104.3   +43.3  core reset synchroniser to ``u_slice_0/rst_n``
-out of the slices' pins    +85.7    +18.1  ``u_slice_5/rsp_valid`` into response buffer 5
-clock-gate enables         +30.0    +37.1  ``rsp2_ready`` into response queue 2's head gate
-other port and slice pins  +41.3    +21.6  ``scan_in[1]`` to ``u_slice_0/scan_in[1]``
-=========================  =======  =====  ===============================================
+=========================  =======  =====  =============================================================
+port to register           +40.4    +6.3   ``req2_data[84]`` into the crossbar's hit register for slice 4
+register to port           +146.0   +50.8  response queue 1 to ``rsp1_valid``
+register to register       +26.3    +8.6   ``snap_req`` into a counter synchroniser, 714 ps bound
+into the slices' pins      +47.6    +8.6   core reset synchroniser to ``u_slice_7/rst_n``
+out of the slices' pins    +57.4    +31.4  ``u_slice_5/rsp_valid`` into response buffer 5
+clock-gate enables         +51.0    +47.6  ``rsp1_ready`` into response queue 1's head gate
+other port and slice pins  +55.0    +6.8   ``scan_in[7]`` to ``u_slice_0/scan_in[7]``
+=========================  =======  =====  =============================================================
 
 8 Flow control
 ==============
@@ -324,7 +335,8 @@ File                              Content and how it is built
                                   the ``VDD`` and ``VSS`` pins
 ``argus_sf_<corner>.lib``         timing view at SS, TT and FF from the routed top with its
                                   parasitics, one corner a session
-``argus_sf_<corner>.spef``        parasitics of the top, extracted in the same session
+``argus_sf_<corner>.spef``        the top's final parasitics, OpenROAD's extraction, which
+                                  equals sign-off's
 ``argus_sf.v``, ``sf_slice.v``    final netlists of the top and of the slice
 ``sf_slice_<corner>.lib``         the slice's own timing views, which the top's netlist
                                   needs
@@ -342,11 +354,10 @@ view of that corner, because a session with several corners loaded gives
 every view the slow clock-to-output.
 
 The PDK has one set of extraction rules for all corners, so the three SPEF
-files of a level hold the same extraction. The slice's three files are
-identical. Each of the top's corners is extracted in a session of its own,
-and the top's files give every net the same total capacitance, but 13 nets
-are split into a different RC network in the fast file than in the slow one,
-and 7 in the typical one.
+files of a level hold the same extraction, and each level's three files are
+identical. The top's are copies of its final extraction, the file that
+sign-off also extracts. The slice's come from the router's extraction
+(section 10, item 7).
 
 The constraints call a helper of the sign-off machine that picks the
 register at the mean clock arrival. The written files hold the result and
@@ -373,7 +384,7 @@ quarter load  194 to 2,336    42,283,458    ``ci10``
 -------------
 
 Every view is read back in the rule that builds it, and ``make handoff``
-fails if one read-back fails. The read-backs of run ``handoff_4`` are listed
+fails if one read-back fails. The read-backs of run ``handoff_5`` are listed
 below.
 
 ================  ==========================================================  ====================================
@@ -384,19 +395,20 @@ GDS               top cell, hierarchy, layers and outline in KLayout          on
 abstract,         linked with all three timing views under a parent netlist   707 signal pins in each, ``VDD`` and
 timing views      that places ``argus_sf`` once, and every port compared      ``VSS`` with 207 and 210 M9 shapes
                   with the abstract's and each view's pins
-timing views      clock to output at each corner, fast < typical < slow       ``rsp0_valid`` 608.8, 451.9,
-                                                                              361.7 ps at SS, TT, FF
-netlists          both linked flat with the kit's cells and SRAM              8 slices, 32 SRAMs, 96,475 cells
-SPEF              each file over its level's netlist, every net with a load   top 29,980 nets, slice 9,537, all
+timing views      clock to output at each corner, fast < typical < slow       ``rsp0_valid`` 488.0, 356.6,
+                                                                              281.3 ps at SS, TT, FF
+netlists          both linked flat with the kit's cells and SRAM              8 slices, 32 SRAMs, 91,379 cells
+SPEF              each file over its level's netlist, every net with a load   top 24,883 nets, slice 9,537, all
                   annotated                                                   loaded nets annotated
 SDC               read by sta on the netlist and parasitics, with no unknown  both modes pass
                   object, unconstrained endpoint, unclocked register or
                   input without a delay or a max delay
 ================  ==========================================================  ====================================
 
-Four nets of the top and 19 of the slice have a driver and no load. They
-are unused carry outputs of adders and buffers left without a load by
-repair and scan stitching, so they have no wire and no parasitics.
+Thirty-five drivers of the top and 19 of the slice have no load. They are
+unused input ports, unused carry outputs of adders and buffers left without
+a load by repair and scan stitching, so they have no wire and no
+parasitics.
 
 OpenSTA passes no rising edge through an ASAP7 clock gate whose ``SE`` is
 held at 1, and it then leaves shift-mode endpoints untimed (11,168 in run
@@ -444,4 +456,8 @@ No.   Item
       judge the rules that stock blocks break too (about 18,600 markers in 11 or 12 rules at the
       slice and about 217,000 in 17 rules at the top). The run records, sections 11.5 and
       12, list the draws that were run, and every one passed.
+7     The top's parasitics are OpenROAD's extraction, which equals sign-off's. The slice's
+      files (``sf_slice_<corner>.spef``) and its timing views still come from the router's
+      own extraction, which reads long wires faster than sign-off's (up to 17 ps on the top's
+      clock trunk). The slice's own sign-off passes with 10.2 ps of hold.
 ====  ===========================================================================================

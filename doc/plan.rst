@@ -299,13 +299,15 @@ setup at SS (0.63 V, 100 C) and hold at SS and FF. In shift mode both
 clocks come from the tester in phase and are timed as one synchronous pair.
 No clock is divided.
 
-The clock tree of the top starts at ``clk_core`` on the north edge and runs as
-a balanced trunk along the north channel. It reaches every slice's clock pin
-at the slice's north edge. The arrivals at the eight pins spread by 23.3 ps
-at SS and 20.6 ps at FF (run ``handoff_4``). Top registers
-that talk to a slice are balanced to the slice's internal insertion delay as
-its timing view gives it. Clock buffers are LVT or RVT. SLVT is kept for
-measured critical data paths.
+The clock tree of the top starts at ``clk_core`` on the north edge, where
+two buffers take it side by side: the root of a balanced trunk along the
+north channel, which reaches every slice's clock pin at the slice's north
+edge, and the tap of the top's register tree. No cell balances one against
+the other. The arrivals at the eight slice pins spread by 38.4 ps at SS and
+34.1 ps at FF, and the slices' registers clock 65.5 ps after the top's at
+SS and 49.2 ps after them at FF (run ``handoff_5``), so a slice never
+launches ahead of the top's registers. Clock buffers are LVT or RVT. SLVT
+is kept for measured critical data paths.
 
 6.2 Clock gating
 ----------------
@@ -347,19 +349,20 @@ behind a gate, against the requirement of 92%.
 The gating is judged by the power of the routed block on the activity of
 the three workloads, taken from a gate-level simulation of the routed
 netlists (``make activity``) with every pin annotated. The figures below are
-at TT from run ``power_block_5``, made by CI on a clean clone of commit
-ea497c1 (release 1.0), whose layouts equal ``top_route_15`` and
-``slice_route_5`` file for file. Cell power counts every standard cell of the top and its
-eight slices, and SRAM power counts 2.0 mW for an access every cycle and
-0.05 mW for a deselected macro, as the requirements state.
+at TT from run ``power_block_6``, made in a clean checkout of commit 7f0cb49
+(release 1.1), whose layouts equal ``top_route_18`` and ``slice_route_5``
+file for file, on the top's final parasitics. Cell power counts every
+standard cell of the top and its eight slices, and SRAM power counts 2.0 mW
+for an access every cycle and 0.05 mW for a deselected macro, as the
+requirements state.
 
 ============  ==========  ===========  ========  ==========  =========  ==========  ===========
 Workload      Internal    Switching    Leakage   Cells       Of full    Clock tree  SRAMs
               (mW)        (mW)         (mW)      (mW)        load       (mW)        (mW)
 ============  ==========  ===========  ========  ==========  =========  ==========  ===========
-full load     26.944      20.578       0.036     47.558      100.0%     10.724      48.417
-idle          4.138       1.789        0.041     5.968       12.5%      4.573       1.600
-quarter load  5.094       2.514        0.042     7.651       16.1%      4.907       3.549
+full load     25.307      19.940       0.035     45.282      100.0%     10.138      48.417
+idle          3.693       1.710        0.039     5.443       12.0%      4.058       1.600
+quarter load  4.546       2.386        0.041     6.973       15.4%      4.385       3.549
 ============  ==========  ===========  ========  ==========  =========  ==========  ===========
 
 The idle and quarter-load ratios meet their limits of 15% and 35%. The idle
@@ -371,23 +374,27 @@ power, which the 0.05 mW figure sets.
 Unit                   Full load   Idle        Quarter load  Share of
                        (mW)        (mW)        (mW)          idle
 =====================  ==========  ==========  ============  ==========
-top queues             4.921       0.137       0.594         1.8%
-top crossbars          5.014       0.597       0.902         7.9%
-top link stages        2.142       0.000       0.118         0.0%
-top response buffers   0.775       0.228       0.271         3.0%
-top registers          0.366       0.045       0.087         0.6%
-top resets and scan    0.092       0.047       0.048         0.6%
-top other              0.044       0.000       0.003         0.0%
-top clock tree         5.052       3.304       3.430         43.7%
-slice clock trees      5.671       1.269       1.478         16.8%
-slice logic            23.482      0.340       0.722         4.5%
-SRAMs                  48.417      1.600       3.549         21.1%
+top queues             3.432       0.137       0.466         1.9%
+top crossbars          4.922       0.598       0.900         8.5%
+top link stages        2.080       0.000       0.114         0.0%
+top response buffers   0.764       0.228       0.271         3.2%
+top registers          0.351       0.044       0.074         0.6%
+top resets and scan    0.072       0.038       0.037         0.5%
+top other              0.040       0.000       0.003         0.0%
+top clock tree         4.467       2.789       2.907         39.6%
+slice clock trees      5.671       1.269       1.478         18.0%
+slice logic            23.482      0.340       0.722         4.8%
+SRAMs                  48.417      1.600       3.549         22.7%
 =====================  ==========  ==========  ============  ==========
 
-The top's clock tree is the largest idle load. It draws 3.304 of its
-5.052 mW when idle, because the buffers ahead of its 138 clock gates and of
+The top's clock tree is the largest idle load. It draws 2.789 of its
+4.467 mW when idle, because the buffers ahead of its 138 clock gates and of
 the eight slices' clock pins switch every cycle whatever the traffic. The
-share of idle power is taken over cells and SRAMs together.
+share of idle power is taken over cells and SRAMs together. In release
+1.0.1 it drew 3.304 mW at idle (``power_block_5``). Placement that draws
+each clock's registers together shortened its register tree from 520 to
+472 buffers, and the four balance buffers are gone
+(``runs/clock_recovery_1.rst``).
 
 7 Clock-domain crossings
 ========================
@@ -548,9 +555,13 @@ than holding the slices' scan inputs in the comparison, which would leave the
 RTL without the chains' order. A lockup latch starts every segment at a level
 or clock boundary. It is clocked by the launching segment's clock and is open
 while that clock is low, so the bit that it passes on changes half a cycle
-after the launching edge. The top's ``clk_core`` share is ordered from the flop
-nearest S7, and its ``clk_cfg`` share back from the port, so the segment ends
-in a rising-edge ``clk_core`` tail flop a few microns from ``scan_out[k]``.
+after the launching edge. The top's ``clk_core`` flops are ordered along the
+clock tree once it is built, leaf by leaf, and cut into the eight chains'
+shares, so that neighbours on a chain share a leaf buffer and need no hold
+cells. Each share's latch stands beside its first flop on that flop's
+leaf. The ``clk_cfg`` share is ordered back from the port, so the segment
+ends in a rising-edge ``clk_core`` tail flop a few microns from
+``scan_out[k]``.
 That flop launches the port with the whole function-mode budget of 357 ps for
 a short wire.
 
@@ -558,8 +569,8 @@ The chain lengths follow from the flop counts of section 13. A slice has
 1,872 flops (1,024 in the write-data register, 608 in the queue), or 234 per
 chain. The top has 7,217 scan flops (with the eight tail flops), 903 on
 chain 0 and 902 on the others, so chain 0 holds 2,775 flops and chains 1 to
-7 hold 2,774 (run ``scan_shift_top_3``). A load shifts in 27.75 us at
-100 MHz.
+7 hold 2,774 (runs ``scan_shift_top_3`` and, on the chains ordered along
+the tree, ``release_checks_3``). A load shifts in 27.75 us at 100 MHz.
 
 9.3 Testbench runs
 ------------------

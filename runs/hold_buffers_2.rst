@@ -186,10 +186,10 @@ script and CI were not run with the new case.
 2.1 Run
 -------
 
-The routed top of release 1.1 (``top_route_18``, commit be1b76b) was
-counted and timed by the same rule as run ``hold_report_18``, with
-``HOLD_PARASITICS_DIR`` on a folder that names the flow's ``final.spef``
-for both corners. That file is OpenROAD's extraction, which equals
+The routed top of release 1.1 (``top_route_18``, built at commit 73517db
+and equal by ``final.def`` in the release) was counted and timed by the
+same rule as run ``hold_report_18``, with ``HOLD_PARASITICS_DIR`` on a
+folder that names the flow's ``final.spef`` for both corners. That file is OpenROAD's extraction, which equals
 sign-off's. The rule printed::
 
     FIGURE hold_cells 554
@@ -210,8 +210,8 @@ sign-off's. The rule printed::
 
 The top holds 554 hold cells, 46.4 um2 or 1.1 % of its 4,329.0 um2 of
 standard cells. Of these, 466 are the port pass's delay cells
-(``hold_port_<...>``, 478 inserted at the clock-tree stage less 12 that
-later repairs took out), 74 are the repairs' own (``hold<N>``) and 14 the
+(``hold_port_<...>``, all 466 that the pass inserted at the clock-tree
+stage), 74 are the repairs' own (``hold<N>``) and 14 the
 shift-mode pass's (``shift_hold_<N>``). The cell types are listed below.
 
 ===================  =====  ==========

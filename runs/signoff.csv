@@ -3,19 +3,19 @@ argus_sf,bench_lookup_latency_cycles,8
 argus_sf,bench_requests_per_kcycle,4000
 argus_sf,bench_steady_from_ns,3165
 argus_sf,bench_steady_to_ns,5307
-argus_sf,cell_area_um2,4328.96
+argus_sf,cell_area_um2,4329.04
 argus_sf,core_area_um2,124878
 argus_sf,die_area_um2,127074
 argus_sf,excepted_endpoints,582
 argus_sf,exceptions,13
-argus_sf,hold_slack_ns,0.005503
+argus_sf,hold_slack_ns,0.006436
 argus_sf,max_delays_ns,10.714
 argus_sf,period_ns,0.714
-argus_sf,power_mw,98.4611
+argus_sf,power_mw,98.4613
 argus_sf,setup_slack_ns,0
 argus_sf,synth_cells,19418
 argus_sf,timed_endpoints,30902
-argus_sf,wire_length_um,357982
+argus_sf,wire_length_um,357983
 sf_slice,bench_steady_from_ns,2394
 sf_slice,bench_steady_to_ns,5250
 sf_slice,cell_area_um2,1352
