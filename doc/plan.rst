@@ -337,7 +337,8 @@ their own instead of the synchronised reset. The stage is a flop on the
 ungated clock beside their gates, loaded with the inverted synchronised reset
 on every edge, and it also clears the counters. The synchronised reset
 crosses the die, and the gate latches were clocked about 130 ps ahead of the
-registers behind them (run ``argus_sf_signoff_2``), so a direct reset term left no margin at the latches. The slice input
+registers behind them (run ``argus_sf_signoff_2``, on an early layout of
+the top), so a direct reset term left no margin at the latches. The slice input
 register, the slice reset flop, the reset hold counter, the sweep counter,
 ``init_done``, credit counters, credit pulse flops, order queue control and
 the synchronisers run on the ungated clock. An estimated 96% of flops sit
@@ -859,13 +860,15 @@ c5987e2, layout ``top_route_15``) reads 1.25% on VDD and 1.17% on VSS. The
 aim is at most about 1.5% on each rail, so that the figure holds when the
 activity changes. The clock root stays at the north edge above the centre.
 Its own power is 9.0 uW, about 13 uA, against 17.2 mW, about 25 mA, for the
-top's cells (sign-off power table of run ``argus_sf_signoff_4``), so the
+top's cells (sign-off power table of run ``argus_sf_signoff_4``, on
+``top_route_15`` of release 1.0), so the
 spot is the region's, not the cell's, and no split of the root is needed.
 
 The requirement itself is checked by ``make ir-budget``, which takes each
 level's worst drop from its whole sign-off run at full-load power, scales it
 by 1.25 and adds the levels. The result of run ``ir_budget_1`` (runs
-``sf_slice_signoff_5`` and ``argus_sf_signoff_3``) is listed below.
+``sf_slice_signoff_5`` and ``argus_sf_signoff_3``, on the layouts of
+release 1.0) is listed below.
 
 =====  ==========  ==========  ==========  ==========  ======  ======
 Rail   Slice       Top         Slice       Top         Both    Limit
@@ -878,7 +881,11 @@ VSS    0.119%      1.168%      0.149%      1.460%      1.609%  3.0%
 Since the slice's power comes from its own testbench (10.39 mW against
 8.69 mW), run ``ir_budget_4`` (runs ``sf_slice_signoff_8`` and
 ``argus_sf_signoff_6``) reads 0.151% and 1.260% on VDD, 1.764% in all, and
-0.130% and 1.186% on VSS, 1.645% in all.
+0.130% and 1.186% on VSS, 1.645% in all, on the same layouts. On release
+1.1's layout (``top_route_18``, commit 7f0cb49), run ``ir_budget_5`` (runs
+``sf_slice_signoff_12`` and ``argus_sf_signoff_10``) reads 0.151% and
+1.059% on VDD, 1.513% in all at 1.25 times full load, and 0.130% and
+1.015% on VSS, 1.431% in all.
 
 12 Budgets
 ==========

@@ -15,6 +15,15 @@ the slice and the top's placement. Hold cells are counted by name in the
 final DEF, and the clock arrivals are the mean of the early and late
 arrival of the top's 6,919 ``clk_core`` registers in an OpenSTA session.
 
+Each run used the working tree of the commits below, with the change that
+its row names on top. ``recovery_1`` to ``recovery_8``, ``recovery_p4a``
+and ``recovery_p4b`` started from commit 448abbd and are not commits of
+their own. ``recovery_9`` is the layout of commit ddf4fd1 (``top_route_16``,
+rebuilt at bc1d86f). ``recovery_10`` and ``recovery_11`` started from
+bc1d86f, ``recovery_12`` is commit 5b29cd7 (``top_route_17``) and
+``recovery_13`` is commit 73517db (``top_route_18``, the release's layout,
+equal by ``final.def`` at 7f0cb49).
+
 Every layout was timed on two extractions. The router's own extraction cuts
 each wire into resistors of about 48 ohm and spreads its capacitance, while
 sign-off's extraction, which OpenROAD's ``extract_parasitics`` reproduces
@@ -37,7 +46,7 @@ Run              Change                                              Cells   um2
                  no hold repair on global routes
 ``recovery_2``   scan restitched along the tree                      788     66.5    \-       293 scan links across leaves against 4,256;
                                                                                               sign-off hold +5.8 ps, but a moved lockup
-                                                                                              latch's clock pin at 320.8 ps of slew
+                                                                                              latch's clock pin at 331.7 ps of slew
 ``recovery_3``   as ``recovery_2``, HB1xp67 alone                    1,969   118.1   \-       setup from the ports +23.1 ps against +29.7
 ``recovery_4``   lockup latches left in place                        1,139   98.5    \-       the repair padded each queue entry on 79
                                                                                               ports and shared the cell on others
@@ -88,8 +97,8 @@ join two flops of one leaf and 302 cross leaves, against 4,256 crossings in
 release 1.0.1 (293 in ``recovery_2``, on the older placement). The
 core lockup latch of each chain moves beside its share's new first flop and
 takes that flop's leaf clock. ``recovery_2`` moved the latches but left
-them on their old leaves, and one latch's clock pin was 320.8 ps slow in
-shift mode at TT against a limit of 320 ps. ``recovery_10`` left them in
+them on their old leaves, and one latch's clock pin slewed 331.7 ps at SS
+and 320.8 ps at TT in both modes, against a limit of 320 ps. ``recovery_10`` left them in
 place, and one latch's link to its share's new first flop missed setup at SS by
 8.1 ps.
 
@@ -218,6 +227,9 @@ extraction, which the release's clean-checkout runs repeat
 
 5 Measured and not checked
 ==========================
+
+Short excerpts of the sign-off and margin runs that decided a step are in
+``excerpts/recovery_runs.txt``.
 
 The counts, areas and clock arrivals were measured on each final layout.
 The experiments ran in build folders outside the repository from the

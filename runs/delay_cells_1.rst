@@ -11,7 +11,9 @@ cells HB1xp67 to HB4xp67 are barred by the flow's dont-use pattern
 ``*xp*_ASAP7*``. Run ``delay_cells_1`` compared them with BUFx2, BUFx3 and
 BUFx4 in RVT and LVT from the kit's INVBUF Liberty files at FF, SS and TT
 and from its cell LEFs. No layout was built. It was made with the command
-below, with the output folder outside the repository::
+below, with the output folder outside the repository, from the working
+tree of commit 448abbd. The script was committed unchanged with commit
+f1db2f0::
 
     python3 scripts/delay_cells.py --platform $FLOW_HOME/platforms/asap7 --out delay_cells_1
 

@@ -23,6 +23,11 @@ sessions extracted the frozen layout again, in the router from
 ``final.def``, and wrote their SPEF files outside the repository. No
 database was written and no layout stage was run.
 
+The layout is ``top_route_15`` of release 1.0.1 (commit 8e08861, equal by
+``final.def``), with sign-off's files of run ``argus_sf_signoff_7``. The
+sessions ran from the working tree of commit 448abbd, and
+``scripts/spef_compare.py`` was committed unchanged with commit f1db2f0.
+
 2 Cause
 =======
 

@@ -19,7 +19,8 @@ by taskset: hold at FF in function mode, hold at FF in shift mode for the
 scan and synchroniser groups, and setup at SS in function mode. Shift mode
 reads copies of the sequential libraries without the clock gate's condition
 on ``ENA`` and ``SE``, as ``hold_paths_1`` did. The run took 44 s.
-The rule ran from the working tree ahead of the commit of its scripts, as
+The rule ran from the working tree of commit 448abbd, ahead of commit
+f1db2f0 that added its scripts unchanged, as
 run ``hold_report_101``, with the command below::
 
     make -f Makefile -f mk/hold_report.mk hold-report-argus_sf BUILD=<build> HOLD_REPORT_DIR=<out>
