@@ -19,6 +19,7 @@ include tools/handoff.mk
 include tools/flat.mk
 include mk/model.mk
 include mk/hold_report.mk
+include tools/eco1.mk
 
 # ----------------------------------------------------------------------------
 # Entry points
