@@ -22,6 +22,12 @@ order, port 0 first.
 All request and response ports run on ``clk_core`` (1.4 GHz). The register
 port is APB3 on ``clk_cfg`` (100 MHz), which is asynchronous to ``clk_core``.
 
+This document describes release 1.2. Release 1.2 adds the core enable mask
+(register ``CORE_ENABLE``, bit ``STATUS.enable_busy`` and section 6.5) to
+release 1.1 and raises ``ID.version`` to ``0x02``. Everything else is as in
+release 1.1, whose design reads ``ID.version`` as ``0x01`` and has neither
+the register nor the bit.
+
 2 Ports
 =======
 
@@ -229,6 +235,7 @@ Address        Name                  Content
 ``0x0C``       ``SNAPSHOT``          counter snapshot
 ``0x10 + 8p``  ``LOOKUP_COUNT[p]``   lookups accepted on port p
 ``0x14 + 8p``  ``UPDATE_COUNT[p]``   updates accepted on port p
+``0x30``       ``CORE_ENABLE``       cores that probes may name (release 1.2)
 =============  ====================  =======================================
 
 The bits of each register are listed below. RO bits ignore writes without
@@ -239,7 +246,7 @@ the bit to its reset value.
 Register           Bits    Field                Access  Reset value  Reset domain
 =================  ======  ===================  ======  ===========  ====================================================
 ``ID``             31:16   ``code``             RO      ``0x5346``   constant
-``ID``             15:8    ``version``          RO      ``0x01``     constant
+``ID``             15:8    ``version``          RO      ``0x02``     constant
 ``ID``             7:0     ``buckets``          RO      ``16``       constant
 ``CTRL``           0       ``broadcast``        RW      0            ``rst_cfg_n``
 ``STATUS``         0       ``init_done``        RO      0            ``rst_core_n``
@@ -247,12 +254,14 @@ Register           Bits    Field                Access  Reset value  Reset domai
 ``STATUS``         2       ``reserved_error``   RW1C    0            ``rst_core_n`` (not ``rst_cfg_n``)
 ``STATUS``         3       ``snapshot_busy``    RO      0            ``rst_cfg_n`` and ``rst_core_n`` together
 ``STATUS``         4       ``clear_busy``       RO      0            ``rst_cfg_n`` and ``rst_core_n`` together
+``STATUS``         5       ``enable_busy``      RO      0            ``rst_cfg_n`` and ``rst_core_n`` together
 ``SNAPSHOT``       0       ``start``, ``busy``  W1, RO  0            ``rst_cfg_n`` and ``rst_core_n`` together
 ``LOOKUP_COUNT``   31:0    ``count``            RO      none         value of the last snapshot
 ``UPDATE_COUNT``   31:0    ``count``            RO      none         value of the last snapshot
+``CORE_ENABLE``    15:0    ``enable``           RW      ``0xFFFF``   ``rst_cfg_n`` and ``rst_core_n`` together
 =================  ======  ===================  ======  ===========  ====================================================
 
-The full ``ID`` value is ``0x53460110``. ``init_done`` is 1 when every slice
+The full ``ID`` value is ``0x53460210``. ``init_done`` is 1 when every slice
 has cleared its banks. ``core_reset_seen`` is 1 from a core reset until the
 next snapshot completes in the core clock domain. ``reserved_error`` is set
 by every accepted reserved operation and cleared as described in section 6.3.
@@ -328,7 +337,72 @@ When ``CTRL.broadcast`` is 1, every response carries a probe of
 is applied where a response enters its output queue. Every lookup accepted
 after the edge at which the write to ``CTRL`` takes effect gets the new
 setting. A response presented on the port before that edge keeps the probe
-it has. Responses in between can carry either.
+it has. Responses in between can carry either. The core enable mask of
+section 6.5 is applied after broadcast, so a disabled core is not named under
+broadcast either.
+
+6.5 Core enable
+---------------
+
+``CORE_ENABLE.enable[c]`` at 0 removes core c from every probe. A core that
+is powered down must not be named in probes, because a snoop to it wakes its
+power domain. The mask is applied where a response enters its output queue,
+after broadcast: the probe of a response pushed into an output queue is
+``(broadcast ? 16'hFFFF : probe) & mask``, where ``mask`` is the applied
+mask in the ``clk_core`` domain. The tag and the port are unchanged.
+Updates are not masked, so allocations and evictions of a disabled core
+still change the filter. The filter bits of a disabled core stay in place
+and give only false positives once the core returns.
+
+Software powers core c down as follows:
+
+1. Flush the L2 of core c.
+2. Read ``STATUS`` until ``enable_busy`` is 0.
+3. Write ``CORE_ENABLE`` with bit c at 0 and the other bits as they are.
+4. Read ``STATUS`` until ``enable_busy`` is 0.
+5. Power core c down.
+
+Software brings core c back as follows. With the core powered up and not yet
+running, it reads ``STATUS`` until ``enable_busy`` is 0, writes
+``CORE_ENABLE`` with bit c at 1, reads ``STATUS`` until ``enable_busy`` is 0,
+and then lets the core run. The probes then cover the core's first lines.
+
+The value crosses to ``clk_core`` as held data under a toggle handshake. The
+cycles of one write are listed below. Edge W is the ``clk_cfg`` edge at which
+the write takes effect, and edge A is the ``clk_core`` edge at which the new
+value is applied.
+
+==========================================  ===================================================
+Edge                                        Event
+==========================================  ===================================================
+W                                           ``CORE_ENABLE`` takes the written value,
+                                            ``enable_busy`` reads 1, the request toggles
+third or fourth ``clk_core`` edge after W   edge A: all 16 bits of the mask are applied at once
+A                                           the last push that carries the old mask
+A + 1                                       the first push that carries the new mask. Each
+                                            output queue's drain count is loaded with the
+                                            number of responses in it, less one if one leaves
+                                            at this edge
+A + 1 and later                             each response that leaves an output queue lowers
+                                            that queue's count by 1
+first edge from A + 2 at which every        the acknowledge toggles
+drain count is 0
+second or third ``clk_cfg`` edge after the  ``enable_busy`` reads 0
+acknowledge
+==========================================  ===================================================
+
+Each response carries either the whole old mask or the whole new one, never a
+mix of the two. Every response that is presented on a response port after
+``enable_busy`` reads 0 carries the new mask, since the responses pushed with
+the old mask have all left their queues by then. With every response port
+taking one response per cycle, ``enable_busy`` reads 0 within 4 ``clk_cfg``
+cycles of the write. A response port held at ``rsp<p>_ready`` = 0 holds
+``enable_busy`` at 1 for as long as an old response waits in its queue, so
+the busy time has no bound of its own.
+
+A write to ``CORE_ENABLE`` while ``enable_busy`` is 1 is ignored, without an
+error. Bits 31:16 read 0 and ignore writes. A read returns the last written
+value, also while the handshake is still busy.
 
 7 Resets
 ========
@@ -355,6 +429,10 @@ Snapshot         a snapshot in progress completes, possibly with   no snapshot s
                  the previous values                               may not complete (section 8.4)
 Error clear      a clear in progress completes                     a clear in progress may or may not take effect
 Register port    continues                                         ``cfg_pready`` 0 during the reset
+Core enable      ``CORE_ENABLE`` and the applied mask unchanged,   ``CORE_ENABLE`` and the applied mask unchanged,
+                 so a disabled core is not named under broadcast   a write in progress completes (section 8.4)
+                 either. A drain in progress ends, since the
+                 output queues are emptied (section 8.4)
 ===============  ================================================  ================================================
 
 The minimum lengths are derived in the specification, section 8.3. Shorter
@@ -385,6 +463,24 @@ The two resets can be asserted together, in either order and with any
 overlap. Each then has the effect listed for it alone. After both,
 ``CTRL`` is 0, the counters are 0 and ``core_reset_seen`` is 1. No
 snapshot starts by itself.
+
+``CORE_ENABLE`` and the applied mask return to ``16'hFFFF`` only when the two
+resets are asserted together, which the block decides in the ``clk_core``
+domain: the resets count as together when at some ``clk_core`` edge the
+synchronised ``rst_core_n`` and the block's copy of ``rst_cfg_n`` in
+``clk_core`` are both asserted. Each is asserted as soon as its port is, and
+stays asserted for 2 ``clk_core`` edges after its release, so every overlap
+of the two ports counts, and so does a gap of less than 2 ``clk_core``
+cycles between the release of one and the assertion of the other.
+
+At such an edge the applied mask becomes ``16'hFFFF``, and the ``clk_core``
+side reports the reset to the register side through a four-phase handshake.
+``CORE_ENABLE`` becomes ``16'hFFFF`` at the third or fourth ``clk_cfg`` edge
+after the first such edge. ``enable_busy`` reads 1 from the edge before that
+until the report has been taken back, which is at most 8 ``clk_cfg`` cycles
+after the later of the two releases. Writes to ``CORE_ENABLE`` in that time
+are ignored. A write that was in progress is dropped if its value was not
+yet applied.
 
 8 Concurrency
 =============
@@ -445,6 +541,12 @@ Reserved operation during an error clear            the flag ends at 1 if the op
                                                     over a clear in the same cycle. It ends at 0 if the
                                                     operation was accepted before the clear was written.
 Write of 1 to ``SNAPSHOT`` or ``STATUS`` bit 2      ignored while the handshake is busy
+Write to ``CORE_ENABLE``                            as in section 6.5. A response in an output queue keeps the
+                                                    probe it was pushed with, because a presented response
+                                                    must not change. A response pushed up to edge A carries
+                                                    the old mask, and one pushed later the new mask.
+Write to ``CORE_ENABLE`` while ``enable_busy`` is   ignored, without an error
+1
 ==================================================  ===========================================================
 
 An operation accepted between the write and the completion of the clear can
@@ -474,6 +576,18 @@ Case                                                Outcome
                                                     snapshot and ``core_reset_seen`` keeps its value.
 ``rst_cfg_n`` during an error clear                 the clear may or may not take effect. ``clear_busy`` can
                                                     read 1 for up to 8 ``clk_cfg`` cycles after the reset.
+``rst_core_n`` during a ``CORE_ENABLE`` write       the write completes. The value is applied in reset too,
+                                                    at the same edge as without the reset. The drain counts
+                                                    are 0 from the first edge in reset, so the acknowledge
+                                                    follows, and responses presented after the reset carry
+                                                    the new mask.
+``rst_cfg_n`` during a ``CORE_ENABLE`` write        the write completes. ``CORE_ENABLE``, the request and the
+                                                    synchronisers keep their values through the reset, the
+                                                    value is applied and ``enable_busy`` reads 0 once the
+                                                    acknowledge has returned.
+both resets during a ``CORE_ENABLE`` write          the write is dropped if the mask was not yet applied, and
+                                                    both ``CORE_ENABLE`` and the mask end at ``16'hFFFF`` in
+                                                    every case (section 7.3).
 ==================================================  ===========================================================
 
 8.5 Response arbitration
