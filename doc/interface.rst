@@ -475,12 +475,16 @@ cycles between the release of one and the assertion of the other.
 
 At such an edge the applied mask becomes ``16'hFFFF``, and the ``clk_core``
 side reports the reset to the register side through a four-phase handshake.
+Until the register side has taken the report, the ``clk_core`` side applies
+no new value.
 ``CORE_ENABLE`` becomes ``16'hFFFF`` at the third or fourth ``clk_cfg`` edge
 after the first such edge. ``enable_busy`` reads 1 from the edge before that
 until the report has been taken back, which is at most 8 ``clk_cfg`` cycles
 after the later of the two releases. Writes to ``CORE_ENABLE`` in that time
 are ignored. A write that was in progress is dropped if its value was not
-yet applied.
+yet applied. A write in the first ``clk_cfg`` cycle after the register logic
+leaves reset can be overwritten by ``16'hFFFF`` when the report arrives in
+the same cycle, so software reads ``enable_busy`` as 0 before it writes.
 
 8 Concurrency
 =============

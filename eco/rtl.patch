@@ -113,7 +113,7 @@ diff -ruN a/rtl/sf_counters.sv b/rtl/sf_counters.sv
 diff -ruN a/rtl/sf_enable_core.sv b/rtl/sf_enable_core.sv
 --- a/rtl/sf_enable_core.sv
 +++ b/rtl/sf_enable_core.sv
-@@ -0,0 +1,108 @@
+@@ -0,0 +1,115 @@
 +// ============================================================================
 +// sf_enable_core.sv
 +// Core enable mask and its drain in clk_core
@@ -162,19 +162,26 @@ diff -ruN a/rtl/sf_enable_core.sv b/rtl/sf_enable_core.sv
 +  assign both_reset = ~rst_n & ~cfg_active;
 +
 +  // Applied mask, all 16 bits at one edge
-+  // Under both resets the toggle follows the request without a load, as the
-+  // register side's toggle returns to 0.
++  // From both resets until the register side has taken the report, the
++  // toggle follows the request without a load, because that side returns its
++  // value to all ones and its toggle to 0 in the meantime.
++  logic mask_hold;
 +  logic mask_toggle;
 +  logic apply;
 +
-+  assign apply = (enable_req_sync != mask_toggle) & ~both_reset;
++  assign mask_hold = both_reset | enable_reset;
++  assign apply     = (enable_req_sync != mask_toggle) & ~mask_hold;
 +
 +  always_ff @(posedge clk) begin
 +    if (both_reset) begin
 +      enable_mask <= '1;
-+      mask_toggle <= enable_req_sync;
 +    end else if (apply) begin
 +      enable_mask <= enable_value;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (mask_hold | apply) begin
 +      mask_toggle <= enable_req_sync;
 +    end
 +  end

@@ -1,0 +1,203 @@
+# ============================================================================
+# argus_sf_eco1.toml
+# Sign-off configuration of the top after ECO 1
+# ============================================================================
+
+# The limits are the top's own; the design and the bench are the patched
+# copies that make writes from eco/
+include = ["signoff/argus_sf.limits.toml", "signoff/argus_sf.bumps.toml"]
+design  = "build/argus_sf_eco1/src/design.json"
+
+# Views built by the slice flow; an early run may point this elsewhere with -D
+[vars]
+build = "build"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "sf_slice"
+lef   = "$build/sf_slice/views/sf_slice.lef"
+gds   = "$build/sf_slice/final/sf_slice.gds"
+lib   = { slow = "$build/sf_slice/views/sf_slice_slow.lib", typical = "$build/sf_slice/views/sf_slice_typical.lib", fast = "$build/sf_slice/views/sf_slice_fast.lib" }
+model = ["rtl/sf_slice_queue.sv", "rtl/sf_hash.sv", "rtl/sf_slice_ctrl.sv", "rtl/sf_merge.sv", "rtl/sf_probe.sv", "rtl/sf_slice.sv"]
+
+# The Liberty copy carries the SRAM's access and standby power
+[[macro]]
+name  = "fakeram7_64x256"
+lib   = { slow = "$build/lib/fakeram7_64x256.lib", typical = "$build/lib/fakeram7_64x256.lib", fast = "$build/lib/fakeram7_64x256.lib" }
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/argus_sf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/argus_sf.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets in shift
+# ----------------------------------------------------------------------------
+
+# The functional ports carry nothing while shifting, so they take half of the
+# 10 ns tester period, as the scan ports do.
+[[timing.port]]
+name      = "req*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "rsp*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "cfg*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# In function the scan ports carry nothing and are held to half a period.
+[[timing.port]]
+name      = "scan*"
+modes     = ["func"]
+input_ns  = [0.0, 0.357]
+output_ns = [0.0, 0.357]
+
+# The resets and test_mode are driven straight from the tester in shift.
+[[timing.port]]
+name      = "rst*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Shift mode only shifts the chains and is not searched, so every entry is
+# for function mode
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "outside pin, released through the clk_core sf_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_cfg_n"]
+modes  = ["func"]
+reason = "outside pin, released through the clk_cfg sf_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_cfg_reset.stage_2"]
+modes  = ["func"]
+reason = "register side's reset state, asserted asynchronously into the clk_core sf_reset_sync of sf_counters"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.broadcast*", "u_regs.snap_req*", "u_regs.clr_req*"]
+reason = "CTRL.broadcast level and the snapshot and clear requests, each through sf_sync into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_counters.init_done*", "u_counters.core_reset_seen*", "u_counters.reserved_error*", "u_counters.snap_ack*", "u_counters.clr_ack*"]
+reason = "STATUS levels and the handshake acknowledges, each through sf_sync into clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.held_lookup*", "u_counters.held_update*"]
+reason = "held counters change only on a new snapshot request and are copied when the synchronised acknowledge toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.enable_req*", "u_regs.enable_reset_ack*"]
+reason = "CORE_ENABLE request toggle and the acknowledge of the reset report, each through sf_sync into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_enable_core.enable_ack*", "u_enable_core.enable_reset*"]
+reason = "CORE_ENABLE acknowledge toggle and the report of both resets, each through sf_sync into clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.enable_value*"]
+reason = "CORE_ENABLE is held while enable_busy is 1 and is loaded into the applied mask at the edge where the synchronised request toggles"
+
+# ----------------------------------------------------------------------------
+# Inserted logic
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "the RTL links the slices' chains; the layout inserts the top's own scan segment between the last slice and scan_out"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_penable", "cfg_pwdata[16]", "cfg_pwdata[17]", "cfg_pwdata[18]", "cfg_pwdata[19]",
+          "cfg_pwdata[20]", "cfg_pwdata[21]", "cfg_pwdata[22]", "cfg_pwdata[23]", "cfg_pwdata[24]",
+          "cfg_pwdata[25]", "cfg_pwdata[26]", "cfg_pwdata[27]", "cfg_pwdata[28]", "cfg_pwdata[29]",
+          "cfg_pwdata[30]", "cfg_pwdata[31]"]
+reason = "the register map writes only bits 15 to 0, and every transfer takes one access cycle with pready raised from psel alone, so PENABLE and the upper write-data bits are not needed"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches start each scan segment behind a change of clock or level"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=full_load,seed=1"
+mode     = "func"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/argus_sf_eco1/synth/argus_sf.v"
+def   = "build/argus_sf_eco1/final/final.def"
+gds   = "build/argus_sf_eco1/final/argus_sf.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+# The ECO starts from the routed release 1.1 top after its last repair and
+# before fill. Ports, pins, their order, the outline and the place of every
+# start cell stay as they were; new cells go into free sites.
+[frozen]
+start  = "build/argus_sf/eco/eco.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "ECO 1 is added to the signed-off layout of release 1.1"
+
+# ----------------------------------------------------------------------------
+# ECO size
+# ----------------------------------------------------------------------------
+# Bounds from the patch's own estimate (runs/eco1_1.rst): 58 flops, their
+# cones, 64 probe gates, the read-path gates, 13 port buffers and the last
+# repair's buffers
+[[goal]]
+figure = "cells_added"
+max    = 700
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1500
