@@ -24,7 +24,11 @@ per hash, with one set's grid per word. The planned size is 8 x 32,000 +
 
 Every slice applies its requests in the order in which the block accepted
 them over all four ports, and requests accepted in the same cycle count in
-port order. The ports, registers and the outcome of every concurrent case
+port order.
+
+Release 1.2 adds a core enable mask, so that a core that is powered down is
+named in no probe. It was made after sign-off as an ECO of the top's layout
+(ECO 1, section 16). The slice does not change. The ports, registers and the outcome of every concurrent case
 are specified in the Argus-SF ports and registers document.
 
 2 Units
@@ -41,7 +45,9 @@ Unit                 Content
 ``sf_rsp_buffer``    response buffer of one slice at the centre, 8 x 30 bits
 ``sf_rsp_xbar``      8x4 crossbar, one round-robin arbiter per response port
 ``sf_rsp_queue``     output queue of one response port, 4 x 28 bits, registered head
-``sf_regs``          APB3 registers on ``clk_cfg``, snapshot and clear handshakes
+``sf_regs``          APB3 registers on ``clk_cfg``, snapshot, clear and core enable handshakes
+``sf_enable_core``   core enable in ``clk_core``: applied mask, drain counts, reset report
+                     (release 1.2)
 ===================  =====================================================================
 
 The units of a slice are listed below.
@@ -411,6 +417,10 @@ snapshot request toggle     cfg to core  two-flop ``sf_sync``
 snapshot acknowledge        core to cfg  two-flop ``sf_sync``
 held counters (256 bits)    core to cfg  qualified by the acknowledge
 clear request, acknowledge  both         two-flop ``sf_sync``, four-phase
+enable request toggle       cfg to core  two-flop ``sf_sync`` (release 1.2)
+enable acknowledge toggle   core to cfg  two-flop ``sf_sync`` (release 1.2)
+``CORE_ENABLE`` (16 bits)   cfg to core  qualified by the request (release 1.2)
+reset report, acknowledge   both         two-flop ``sf_sync``, four-phase (release 1.2)
 ==========================  ===========  =========================================
 
 The snapshot is a toggle handshake. It is idle when the request and
@@ -419,6 +429,29 @@ registers and then toggles the acknowledge, and the cfg side copies the held
 registers into its own read registers when it sees the acknowledge change.
 Held data is rewritten only on a new request toggle, so it is stable while
 the cfg side copies it.
+
+The core enable is a toggle handshake of the same kind. ``CORE_ENABLE`` is
+held while ``enable_busy`` is 1, because writes are then ignored, so the
+``clk_core`` side loads all 16 bits into the applied mask at the edge where
+its synchronised request changes, and no response carries part of a write.
+At the next edge each output queue's drain count is loaded with the
+responses left in the queue, and the acknowledge toggles once every count
+has reached 0. The value and both toggles are held through either reset
+alone, so a handshake in progress completes. The synchronisers and the
+handshake flops are clocked from ungated leaves of their clock: behind a
+clock gate a synchroniser would see no edge while its port is idle.
+
+Only the ``clk_core`` side can see both resets at once, because its copy of
+the cfg reset falls asynchronously with ``rst_cfg_n``, while a minimum core
+reset of 8 ``clk_core`` cycles is shorter than one ``clk_cfg`` cycle and
+would pass a synchroniser unseen. The ``clk_core`` side therefore decides:
+at an edge where both its synchronised reset and the copy of the cfg reset
+are asserted, it sets the mask to all ones and raises a reset report, which
+crosses through a two-flop ``sf_sync`` and is taken back four-phase. The cfg
+side then sets ``CORE_ENABLE`` to all ones and its request toggle to 0, and
+reads ``enable_busy`` as 1. The ``clk_core`` side applies no value while the
+report is out and lets its toggle follow the request, so both sides end
+equal, also from an unknown start.
 
 The reserved-operation error is kept in ``clk_core``, because a 714 ps set
 pulse would be missed by a synchroniser at 10 ns. It crosses to ``clk_cfg``
@@ -466,6 +499,13 @@ It sees the cfg reset through a reset synchroniser of its own in
 ``clk_core``, whose output falls asynchronously with the reset. The state
 therefore reads inactive before the ``clk_cfg`` edge that resets the toggle,
 and two ``clk_core`` edges before the toggle can pass its own synchroniser.
+
+Neither reset alone changes ``CORE_ENABLE`` or the applied mask (release
+1.2). A core reset alone empties the output queues and clears the drain
+counts, so a drain in progress ends, while a write in progress is still
+applied and acknowledged. A cfg reset alone leaves the value, the request
+and the synchronisers as they are. Both together return the register and
+the mask to all ones through the reset report of section 7.
 
 8.3 Minimum reset lengths
 -------------------------

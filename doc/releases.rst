@@ -1,0 +1,176 @@
+=================
+Argus-SF releases
+=================
+
+Each release of Argus-SF is one commit that rebuilds from its own clean
+checkout. The current release and its results are in the README. The
+releases before it are kept below as they were recorded, newest first, and
+their figures are those of their own layouts.
+
+1 Release 1.1
+=============
+
+Release 1.1 is commit 7f0cb49. A clean clone of it, with an empty build
+folder, ran ``make -j4 signoff`` and the commands below from 05:24 to
+05:59 UTC, and CI ran ``.ci/run`` on a separate clean clone at the same
+time. A first clean checkout of the commit before it, a50e38e, gave the
+same layouts and figures, but its CI failed on one bad input that the new
+layout no longer breaks (``ci15``), which commit 7f0cb49 mends
+(``runs/runs.rst``, section 14). The RTL, the testbenches and the slice's
+layout are those of release 1.0.1. The top's placement settings and its
+layout stages from the scan stage on changed, and the rebuilt ``final.def`` files have the SHA-256 sums
+45306b85... (slice, equal to ``slice_route_5``) and 744ac242...
+(top, ``top_route_18``), given whole in ``runs/runs.rst`` section 13. The
+excerpts of every run are in ``runs/excerpts``.
+
+===================================  ==============================================  ==========================
+Command                              Result                                          Run
+===================================  ==============================================  ==========================
+``make -j4 signoff``                 SIGNOFF PASS, ``sf_slice``, 28 checks passed    ``sf_slice_signoff_12``
+                                     SIGNOFF PASS, ``argus_sf``, 29 checks passed    ``argus_sf_signoff_10``
+``make margin-argus_sf``             every group at its floor, hold +6.3 ps, both    ``release_checks_3``
+                                     modes pass
+``make margin-sf_slice``             +40.3 ps flop to flop, +77.9 ps into SRAMs      ``release_checks_3``
+``make flat-timing``                 setup met, hold +8.6 ps at FF in both modes     ``flat_11``
+``make ir-budget``                   1.51 % VDD, 1.43 % VSS at 1.25 x full load      ``ir_budget_5``
+``make power-ratios-block``          12.0 % idle, 15.4 % quarter load                ``power_block_6``
+``make handoff``                     every view built and read back                  ``handoff_5``
+``make hold-report-argus_sf``        554 hold cells, 46.4 um2, every endpoint timed  ``release_checks_3``
+``signoff run ... --only drc``,      2 draws of the top, seeds 1 and 2, both passed  ``drc_draws_3``
+``--seed N``
+``.ci/run``                          green in 33 minutes                             ``ci16``
+===================================  ==============================================  ==========================
+
+The goals of the release are compared below with release 1.0.1. Each
+figure is measured on the routed top from a clean checkout by the
+project's own scripts, and none of them is a sign-off limit. The mean clock
+arrival is that of the top's 6,919 registers, each midway between its early
+and late arrival, while 266.8 + 218 = 484.8 ps was the slices' registers in
+release 1.0.1. The top's clock tree drew 43.7 % of the block's idle power
+with the SRAMs and 76 % of the top's own in release 1.0.1, and draws
+39.6 % and 73 % in release 1.1.
+
+======================================  ==============================  ==============================  ======================
+Goal                                    1.0.1                           1.1                             Run
+======================================  ==============================  ==============================  ======================
+hold cells, any type                    5,223, 420.2 um2                554, 46.4 um2                   ``release_checks_3``
+mean clock arrival, top registers, SS   487.6 ps                        379.7 ps                        ``handoff_5``
+top clock tree at idle                  3.304 mW (3.298 on sign-off's   2.789 mW                        ``power_block_6``
+                                        extraction)
+block idle and quarter-load ratios      12.5 %, 16.1 %                  12.0 %, 15.4 %                  ``power_block_6``
+sign-off                                SIGNOFF PASS at both levels     SIGNOFF PASS at both levels     ``argus_sf_signoff_10``
+setup at SS, port to register           +19.4 ps                        +40.4 ps                        ``release_checks_3``
+setup at SS, register to register       +25.7 ps                        +26.3 ps                        ``release_checks_3``
+setup at SS, clock-gate enables         +30.0 ps                        +51.0 ps                        ``release_checks_3``
+setup at SS, into the slices            +104.3 ps                       +47.6 ps                        ``release_checks_3``
+setup at SS, out of the slices          +85.7 ps                        +57.4 ps                        ``release_checks_3``
+setup at SS, register to port           +141.5 ps                       +146.0 ps                       ``release_checks_3``
+hold at FF, sign-off                    +8.0 ps                         +6.4 ps                         ``argus_sf_signoff_10``
+hold at FF, margin script, both modes   +8.0 ps                         +6.3 ps                         ``release_checks_3``
+hold at FF, flat timing, both modes     +8.4 ps                         +8.6 ps                         ``flat_11``
+======================================  ==============================  ==============================  ======================
+
+Every other row of the README's targets table at that release is met. The two path groups into and
+out of the slices gave up setup because the slices' registers now clock
+65.5 ps after the top's at SS, which keeps them from launching early at FF.
+Each group keeps at least the lower of its 1.0.1 figure and +30 ps. The
+work, the attempts that were not kept and the balance point are recorded in
+``runs/clock_recovery_1.rst``, the hold cells in ``runs/hold_buffers_2.rst``
+and the extraction in ``runs/extraction_1.rst``.
+
+Closed in this release: scan chains restitched along the clock tree, hold
+repair on the extraction that sign-off uses, the 70 ps trunk balance step
+and the three register-side balance buffers, the kit's delay cells freed
+for hold repair and compared with BUFx2 chains (``runs/delay_cells_1.rst``),
+one delay cell behind each input port's buffer, the hold report as a make
+target, make prerequisites for the top's scan, later stages and GDS, so
+that ``make -j4 signoff`` builds from an empty folder, the cause of the
+slice's two power figures, and hand-off parasitics equal to sign-off's.
+Open: the items of the README's status section at that release and the
+datasheet's section 10.
+
+Release 1.0.1 is rebuilt from its own commit, which stays buildable: clone
+the repository, check out commit 8e08861 (tag ``v1.0.1``), and run
+``make signoff`` with an empty build folder. Its layouts then equal
+``slice_route_5`` and ``top_route_15`` by ``final.def``.
+
+2 Release 1.0.1
+===============
+
+Release 1.0.1 is commit 8e08861. A clean clone of it ran the commands below
+from an empty build folder (23:35 to 00:50 UTC), the DRC draws beside
+``make signoff``, and CI ran ``.ci/run`` on a separate clean clone at the
+same time. Both rebuilt layouts equal ``slice_route_5`` and
+``top_route_15`` by the SHA-256 of their ``final.def`` (45306b85... and
+15ca023b..., given whole in ``runs/runs.rst`` section 11). The excerpts of
+every run are in ``runs/excerpts``.
+
+===================================  ==============================================  ==========================
+Command                              Result                                          Run
+===================================  ==============================================  ==========================
+``make signoff``                     SIGNOFF PASS, ``sf_slice``, 29 checks passed    ``sf_slice_signoff_9``
+                                     SIGNOFF PASS, ``argus_sf``, 30 checks passed    ``argus_sf_signoff_7``
+``make margin-argus_sf``             +19.4 ps port to register, +25.7 ps register    ``release_checks_2``
+                                     to register, hold +8.0 ps, both modes pass
+``make margin-sf_slice``             +35.4 ps flop to flop, +71.4 ps into SRAMs      ``release_checks_2``
+``signoff run ... --only drc``,      4 draws of each level, seeds 6 to 9, every      ``drc_draws_2``
+``--seed N``                         draw passed
+``.ci/run``                          green in 31 minutes                             ``ci13``
+===================================  ==============================================  ==========================
+
+The record check of both sign-off runs passed against ``runs/signoff.csv``,
+which run ``sf_slice_signoff_8`` and ``argus_sf_signoff_6`` wrote with the
+slice's own testbench. CI built the hand-off views and read each back, and
+its function sign-off ran the slice's testbench.
+
+Closed in this release: the slice's own testbench, which catches both
+control mutants that the top hid (a slice issuing before its sweep ends,
+and its reset skipping the pipeline stage), the top's real margins by path
+group, the statement that DRC is sampled with nine seeded draws at each
+level, CPU lists taken from the host, the cause of the flow's missed slew
+report and a check that holds the flow to sign-off's limits, and the
+analysis of the top's hold buffers. Open: the items of the README's status
+section at that release, the hold
+buffers themselves, which wait for a layout change, and the datasheet's
+section 10.
+
+3 Release 1.0
+=============
+
+Release 1.0 is commit ea497c1. A clean clone of it ran the commands below
+one after the other from an empty build folder (17:28 to 18:33 UTC), and CI
+ran ``.ci/run`` on a separate clean clone. The rebuilt layouts equal
+``top_route_15`` and ``slice_route_5`` file for file. The excerpts of every
+run are in ``runs/excerpts``.
+
+=================================  ==============================================  ==========================
+Command                            Result                                          Run
+=================================  ==============================================  ==========================
+``make signoff``                   SIGNOFF PASS, ``sf_slice``, 29 checks passed    ``sf_slice_signoff_7``
+                                   SIGNOFF PASS, ``argus_sf``, 30 checks passed    ``argus_sf_signoff_5``
+``make handoff``                   every view built and read back                  ``handoff_4``
+``make flat-timing``               setup met, hold +8.4 ps at FF in both modes     ``flat_10``
+``make ir-budget``                 1.73 % VDD, 1.61 % VSS at 1.25 x full load      ``ir_budget_3``
+``make model``                     both models pass, their mutated copies fail     ``release_checks_1``
+``make margin-sf_slice``           +35.4 ps flop to flop, +71.4 ps into SRAMs      ``release_checks_1``
+``make ci-share``                  96.6 % gated flops, 0.0 % SLVT                  ``release_checks_1``
+``make scan-shift-argus_sf``       8 chains of 2,775 and 2,774 flops shift         ``release_checks_1``
+``.ci/run``                        green                                           ``ci10``
+=================================  ==============================================  ==========================
+
+The hand-off folder ``build/handoff`` holds the views below, with a manifest
+of their sizes, checksums and commit. The integration datasheet describes
+each view and how it is built and read back.
+
+=====================================  ==================================================
+File                                   Content
+=====================================  ==================================================
+``argus_sf.gds``                       layout, merged with the slices and SRAMs
+``argus_sf.lef``                       abstract with pins, obstructions and supply pins
+``argus_sf_<corner>.lib``              timing views at SS, TT and FF
+``argus_sf_<corner>.spef``             parasitics at SS, TT and FF
+``argus_sf.v``, ``sf_slice.v``         final netlists of the top and the slice
+``sf_slice_<corner>.lib``, ``.spef``   the slice's timing views and parasitics
+``argus_sf.func.sdc``, ``.shift.sdc``  constraints of each mode, self-contained
+``manifest.txt``                       every file with its size, SHA-256 and commit
+=====================================  ==================================================
