@@ -260,3 +260,91 @@ is listed below with the run that covers it. The runs are described in
      - minor
      - Both figures are stated so in the release's before-and-after table.
      - README, release 1.1
+
+4 Core enable mask, ECO 1
+=========================
+
+The plan of ECO 1 (release 1.2) was reviewed before its first patch in the
+same way. The review read the requirements, the ECO plan, the ports and
+registers document and this specification, and the register, crossbar,
+synchroniser and constraint sources, and worked cases through them. It
+found three serious faults and three minor ones, each listed below with the
+fix and what covers it. The testbench runs named are those of the patched
+testbench, and the sign-off run is that of the ECO'd top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``rsp0_ready`` is held low and a response naming core 5 waits in
+       output queue 0. Software clears ``enable[5]``, waits a fixed number
+       of ``clk_core`` edges and powers core 5 down. When ``rsp0_ready``
+       rises the queued response names core 5 and wakes it. A presented
+       response cannot change, so no fixed wait works.
+     - serious
+     - The value crosses under a toggle handshake, and
+       ``STATUS.enable_busy`` stays 1 until the mask is applied and every
+       response pushed with the old mask has left its queue, counted by a
+       drain count per output queue. Software polls it before power-down.
+     - held-port test in ``random_backpressure`` and ``registers``, and
+       register resets with a held port in ``reset_cfg``
+   * - E2
+     - Core 5 is powered down. A register reset alone sets
+       ``CORE_ENABLE`` to all ones, and a few ``clk_core`` cycles later
+       probes name core 5 until software writes the register again. A core
+       reset that sets the mask to all ones names every core under
+       broadcast.
+     - serious
+     - ``CORE_ENABLE`` and the applied mask return to all ones only when
+       both resets are asserted together, which the ``clk_core`` side
+       decides and reports to the register side. Neither reset alone
+       changes either.
+     - ``reset_core``, ``reset_cfg`` and ``reset_both`` with a core
+       disabled and broadcast on, each across every cycle of the
+       handshake at the minimum reset lengths
+   * - E3
+     - The flops beside the response crossbar are mostly queue storage
+       behind clock gates. A synchroniser on such a leaf sees no edge while
+       its port is idle, so the next push on that port uses the old mask.
+       Scan shift opens every gate, so the shift simulation hides it.
+     - serious
+     - The synchronisers and handshake flops are clocked from ungated
+       leaves of their clock, and the ECO script traces every new flop's
+       clock to its port and fails on a clock gate on the way.
+     - writes with the block idle in ``idle`` and ``isolated``; the clock
+       check of the ECO's patch stage
+   * - E4
+     - With sixteen independent bit synchronisers, a write from
+       ``16'hFFDF`` to ``16'hFFBF`` can give a response with bit 5 new and
+       bit 6 old, which matches neither setting.
+     - minor
+     - The handshake applies all 16 bits at one edge, so a response
+       carries the whole old or the whole new mask, and the reference
+       model compares whole values.
+     - random masks in ``full_load``, ``random_backpressure`` and
+       ``hazards``
+   * - E5
+     - The sign-off bench takes the first twelve runs of fifteen, so runs
+       appended for the mask would never set it there, the routed netlist
+       would not be simulated with one, and mutants of the mask logic
+       would survive.
+     - minor
+     - The mask is exercised inside the first twelve runs.
+     - bench, gate simulation and mutants of the ECO'd top's sign-off
+   * - E6
+     - Each probe bit's cone runs back through the four round-robin
+       arbiters, whose grants also drive the pops, pushes and tags. Copying
+       the cones duplicates the arbiters on the path that should gain only
+       one gate.
+     - minor
+     - The push nets are found by query and each gets one gate, only the
+       new registers' cones are copied, and the result is proved equal to
+       the patched RTL.
+     - equivalence and the ``cells_added`` goal of the ECO'd top's
+       sign-off
