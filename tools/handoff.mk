@@ -90,9 +90,9 @@ handoff-check-sdc:
 # ----------------------------------------------------------------------------
 # Netlists and the slice's own views
 # ----------------------------------------------------------------------------
-$(HANDOFF_NETLISTS) &: $(TOP)/final/final.v $(SLICE)/final/final.v flow/handoff/check_netlist.tcl
+$(HANDOFF_NETLISTS) &: $(CHECK_TOP)/final/final.v $(SLICE)/final/final.v flow/handoff/check_netlist.tcl
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	cp $(TOP)/final/final.v $(HANDOFF)/argus_sf.v
+	cp $(CHECK_TOP)/final/final.v $(HANDOFF)/argus_sf.v
 	cp $(SLICE)/final/final.v $(HANDOFF)/sf_slice.v
 	@$(call handoff_check,check_netlist,$(HANDOFF_CHECK_NETLIST),$(HANDOFF_NETLISTS))
 
@@ -104,7 +104,7 @@ $(HANDOFF_SLICE) &: $(SLICE_VIEW_FILES) $(HANDOFF_NETLISTS) flow/handoff/check_p
 # ----------------------------------------------------------------------------
 # Abstract, timing views and parasitics of the top, one session a corner
 # ----------------------------------------------------------------------------
-HANDOFF_VIEW_INPUTS := $(TOP)/final/final.odb $(TOP)/final/final.spef $(TOP_SDC) $(SLICE_LEF) \
+HANDOFF_VIEW_INPUTS := $(CHECK_TOP)/final/final.odb $(CHECK_TOP)/final/final.spef $(TOP_SDC) $(SLICE_LEF) \
                        $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)sf_slice_$(corner).lib) \
                        flow/argus_sf/settings.tcl flow/handoff/views.tcl flow/handoff/check_abstract.tcl \
                        flow/handoff/check_parasitics.tcl scripts/handoff_parent.py
@@ -113,7 +113,7 @@ $(HANDOFF)/argus_sf.lef $(HANDOFF_LIBS) $(HANDOFF_SPEFS) &: $(HANDOFF_VIEW_INPUT
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "views of argus_sf, $$corner"; \
-	  DESIGN_DB=$(TOP)/final/final.odb TOP_SPEF=$(TOP)/final/final.spef SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) \
+	  DESIGN_DB=$(CHECK_TOP)/final/final.odb TOP_SPEF=$(CHECK_TOP)/final/final.spef SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) \
 	  SLICE_VIEWS=$(SLICE_VIEWS) CORNER=$$corner OUT_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) THREADS=$(HANDOFF_THREADS) \
 	    $(HANDOFF_PIN) $(PNR) -exit flow/handoff/views.tcl > $(HANDOFF_WORK)/views_$$corner.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
@@ -124,7 +124,7 @@ $(HANDOFF)/argus_sf.lef $(HANDOFF_LIBS) $(HANDOFF_SPEFS) &: $(HANDOFF_VIEW_INPUT
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-$(HANDOFF)/argus_sf.gds: $(TOP)/final/argus_sf.gds $(HANDOFF)/argus_sf.lef scripts/handoff_gds.py
+$(HANDOFF)/argus_sf.gds: $(CHECK_TOP)/final/argus_sf.gds $(HANDOFF)/argus_sf.lef scripts/handoff_gds.py
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $< $@
 	@$(call handoff_check,check_gds,$(HANDOFF_CHECK_GDS),$@)
@@ -134,10 +134,10 @@ $(HANDOFF)/argus_sf.gds: $(TOP)/final/argus_sf.gds $(HANDOFF)/argus_sf.lef scrip
 # ----------------------------------------------------------------------------
 # Written from the routed top with its parasitics, so that the helper that
 # places the port budgets finds this layout's clock tree
-$(HANDOFF)/argus_sf.%.sdc: constraints/argus_sf.%.sdc $(TOP)/final/final.odb $(HANDOFF)/argus_sf_slow.spef \
+$(HANDOFF)/argus_sf.%.sdc: constraints/argus_sf.%.sdc $(CHECK_TOP)/final/final.odb $(HANDOFF)/argus_sf_slow.spef \
                            $(HANDOFF_NETLISTS) $(HANDOFF_SLICE) flow/handoff/sdc.tcl flow/handoff/check_sdc.tcl
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	DESIGN_DB=$(TOP)/final/final.odb SDC=$< SPEF=$(HANDOFF)/argus_sf_slow.spef OUT_SDC=$@ \
+	DESIGN_DB=$(CHECK_TOP)/final/final.odb SDC=$< SPEF=$(HANDOFF)/argus_sf_slow.spef OUT_SDC=$@ \
 	SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS) THREADS=$(HANDOFF_THREADS) \
 	  $(HANDOFF_PIN) $(PNR) -exit flow/handoff/sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; rm -f $@; exit 1; }

@@ -79,7 +79,8 @@ power-ratios: $(POWER_BENCH) $(SLICE)/final/final.odb $(SRAM_LIB_POWER)
 # Gate-level activity of the workloads
 # ----------------------------------------------------------------------------
 # Poppy runs the testbench on the routed top with the routed slice in all
-# eight places, cell models made from the kit's TT Liberty. Each workload
+# eight places, cell models made from the kit's TT Liberty. The testbench is
+# that of the measured top's own sources. Each workload
 # runs once for its steady window and once dumping the block over it.
 ACTIVITY_DIR     ?= $(BUILD)/activity
 ACTIVITY_CORES   ?= $(shell python3 scripts/cpu_set.py 0 4)
@@ -90,12 +91,14 @@ ACTIVITY_SRAM    := tb/models/fakeram7_64x256.sv
 ACTIVITY_SIM      = poppy sim -f {sources} --top $(POWER_TOP) --seed $(POWER_SEED) --threads $(ACTIVITY_THREADS) \
                     --timescale 1ns/1ps
 
-$(ACTIVITY_FILES) &: $(TOP)/final/final.v $(SLICE)/final/final.v $(ACTIVITY_MODELS) $(ACTIVITY_SRAM) \
-                     rtl/sf_pkg.sv $(SIM_BENCH) $(POWER_WRAPPER) scripts/gate_activity.py scripts/liberty_models.py
+ACTIVITY_BENCH   := $(CHECK_SRC)/rtl/sf_pkg.sv $(addprefix $(CHECK_SRC)/,$(SIM_BENCH))
+
+$(ACTIVITY_FILES) &: $(CHECK_TOP)/final/final.v $(SLICE)/final/final.v $(ACTIVITY_MODELS) $(ACTIVITY_SRAM) \
+                     $(ACTIVITY_BENCH) $(POWER_WRAPPER) scripts/gate_activity.py scripts/liberty_models.py
 	taskset -c $(ACTIVITY_CORES) python3 scripts/gate_activity.py --out $(ACTIVITY_DIR) \
-	  --top-netlist $(TOP)/final/final.v --slice-netlist $(SLICE)/final/final.v \
+	  --top-netlist $(CHECK_TOP)/final/final.v --slice-netlist $(SLICE)/final/final.v \
 	  --liberty $(POWER_CELL_LIBERTY) $(addprefix --model ,$(ACTIVITY_MODELS)) --sram-model $(ACTIVITY_SRAM) \
-	  --sources rtl/sf_pkg.sv $(SIM_BENCH) $(POWER_WRAPPER) --simulator "$(ACTIVITY_SIM)" \
+	  --sources $(ACTIVITY_BENCH) $(POWER_WRAPPER) --simulator "$(ACTIVITY_SIM)" \
 	  --seed $(POWER_SEED) --period-ns $(SIM_PERIOD) --scope $(POWER_TOP)/argus_sf_tb/dut --target "make activity"
 
 activity: $(ACTIVITY_FILES)
@@ -109,10 +112,10 @@ POWER_JOBS          ?= 4
 POWER_MIN_ANNOTATED ?= 95
 POWER_SLICE_VIEW    := $(SLICE)/views/sf_slice_typical.lib
 
-power-ratios-block: $(ACTIVITY_FILES) $(TOP)/final/final.v $(SLICE)/final/final.v $(POWER_SLICE_VIEW) $(SRAM_LIB_POWER)
+power-ratios-block: $(ACTIVITY_FILES) $(CHECK_TOP)/final/final.v $(SLICE)/final/final.v $(POWER_SLICE_VIEW) $(SRAM_LIB_POWER)
 	taskset -c $(ACTIVITY_CORES) python3 scripts/power_ratios_block.py --activity $(ACTIVITY_DIR) \
 	  --analyzer "$(POWER_ANALYZER)" \
-	  --top-netlist $(TOP)/final/final.v --top-spef $(TOP)/final/final.spef --top-sdc $(TOP_SDC) \
+	  --top-netlist $(CHECK_TOP)/final/final.v --top-spef $(CHECK_TOP)/final/final.spef --top-sdc $(TOP_SDC) \
 	  --slice-netlist $(SLICE)/final/final.v --slice-spef $(SLICE)/final/final.spef --slice-sdc $(SLICE_SDC) \
 	  --slice-liberty $(POWER_SLICE_VIEW) --liberty $(POWER_LIBERTY) --jobs $(POWER_JOBS) \
 	  --min-annotated $(POWER_MIN_ANNOTATED) --out $(POWER_DIR)/block

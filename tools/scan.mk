@@ -24,6 +24,6 @@ scan-shift-sf_slice: $(SLICE)/final/final.v
 	$(SCAN_SHIFT) $(SCAN_SLICE_HOLD) --model $(SCAN_RAM_MODEL) --work $(SCAN_DIR)/sf_slice $< sf_slice
 	$(SCAN_SHIFT) $(SCAN_SLICE_HOLD) --model $(SCAN_RAM_MODEL) --work $(SCAN_DIR)/sf_slice_self_test --self-test $< sf_slice
 
-scan-shift-argus_sf: $(TOP)/final/final.v $(SLICE)/final/final.v
+scan-shift-argus_sf: $(CHECK_TOP)/final/final.v $(SLICE)/final/final.v
 	$(SCAN_SHIFT) $(SCAN_TOP_HOLD) --model $(SCAN_RAM_MODEL) --macro $(SLICE)/final/final.v \
 	  --work $(SCAN_DIR)/argus_sf $< argus_sf
