@@ -9,6 +9,13 @@ SHELL := /bin/bash
 BUILD ?= build
 export TMPDIR ?= /tmp
 
+# The top that the own checks and the hand-off measure: the released one,
+# after ECO 1. CHECK_TOP=build/argus_sf measures release 1.1.
+ECO1          := $(BUILD)/argus_sf_eco1
+CHECK_TOP     ?= $(ECO1)
+CHECK_SIGNOFF  = $(BUILD)/signoff/$(notdir $(CHECK_TOP))
+CHECK_SRC     ?= $(if $(filter $(ECO1),$(CHECK_TOP)),$(ECO1)/src,.)
+
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/equivalence_top.mk
@@ -30,7 +37,7 @@ help:
 	@echo "make ci          what continuous integration runs"
 	@echo "make sim         every run of both testbenches in two-state simulation"
 	@echo "make sim-four-state  the same runs in four-state simulation"
-	@echo "make signoff     whole sign-off of the slice, then the top"
+	@echo "make signoff     whole sign-off of the slice, the release 1.1 top and the top after ECO 1"
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make scan-shift-sf_slice   scan chains of the slice netlist shift as traced"
 	@echo "make power-ratios  idle and quarter-rate power over full load, routed slice"
@@ -81,14 +88,14 @@ ci-top: place-argus_sf check-floorplan-argus_sf signoff-early-argus_sf bumps-arg
 # ----------------------------------------------------------------------------
 # Gated flops and SLVT cells over the routed block: the top once, the slice
 # eight times, clock tree and hold buffers included
-SHARE_NETLISTS = $(TOP)/final/final.v $(SLICE)/final/final.v:8
+SHARE_NETLISTS = $(CHECK_TOP)/final/final.v $(SLICE)/final/final.v:8
 
-ci-share: $(TOP)/final/final.v $(SLICE)/final/final.v
+ci-share: $(CHECK_TOP)/final/final.v $(SLICE)/final/final.v
 	python3 scripts/netlist_share.py --min-gated 92 --max-slvt 25 $(SHARE_NETLISTS)
 
 # Static IR of both levels from their sign-off runs, at 1.25 times full-load
 # power, against 3 % a rail
-IR_LEVELS ?= $(BUILD)/signoff/sf_slice $(BUILD)/signoff/argus_sf
+IR_LEVELS ?= $(BUILD)/signoff/sf_slice $(CHECK_SIGNOFF)
 IR_MAPS   ?= $(BUILD)/ir_maps
 
 ir-budget:
@@ -129,18 +136,18 @@ margin-sf_slice: $(SLICE)/final/final.odb
 # parasitics that the top's sign-off run extracted, so that the figures are
 # sign-off's. Each mode and corner runs in a session of its own, and all four
 # run before the verdict.
-MARGIN_PARASITICS ?= $(BUILD)/signoff/argus_sf/parasitics
-TOP_MARGIN_INPUTS := $(TOP)/final/final.v \
+MARGIN_PARASITICS ?= $(CHECK_SIGNOFF)/parasitics
+TOP_MARGIN_INPUTS := $(CHECK_TOP)/final/final.v \
                      $(SLICE_VIEWS)sf_slice_slow.lib $(SLICE_VIEWS)sf_slice_fast.lib $(SRAM_LIB_POWER)
 
 margin-argus_sf: $(TOP_MARGIN_INPUTS)
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  spef=$(MARGIN_PARASITICS)/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
-	  MODE=$$mode CORNER=$$corner NETLIST=$(TOP)/final/final.v SPEF=$$spef \
+	  MODE=$$mode CORNER=$$corner NETLIST=$(CHECK_TOP)/final/final.v SPEF=$$spef \
 	  SLICE_VIEWS=$(SLICE_VIEWS) SRAM_LIB=$(SRAM_LIB_POWER) \
 	    $(PIN) $(STA) -no_splash -threads 4 -exit scripts/top_margin.tcl \
-	    > $(TOP)/final/margin_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -h '^FIGURE\|^  from\|^  none\|^FAIL\|^top_margin' $(TOP)/final/margin_$${mode}_$$corner.log; \
+	    > $(CHECK_TOP)/final/margin_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h '^FIGURE\|^  from\|^  none\|^FAIL\|^top_margin' $(CHECK_TOP)/final/margin_$${mode}_$$corner.log; \
 	done; done; \
 	[ $$status -eq 0 ] && echo "top_margin: pass" || { echo "top_margin: fail"; exit 1; }
 
@@ -150,7 +157,17 @@ ci-own-checks: $(SLICE)/final/final.odb $(TOP)/place/placed.odb $(TOP)/final/fin
 
 .PHONY: ci-slice ci-top ci-share ci-scan ci-power ci-sim ci-own-checks margin-sf_slice margin-argus_sf ir-budget ir-maps
 
-ci: ci-function-sf_slice ci-function-argus_sf ci-sim ci-slice ci-top ci-share ci-scan ci-power ci-own-checks
+# ----------------------------------------------------------------------------
+# ECO 1, through its routing
+# ----------------------------------------------------------------------------
+# The patched design's function checks and bench on the patched RTL, and the
+# layout ECO on the routed 1.1 top through its last repair and reroute
+ci-eco1: $(ECO1)/repair/repair.odb $(ECO1_SRC)/design.json
+	$(SIGNOFF) run signoff/argus_sf_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/argus_sf_eco1.function
+
+.PHONY: ci-eco1
+
+ci: ci-function-sf_slice ci-function-argus_sf ci-sim ci-slice ci-top ci-share ci-scan ci-power ci-own-checks ci-eco1
 
 # ----------------------------------------------------------------------------
 # Whole sign-off, outside CI
@@ -158,6 +175,7 @@ ci: ci-function-sf_slice ci-function-argus_sf ci-sim ci-slice ci-top ci-share ci
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: gds-sf_slice views-sf_slice gds-argus_sf $(SRAM_LIB_POWER)
+signoff: gds-sf_slice views-sf_slice gds-argus_sf $(ECO1)/final/argus_sf.gds $(ECO1_SRC)/design.json $(SRAM_LIB_POWER)
 	$(SIGNOFF) run signoff/sf_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sf_slice
 	$(SIGNOFF) run signoff/argus_sf.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/argus_sf
+	$(SIGNOFF) run signoff/argus_sf_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/argus_sf_eco1

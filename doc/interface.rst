@@ -381,10 +381,9 @@ third or fourth ``clk_core`` edge after W   edge A: all 16 bits of the mask are 
 A                                           the last push that carries the old mask
 A + 1                                       the first push that carries the new mask. Each
                                             output queue's drain count is loaded with the
-                                            number of responses in it, less one if one leaves
-                                            at this edge
-A + 1 and later                             each response that leaves an output queue lowers
-                                            that queue's count by 1
+                                            number of responses in it
+A + 2 and later                             each response that left an output queue at the
+                                            edge before lowers that queue's count by 1
 first edge from A + 2 at which every        the acknowledge toggles
 drain count is 0
 second or third ``clk_cfg`` edge after the  ``enable_busy`` reads 0
@@ -473,8 +472,9 @@ stays asserted for 2 ``clk_core`` edges after its release, so every overlap
 of the two ports counts, and so does a gap of less than 2 ``clk_core``
 cycles between the release of one and the assertion of the other.
 
-At such an edge the applied mask becomes ``16'hFFFF``, and the ``clk_core``
-side reports the reset to the register side through a four-phase handshake.
+At the edge after such an edge the applied mask becomes ``16'hFFFF``, and
+the ``clk_core`` side reports the reset to the register side through a
+four-phase handshake.
 Until the register side has taken the report, the ``clk_core`` side applies
 no new value.
 ``CORE_ENABLE`` becomes ``16'hFFFF`` at the third or fourth ``clk_cfg`` edge

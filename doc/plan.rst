@@ -435,8 +435,9 @@ held while ``enable_busy`` is 1, because writes are then ignored, so the
 ``clk_core`` side loads all 16 bits into the applied mask at the edge where
 its synchronised request changes, and no response carries part of a write.
 At the next edge each output queue's drain count is loaded with the
-responses left in the queue, and the acknowledge toggles once every count
-has reached 0. The value and both toggles are held through either reset
+responses left in the queue. The counts fall with the queues' pops, taken
+from a register one edge late so that ``rsp<p>_ready`` stays one gate from
+its port, and the acknowledge toggles once every count has reached 0. The value and both toggles are held through either reset
 alone, so a handshake in progress completes. The synchronisers and the
 handshake flops are clocked from ungated leaves of their clock: behind a
 clock gate a synchroniser would see no edge while its port is idle.
@@ -446,7 +447,9 @@ the cfg reset falls asynchronously with ``rst_cfg_n``, while a minimum core
 reset of 8 ``clk_core`` cycles is shorter than one ``clk_cfg`` cycle and
 would pass a synchroniser unseen. The ``clk_core`` side therefore decides:
 at an edge where both its synchronised reset and the copy of the cfg reset
-are asserted, it sets the mask to all ones and raises a reset report, which
+are asserted, it registers that beside the crossbar, because the copy comes
+from the west edge, and at the next edge it sets the mask to all ones and
+raises a reset report, which
 crosses through a two-flop ``sf_sync`` and is taken back four-phase. The cfg
 side then sets ``CORE_ENABLE`` to all ones and its request toggle to 0, and
 reads ``enable_busy`` as 1. The ``clk_core`` side applies no value while the

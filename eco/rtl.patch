@@ -113,7 +113,7 @@ diff -ruN a/rtl/sf_counters.sv b/rtl/sf_counters.sv
 diff -ruN a/rtl/sf_enable_core.sv b/rtl/sf_enable_core.sv
 --- a/rtl/sf_enable_core.sv
 +++ b/rtl/sf_enable_core.sv
-@@ -0,0 +1,115 @@
+@@ -0,0 +1,121 @@
 +// ============================================================================
 +// sf_enable_core.sv
 +// Core enable mask and its drain in clk_core
@@ -156,10 +156,13 @@ diff -ruN a/rtl/sf_enable_core.sv b/rtl/sf_enable_core.sv
 +  // Both resets together
 +  // cfg_active falls asynchronously with the register side's reset, so this
 +  // side sees every overlap of the two resets. It resets the mask and reports
-+  // the reset, and the register side follows.
++  // the reset, and the register side follows. The state is registered here,
++  // beside the crossbar, because cfg_active comes from the west edge.
 +  logic both_reset;
 +
-+  assign both_reset = ~rst_n & ~cfg_active;
++  always_ff @(posedge clk) begin
++    both_reset <= ~rst_n & ~cfg_active;
++  end
 +
 +  // Applied mask, all 16 bits at one edge
 +  // From both resets until the register side has taken the report, the
@@ -188,9 +191,11 @@ diff -ruN a/rtl/sf_enable_core.sv b/rtl/sf_enable_core.sv
 +
 +  // Drain of the responses pushed with the old mask
 +  // Every response pushed up to the edge that applies the mask is in the
-+  // queues after it, so the counts are loaded at the next edge, less that
-+  // edge's pop. A core reset empties the queues and ends the drain.
++  // queues after it, so the counts are loaded at the next edge. Pops are
++  // counted one edge late, from a register, to keep rsp_ready one gate away
++  // from the port. A core reset empties the queues and ends the drain.
 +  logic                  drain_load;
++  logic [PORTS-1:0]      pop_seen;
 +  logic [PORTS-1:0][2:0] drain;
 +  logic                  drained;
 +
@@ -198,6 +203,7 @@ diff -ruN a/rtl/sf_enable_core.sv b/rtl/sf_enable_core.sv
 +
 +  always_ff @(posedge clk) begin
 +    drain_load <= apply & rst_n;
++    pop_seen   <= pop;
 +  end
 +
 +  for (genvar p = 0; p < PORTS; p++) begin : g_drain
@@ -205,8 +211,8 @@ diff -ruN a/rtl/sf_enable_core.sv b/rtl/sf_enable_core.sv
 +      if (!rst_n) begin
 +        drain[p] <= '0;
 +      end else if (drain_load) begin
-+        drain[p] <= occupancy[p] - 3'(pop[p]);
-+      end else if (pop[p] & (drain[p] != '0)) begin
++        drain[p] <= occupancy[p];
++      end else if (pop_seen[p] & (drain[p] != '0)) begin
 +        drain[p] <= drain[p] - 3'd1;
 +      end
 +    end

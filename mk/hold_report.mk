@@ -5,16 +5,16 @@
 
 # Parasitics as sign-off extracted them, one file a corner. HOLD_SPEF names
 # a single file for both corners instead, such as the flow's own
-# $(TOP)/final/final.spef.
-HOLD_PARASITICS_DIR ?= $(BUILD)/signoff/argus_sf/parasitics
+# $(CHECK_TOP)/final/final.spef.
+HOLD_PARASITICS_DIR ?= $(CHECK_SIGNOFF)/parasitics
 HOLD_SPEF           ?=
 HOLD_SPEF_SLOW      := $(if $(HOLD_SPEF),$(HOLD_SPEF),$(HOLD_PARASITICS_DIR)/SS.spef)
 HOLD_SPEF_FAST      := $(if $(HOLD_SPEF),$(HOLD_SPEF),$(HOLD_PARASITICS_DIR)/FF.spef)
 
-HOLD_NETLIST        ?= $(TOP)/final/final.v
+HOLD_NETLIST        ?= $(CHECK_TOP)/final/final.v
 HOLD_SLICE_VIEWS    ?= $(SLICE_VIEWS)
 HOLD_SRAM_LIB       ?= $(SRAM_LIB_POWER)
-HOLD_REPORT_DIR     ?= $(TOP)/final/hold_report
+HOLD_REPORT_DIR     ?= $(CHECK_TOP)/final/hold_report
 HOLD_NAMES          ?= hold[0-9]+ hold_.+ shift_hold_.+
 
 # The rule builds nothing. A missing input fails in the script, by name.
