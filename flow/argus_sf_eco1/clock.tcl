@@ -90,18 +90,72 @@ proc launch_leaves {} {
 set crossing_leaves [launch_leaves]
 puts "Clock: [dict size $crossing_leaves] leaves launch into synchronisers and take no new load"
 
+# clk_cfg has few small leaves, and most of them launch into synchronisers.
+# Its new registers get a leaf buffer of their own, of the same cell as the
+# nearest ungated leaf buffer and driven from the same net, placed at their
+# centre.
+proc own_leaf {clock} {
+  global block flop_clocks start_cells dbu
+  set xs 0.0
+  set ys 0.0
+  set count 0
+  dict for {name leaf_clock} $flop_clocks {
+    if {$leaf_clock ne $clock} continue
+    lassign [inst_centre [$block findInst $name]] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+    incr count
+  }
+  if {!$count} {
+    return {}
+  }
+  set x [expr {$xs / $count}]
+  set y [expr {$ys / $count}]
+  set best ""
+  set best_distance Inf
+  foreach leaf [clock_leaves $clock] {
+    lassign $leaf net fanout leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no ungated leaf on $clock"
+  }
+  set sibling [[output_iterm $best] getInst]
+  set buffer [new_inst [master_of $sibling] eco1_${clock}_leaf tap]
+  set net [new_net eco1_${clock}_leaf_net]
+  $net setSigType CLOCK
+  connect $buffer A [[$sibling findITerm A] getNet]
+  connect $buffer Y $net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  lock_start_cells $start_cells
+  detailed_placement
+  restore_start_cells $start_cells
+  puts [format "Clock: %s takes its new registers on %s beside %s, %.1f um from its leaf" \
+    $clock [$buffer getName] [$sibling getName] $best_distance]
+  return [list $net 0 $x $y]
+}
+
 set clock_report {}
 foreach clock {clk_core clk_cfg} {
   set leaves {}
-  foreach leaf [clock_leaves $clock] {
-    if {![dict exists $crossing_leaves [[lindex $leaf 0] getName]]} {
-      lappend leaves $leaf
+  if {$clock eq "clk_cfg"} {
+    set leaves [list [own_leaf $clock]]
+  } else {
+    foreach leaf [clock_leaves $clock] {
+      if {![dict exists $crossing_leaves [[lindex $leaf 0] getName]]} {
+        lappend leaves $leaf
+      }
     }
   }
   if {![llength $leaves]} {
     error "no ungated leaf on $clock"
   }
-  set widest [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
+  set widest [expr {$clock eq "clk_cfg" ? Inf : [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]}]
   set fanout [dict create]
   foreach leaf $leaves {
     dict set fanout [[lindex $leaf 0] getName] [lindex $leaf 1]
