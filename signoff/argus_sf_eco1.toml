@@ -184,7 +184,7 @@ gds   = "build/argus_sf_eco1/final/argus_sf.gds"
 # before fill. Ports, pins, their order, the outline and the place of every
 # start cell stay as they were; new cells go into free sites.
 [frozen]
-start  = "build/argus_sf/eco/eco.odb"
+start  = "build/argus_sf/eco/eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "ECO 1 is added to the signed-off layout of release 1.1"
 
