@@ -452,7 +452,12 @@ from the west edge, and at the next edge it sets the mask to all ones and
 raises a reset report, which
 crosses through a two-flop ``sf_sync`` and is taken back four-phase. The cfg
 side then sets ``CORE_ENABLE`` to all ones and its request toggle to 0, and
-reads ``enable_busy`` as 1. The ``clk_core`` side applies no value while the
+reads ``enable_busy`` as 1. It answers the report only once its logic has
+left reset, and the ``clk_core`` side takes the report back only while its
+copy of the cfg reset reads inactive. An acknowledge left over from power-up
+is therefore never taken as the answer, which a minimum-length reset of both
+from a random start showed in gate-level simulation: the report was taken
+back by a stale acknowledge before the register side had sampled it. The ``clk_core`` side applies no value while the
 report is out and lets its toggle follow the request, so both sides end
 equal, also from an unknown start.
 

@@ -113,7 +113,7 @@ diff -ruN a/rtl/sf_counters.sv b/rtl/sf_counters.sv
 diff -ruN a/rtl/sf_enable_core.sv b/rtl/sf_enable_core.sv
 --- a/rtl/sf_enable_core.sv
 +++ b/rtl/sf_enable_core.sv
-@@ -0,0 +1,121 @@
+@@ -0,0 +1,126 @@
 +// ============================================================================
 +// sf_enable_core.sv
 +// Core enable mask and its drain in clk_core
@@ -156,12 +156,14 @@ diff -ruN a/rtl/sf_enable_core.sv b/rtl/sf_enable_core.sv
 +  // Both resets together
 +  // cfg_active falls asynchronously with the register side's reset, so this
 +  // side sees every overlap of the two resets. It resets the mask and reports
-+  // the reset, and the register side follows. The state is registered here,
-+  // beside the crossbar, because cfg_active comes from the west edge.
++  // the reset, and the register side follows. The states are registered
++  // here, beside the crossbar, because cfg_active comes from the west edge.
 +  logic both_reset;
++  logic cfg_running;
 +
 +  always_ff @(posedge clk) begin
-+    both_reset <= ~rst_n & ~cfg_active;
++    both_reset  <= ~rst_n & ~cfg_active;
++    cfg_running <= cfg_active;
 +  end
 +
 +  // Applied mask, all 16 bits at one edge
@@ -226,10 +228,13 @@ diff -ruN a/rtl/sf_enable_core.sv b/rtl/sf_enable_core.sv
 +  end
 +
 +  // Report of both resets, four-phase
++  // It is taken back only once the register side runs, because that side
++  // holds its acknowledge at 0 in reset, and so the acknowledge seen then
++  // answers this report.
 +  always_ff @(posedge clk) begin
 +    if (both_reset) begin
 +      enable_reset <= 1'b1;
-+    end else if (enable_reset_ack_sync) begin
++    end else if (enable_reset_ack_sync & cfg_running) begin
 +      enable_reset <= 1'b0;
 +    end
 +  end
@@ -289,7 +294,7 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
  
    // Access edge
    // The access takes effect at the edge that raises pready, which needs
-@@ -106,6 +113,35 @@
+@@ -106,6 +113,37 @@
      end
    end
  
@@ -297,6 +302,8 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
 +  // The value is held while busy, so the core side loads it without a
 +  // synchroniser. Only the core side can tell that both resets were asserted
 +  // together, so it reports that, and the value returns to all ones here.
++  // The report is answered only out of reset, so that an acknowledge left
++  // from power-up never reaches the core side as an answer.
 +  logic enable_ack_sync;
 +  logic enable_reset_sync;
 +  logic enable_busy;
@@ -312,7 +319,7 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
 +  assign enable_busy = (enable_req != enable_ack_sync) | enable_reset_sync | enable_reset_ack;
 +
 +  always_ff @(posedge clk) begin
-+    enable_reset_ack <= enable_reset_sync;
++    enable_reset_ack <= enable_reset_sync & rst_n;
 +    if (enable_reset_sync) begin
 +      enable_value <= '1;
 +      enable_req   <= 1'b0;
@@ -325,7 +332,7 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
    // Shadow counters, copied once the acknowledge arrives
    // The held data is stable from before the acknowledge toggles until the
    // next request, so the copy needs no synchroniser of its own.
-@@ -134,7 +170,7 @@
+@@ -134,7 +172,7 @@
    // Write data bits with no register
    logic unused_write_bits;
  
@@ -334,7 +341,7 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
  
    // Read data
    logic [31:0] count_value;
-@@ -151,7 +187,7 @@
+@@ -151,7 +189,7 @@
        read_value = {31'b0, broadcast};
      end
      if (is_status) begin
@@ -343,7 +350,7 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
      end
      if (is_snapshot) begin
        read_value = {31'b0, snap_busy};
-@@ -159,6 +195,9 @@
+@@ -159,6 +197,9 @@
      if (is_count) begin
        read_value = count_value;
      end

@@ -93,9 +93,20 @@ puts "Clock: [dict size $crossing_leaves] leaves launch into synchronisers and t
 # clk_cfg has few small leaves, and most of them launch into synchronisers.
 # Its new registers get a leaf buffer of their own, of the same cell as the
 # nearest ungated leaf buffer and driven from the same net, placed at their
-# centre.
+# centre. That net must not also drive a leaf that launches a crossing,
+# whose clock-to-output time the added load would lengthen.
 proc own_leaf {clock} {
-  global block flop_clocks start_cells dbu
+  global block flop_clocks start_cells dbu crossing_leaves
+  set crossing_parents [dict create]
+  dict for {name flag} $crossing_leaves {
+    set driver [output_iterm [$block findNet $name]]
+    if {$driver ne "NULL"} {
+      set input [[$driver getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        dict set crossing_parents [[$input getNet] getName] 1
+      }
+    }
+  }
   set xs 0.0
   set ys 0.0
   set count 0
@@ -115,6 +126,8 @@ proc own_leaf {clock} {
   set best_distance Inf
   foreach leaf [clock_leaves $clock] {
     lassign $leaf net fanout leaf_x leaf_y
+    set parent [[[[output_iterm $net] getInst] findITerm A] getNet]
+    if {[dict exists $crossing_parents [$parent getName]]} continue
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
       set best $net
@@ -122,7 +135,7 @@ proc own_leaf {clock} {
     }
   }
   if {$best eq ""} {
-    error "no ungated leaf on $clock"
+    error "every ungated leaf of $clock shares its driving net with a crossing's launch"
   }
   set sibling [[output_iterm $best] getInst]
   set buffer [new_inst [master_of $sibling] eco1_${clock}_leaf tap]

@@ -185,3 +185,20 @@ proc drc_count {file_name} {
   }
   return $count
 }
+
+# A register goes by its RTL name; synthesis appends the kind of flop
+proc register_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  set base [string map {\\ {}} [lindex [split $name {$}] 0]]
+  foreach inst [$block getInsts] {
+    set full [string map {\\ {}} [$inst getName]]
+    if {[string first "$base\$_" $full] == 0} {
+      return $inst
+    }
+  }
+  return "NULL"
+}

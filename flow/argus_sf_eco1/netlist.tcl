@@ -43,8 +43,7 @@ proc connect {inst pin net} {
 }
 
 proc flop_output {name} {
-  global block
-  set inst [$block findInst $name]
+  set inst [register_inst $name]
   if {$inst eq "NULL"} {
     error "no register $name"
   }

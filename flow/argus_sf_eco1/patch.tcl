@@ -46,7 +46,9 @@ source [file dirname [info script]]/netlist.tcl
 # net, and a port buffer beside its pin. Every other new cell starts at the
 # mean of the cells of its own clock that it connects to, found in rounds
 # because new cells connect to each other: a flop counts only what it
-# drives, a gate its drivers and loads.
+# drives, a gate its drivers and loads. A flop that launches into the other
+# clock counts those loads too, so that it stands between its two sides and
+# neither the crossing nor its own side's wire spans the die.
 proc anchor_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -170,7 +172,8 @@ foreach name $movable {
       set other [$iterm getInst]
       if {$other eq $inst} continue
       set other_name [$other getName]
-      if {$own ne "" && [dict exists $domain $other_name] && [dict get $domain $other_name] ne $own} continue
+      if {$own ne "" && [dict exists $domain $other_name] && [dict get $domain $other_name] ne $own &&
+          [dict get $new_cells $name] ne "flop"} continue
       lappend points $other_name
     }
     if {!$drives && [output_iterm $net] eq "NULL"} {

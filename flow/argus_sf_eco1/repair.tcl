@@ -148,6 +148,54 @@ puts "ECO: $port_delays delay cells behind port buffers"
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use [get_lib_cells $hold_cells]
 
+# Request crossings of the snapshot and the clear
+# The new wires beside them cost these 1.1 paths up to 0.5 ps of coupling,
+# below their 1.1 margin of 26.3 ps. Each runs through five HB4 delay cells
+# that shift-mode hold needed, with 58 ps of shift hold left at FF, so the
+# last of them is swapped in place for the narrower HB3, with its
+# dont-touch mark lifted for the swap alone. Its two nets are routed again.
+set crossing_floor 26.3
+foreach source {u_regs.snap_req u_regs.clr_req} {
+  set flop [register_inst $source]
+  if {$flop eq "NULL"} {
+    error "no register $source"
+  }
+  set net [[$flop findITerm QN] getNet]
+  set last ""
+  while {[llength [input_iterms $net]] >= 1} {
+    set next ""
+    foreach iterm [input_iterms $net] {
+      set master [master_of [$iterm getInst]]
+      if {[regexp {^(INV|HB)} $master]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    if {[string match HB4xp67* [master_of $next]]} {
+      set last $next
+    }
+    set net [[$next findITerm Y] getNet]
+  }
+  set endpoint [lindex [input_iterms $net] 0]
+  if {$last eq "" || $endpoint eq ""} {
+    error "no delay cell on the crossing of $source"
+  }
+  set slack [get_property [get_pins "[[$endpoint getInst] getName]/[[$endpoint getMTerm] getName]"] slack_max]
+  if {$slack >= $crossing_floor} continue
+  set smaller [string map {HB4xp67 HB3xp67} [master_of $last]]
+  set kept [$last isDoNotTouch]
+  $last setDoNotTouch 0
+  $last swapMaster [[ord::get_db] findMaster $smaller]
+  $last setDoNotTouch $kept
+  foreach pin {A Y} {
+    set wire [[[$last findITerm $pin] getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts [format "ECO: %s to %s at %.1f ps, %s now %s" $source [[$endpoint getInst] getName] $slack [$last getName] $smaller]
+}
+
 detailed_placement
 restore_start_cells $start_cells
 check_placement -verbose
