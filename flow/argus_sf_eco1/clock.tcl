@@ -94,8 +94,10 @@ puts "Clock: [dict size $crossing_leaves] leaves launch into synchronisers and t
 # Its new registers get a leaf buffer of their own, of the same cell as the
 # nearest ungated leaf buffer and driven from the same net, placed at their
 # centre. That net must not also drive a leaf that launches a crossing,
-# whose clock-to-output time the added load would lengthen.
-proc own_leaf {clock} {
+# whose clock-to-output time the added load would lengthen. Registers more
+# than 40 um apart along the die take separate buffers, because one buffer
+# over a longer span broke the clock slew limit at its farthest register.
+proc own_leaf {clock flops index} {
   global block flop_clocks start_cells dbu crossing_leaves
   set crossing_parents [dict create]
   dict for {name flag} $crossing_leaves {
@@ -110,8 +112,7 @@ proc own_leaf {clock} {
   set xs 0.0
   set ys 0.0
   set count 0
-  dict for {name leaf_clock} $flop_clocks {
-    if {$leaf_clock ne $clock} continue
+  foreach name $flops {
     lassign [inst_centre [$block findInst $name]] x y
     set xs [expr {$xs + $x}]
     set ys [expr {$ys + $y}]
@@ -138,8 +139,8 @@ proc own_leaf {clock} {
     error "every ungated leaf of $clock shares its driving net with a crossing's launch"
   }
   set sibling [[output_iterm $best] getInst]
-  set buffer [new_inst [master_of $sibling] eco1_${clock}_leaf tap]
-  set net [new_net eco1_${clock}_leaf_net]
+  set buffer [new_inst [master_of $sibling] eco1_${clock}_leaf_$index tap]
+  set net [new_net eco1_${clock}_leaf_net_$index]
   $net setSigType CLOCK
   connect $buffer A [[$sibling findITerm A] getNet]
   connect $buffer Y $net
@@ -157,7 +158,34 @@ set clock_report {}
 foreach clock {clk_core clk_cfg} {
   set leaves {}
   if {$clock eq "clk_cfg"} {
-    set leaves [list [own_leaf $clock]]
+    set located {}
+    dict for {name leaf_clock} $flop_clocks {
+      if {$leaf_clock eq $clock} {
+        lappend located [list $name [lindex [inst_centre [$block findInst $name]] 0]]
+      }
+    }
+    set groups {}
+    set group {}
+    set start {}
+    foreach item [lsort -real -index 1 $located] {
+      lassign $item name x
+      if {[llength $group] && $x - $start > 40.0} {
+        lappend groups $group
+        set group {}
+      }
+      if {![llength $group]} {
+        set start $x
+      }
+      lappend group $name
+    }
+    if {[llength $group]} {
+      lappend groups $group
+    }
+    set index 0
+    foreach group $groups {
+      lappend leaves [own_leaf $clock $group $index]
+      incr index
+    }
   } else {
     foreach leaf [clock_leaves $clock] {
       if {![dict exists $crossing_leaves [[lindex $leaf 0] getName]]} {

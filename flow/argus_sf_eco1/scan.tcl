@@ -123,14 +123,17 @@ puts "Scan: top segments of [join $start_lengths /] flops before the ECO"
 # length. Flops go to chains in order of their distance to the nearest flop
 # of the chain's share, as long as the chains not yet at their floor can
 # still be filled.
-# A link loads its flop's output with the wire to the new flop, so only
-# start flops whose outputs keep scan_link_slack in hand take one. New
-# flops take links from each other, which are short.
-set scan_link_slack 60.0
+# A link loads its flop's output with the wire to the new flop, so a start
+# flop takes one only while its output keeps scan_link_slack in hand plus
+# scan_link_cost for each micron of the link. A 53 um link cost one request
+# queue entry 46 ps of clock-to-output time. New flops take links from each
+# other, which are short.
+set scan_link_slack 30.0
+set scan_link_cost  2.5
 set link_slack [dict create]
 
-proc takes_link {inst} {
-  global link_slack scan_link_slack flop_clocks
+proc takes_link {inst distance} {
+  global link_slack scan_link_slack scan_link_cost flop_clocks
   set name [$inst getName]
   if {[dict exists $flop_clocks $name]} {
     return 1
@@ -138,7 +141,7 @@ proc takes_link {inst} {
   if {![dict exists $link_slack $name]} {
     dict set link_slack $name [get_property [get_pins $name/QN] slack_max]
   }
-  expr {[dict get $link_slack $name] >= $scan_link_slack}
+  expr {[dict get $link_slack $name] >= $scan_link_slack + $scan_link_cost * $distance}
 }
 
 proc nearest_in_share {share x y} {
@@ -147,9 +150,9 @@ proc nearest_in_share {share x y} {
   set index -1
   foreach other $share {
     incr index
-    if {![takes_link $other]} continue
     lassign [inst_centre $other] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {![takes_link $other $distance]} continue
     if {$distance < $best_distance} {
       set best_distance $distance
       set best_index $index
