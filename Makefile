@@ -152,8 +152,8 @@ margin-argus_sf: $(TOP_MARGIN_INPUTS)
 	[ $$status -eq 0 ] && echo "top_margin: pass" || { echo "top_margin: fail"; exit 1; }
 
 # Each own check must fail on a bad input
-ci-own-checks: $(SLICE)/final/final.odb $(TOP)/place/placed.odb $(TOP)/final/final.v $(HANDOFF)/manifest.txt $(ACTIVITY_FILES)
-	bash tests/run_bad_inputs.sh
+ci-own-checks: $(SLICE)/final/final.odb $(TOP)/place/placed.odb $(TOP)/final/final.v $(CHECK_TOP)/final/final.v $(HANDOFF)/manifest.txt $(ACTIVITY_FILES)
+	CHECK_TOP=$(CHECK_TOP) bash tests/run_bad_inputs.sh
 
 .PHONY: ci-slice ci-top ci-share ci-scan ci-power ci-sim ci-own-checks margin-sf_slice margin-argus_sf ir-budget ir-maps
 

@@ -6,6 +6,8 @@
 set -uo pipefail
 
 build=${BUILD:-build}
+# The released top, whose activity and views the own checks read
+top=${CHECK_TOP:-$build/argus_sf_eco1}
 scratch=$build/bad_inputs
 mkdir -p "$scratch"
 failures=0
@@ -68,7 +70,7 @@ json.dump(record, open(sys.argv[2] + "/activity.json", "w"))' "$build/activity/a
 expect_fail power_block_annotation "pins annotated, below 95" \
   python3 scripts/power_ratios_block.py --activity "$scratch/power_activity" \
   --analyzer "sta -no_init -no_splash -exit" --out "$scratch/power_block" \
-  --top-netlist "$build/argus_sf/final/final.v" --top-spef "$build/argus_sf/final/final.spef" \
+  --top-netlist "$top/final/final.v" --top-spef "$top/final/final.spef" \
   --top-sdc constraints/argus_sf.func.sdc \
   --slice-netlist "$build/sf_slice/final/final.v" --slice-spef "$build/sf_slice/final/final.spef" \
   --slice-sdc constraints/sf_slice.func.sdc --slice-liberty "$build/sf_slice/views/sf_slice_typical.lib" \
