@@ -10,12 +10,16 @@ and response ports, its register port and eight hardened ``sf_slice``
 partitions with four 64x256 SRAMs each. It runs on ``clk_core`` at 1.4 GHz
 and ``clk_cfg`` at 100 MHz, from one supply pair.
 
-The figures of this datasheet come from release 1.1, commit 7f0cb49. In a
-clean checkout of it, ``make -j4 signoff`` rebuilt the layouts, whose
-``final.def`` files equal those of ``top_route_18`` and ``slice_route_5``,
-and run ``handoff_5`` built the hand-off views from them with ``make
-handoff``. Figures from other runs name their run. Section 10 lists what the
-views leave out.
+This datasheet describes release 1.2, the top of release 1.1 with ECO 1,
+which adds the core enable mask (register ``CORE_ENABLE`` at 0x30 and
+``STATUS.enable_busy``, Argus-SF ports and registers, section 6.5). The
+ECO kept the outline, the pins and their order and every cell of release
+1.1 in place. Its figures come from a clean checkout of the release, in
+which ``make -j4 signoff`` rebuilt the layouts and run ``handoff_6`` built
+the hand-off views from them with ``make handoff``. Figures that the ECO
+does not change (outline, pins, supply grid, slice) are those of release
+1.1, and every figure names its run. Section 10 lists what the views leave
+out.
 
 2 Outline and pins
 ==================
@@ -99,16 +103,16 @@ estimate, because the SRAMs count only what their Liberty states.
 
 The power of each workload with gate-level activity from the routed
 netlists, and the SRAMs at the specified 2.0 mW an access every cycle and
-0.05 mW deselected, is listed below at TT (run ``power_block_6``). The
+0.05 mW deselected, is listed below at TT (run ``power_block_7``). The
 specification's section 6.3 breaks it down by unit.
 
 ============  ==========  ==========  ==========  ============
 Workload      Cells (mW)  SRAMs (mW)  Total (mW)  Cells, share
                                                   of full load
 ============  ==========  ==========  ==========  ============
-full load     45.282      48.417      93.699      100.0%
-idle          5.443       1.600       7.043       12.0%
-quarter load  6.973       3.549       10.522      15.4%
+full load     45.444      48.417      93.861      100.0%
+idle          5.557       1.600       7.157       12.2%
+quarter load  7.086       3.552       10.638      15.6%
 ============  ==========  ==========  ==========  ============
 
 3.2 IR drop
@@ -154,7 +158,10 @@ Clock         Function mode   Shift mode                   Pin
 Both clocks are timed with 21 ps of setup and 8 ps of hold uncertainty and
 5% on-chip variation. In function mode ``clk_cfg`` is asynchronous to
 ``clk_core``, and every crossing between them is synchronised inside the
-block. The block divides and generates no clock.
+block. Release 1.2 adds the core enable's handshake: a request and an
+acknowledge toggle and a reset report, each through a two-flop
+synchroniser, and ``CORE_ENABLE`` as held data, under the same 714 ps bound
+between the clocks. The block divides and generates no clock.
 
 4.2 Insertion delay
 -------------------
@@ -163,22 +170,26 @@ Insertion is counted from the clock pin of the block to the clock pins of
 its registers, each taken midway between its early and late arrival. The
 slices' registers add the slice's median insertion, which its timing view
 records, to the arrival at the slice's clock pin. The figures of run
-``handoff_5`` are listed below, in ps.
+``handoff_6`` are listed below, in ps.
 
 ==================================  =====================  =====================
 Sinks                               SS (min, mean, max)    FF (min, mean, max)
 ==================================  =====================  =====================
-``clk_core``, 6,919 top registers   371.4, 379.7, 392.0    218.5, 226.7, 249.3
+``clk_core``, 6,961 top registers   371.4, 380.0, 392.1    218.5, 226.8, 249.3
 ``clk_core``, 8 slice clock pins    211.3, 227.2, 249.7    131.2, 145.9, 165.3
 slice median insertion              218.0                  130.0
-``clk_cfg``, 306 top registers      168.2, 171.1, 173.4    91.1, 93.6, 95.5
+``clk_cfg``, 328 top registers      170.1, 177.9, 286.6    91.6, 99.3, 201.4
 ==================================  =====================  =====================
 
 The top's registers and the slices' trunk are fed side by side from the
 clock pin, with no balancing cell between them. The slices' registers
 therefore clock 65.5 ps after the top's at SS and 49.2 ps after them at
 FF, so a slice never launches ahead of the top's registers that capture
-its outputs.
+its outputs. The late ``clk_cfg`` registers are those of ECO 1, which hang
+on three leaf buffers of their own up to 325 um from the leaf that shares
+their driving net, so that no leaf which launches a crossing takes new
+load. The register port's budgets count from the balance point below, and
+hold inside ``clk_cfg`` is repaired.
 
 4.3 Balance point
 -----------------
@@ -187,22 +198,23 @@ Every port budget of section 7 counts from the balance point of its clock,
 which is the clock arrival at the register nearest the mean arrival of the
 top's own registers, the slices counted as hardened blocks. The constraints
 name that register, and the chip's registers that talk to the block must be
-clocked at the same point. The balance points of run ``handoff_5`` are
+clocked at the same point. The balance points of run ``handoff_6`` are
 listed below.
 
 ============  ==========  ==========  ===============================================================
 Clock         SS (ps)     FF (ps)     Register
 ============  ==========  ==========  ===============================================================
-``clk_core``  379.7       229.8       ``g_rsp_buffer[2].u_rsp_buffer.g_entry[4].data_q[17]$_DFF_P_``
-``clk_cfg``   171.1       93.2        ``u_regs.shadow_update[44]$_DFF_P_``
+``clk_core``  380.1       240.0       ``u_counters.held_update[62]$_DFF_P_``
+``clk_cfg``   174.7       96.1        ``u_regs.shadow_update[121]$_DFF_P_``
 ============  ==========  ==========  ===============================================================
 
 Flat timing of the top with its eight slices, with the budgets counted from
-these registers, meets hold by 8.6 ps at FF in both modes (run
-``flat_11``). Sign-off picks the register nearest the mean at each corner
-alone, and at FF its register clocks about 3 ps ahead of the one named
-above. The layout keeps 3 ps more hold on every ``clk_core`` input for
-that. Where the chip's registers that drive the block's inputs are clocked
+these registers, meets hold by 6.7 ps at FF in both modes (run
+``flat_12``). Sign-off picks the register nearest the mean at each corner
+alone, and at FF its register clocks 13.2 ps ahead of the one named above
+(226.8 against 240.0 ps), because the register nearest the mean at SS is
+late at FF. Input hold is therefore harder in sign-off than with the
+constraints named here, and sign-off meets it (section 7). Where the chip's registers that drive the block's inputs are clocked
 ahead of the balance point, the difference must be added to their hold
 margin.
 
@@ -230,6 +242,10 @@ core's L2. After ``rst_core_n`` is released, ``req<p>_ready`` stays 0 for at
 most 80 ``clk_core`` cycles while the slices clear their banks. The
 behaviour of each reset, alone and together, is given in the Argus-SF ports
 and registers document, section 7, and the start-up in its section 5.4.
+Neither reset alone changes ``CORE_ENABLE`` or the applied mask, so a
+powered-down core stays out of every probe through a reset of either domain.
+Both together return them to all ones, and ``enable_busy`` then reads 1 for
+up to 10 ``clk_cfg`` cycles after the later release.
 
 6 Test
 ======
@@ -250,14 +266,16 @@ hands the block's resets to the reset ports directly. Capture with
 ``test_mode`` at 1 and ``scan_en`` at 0 is not a timed mode.
 
 Scan is full, and every flop but the eight flops of the top's four reset
-synchronisers is on a chain. The block has 8 chains from ``scan_in[k]`` to
+synchronisers is on a chain. The counts below are those of release 1.1,
+and ECO 1 added 64 flops in the shares of their own clocks. The block has 8 chains from ``scan_in[k]`` to
 ``scan_out[k]``. Chain k runs through chain k of the slices S0 to S7, then
 through 863 or 864 of the top's ``clk_core`` flops, its share of the top's
 ``clk_cfg`` flops and a tail flop beside ``scan_out[k]``. The top's
 ``clk_core`` flops follow the clock tree, leaf by leaf, so that 6,602 of
-their 6,904 links join two flops of one leaf buffer. Chain 0 holds 2,775
-flops and chains 1 to 7 hold 2,774 each (run ``release_checks_3``), so one
-load shifts in 27.75 us at 100 MHz. Every segment starts behind a lockup
+their 6,904 links join two flops of one leaf buffer. Chain 0 holds 2,783
+flops and chains 1 to 7 hold 2,782 each in release 1.2 (2,775 and 2,774 in
+release 1.1), run ``release_checks_4``, so one load shifts in 27.83 us at
+100 MHz. Every segment starts behind a lockup
 latch. The chains invert in places, because the ASAP7 scan flop has an
 inverting output, so the order and polarity of every chain must be taken
 from the hand-off netlist.

@@ -620,6 +620,9 @@ chain. The top has 7,217 scan flops (with the eight tail flops), 903 on
 chain 0 and 902 on the others, so chain 0 holds 2,775 flops and chains 1 to
 7 hold 2,774 (runs ``scan_shift_top_3`` and, on the chains ordered along
 the tree, ``release_checks_3``). A load shifts in 27.75 us at 100 MHz.
+ECO 1 adds 64 scan flops in the shares of their own clocks, so the top of
+release 1.2 has 7,281, 911 on chain 0 and 910 on the others, and chain 0
+holds 2,783 flops and chains 1 to 7 hold 2,782 (run ``release_checks_4``).
 
 9.3 Testbench runs
 ------------------
@@ -1048,4 +1051,37 @@ Commit   Change                                                        Reason
 
 A later change to ``rtl/`` needs a reason from a report, a review or a
 failing test, given in its commit.
+
+16 ECO 1
+========
+
+The core enable mask of release 1.2 was added after sign-off as an ECO of
+the top's routed layout, so that the signed-off design of release 1.1 stays
+as it is. The RTL, the testbench, the constraints and the layout scripts of
+release 1.1 are unchanged, and make still rebuilds its database. The ECO's
+RTL and testbench changes are the patches in ``eco/``, which make applies to
+a copy of the sources. The copy is synthesised with the release's script,
+and the ECO's layout scripts (``flow/argus_sf_eco1``) change the routed 1.1
+database, before fill, into the design of that netlist. The slice is not
+changed.
+
+The netlist change is the smallest that equals the patched RTL. The 64 new
+registers and their input cones are copied from the patch netlist, each
+push net into an output queue gets one gate with its mask bit, and the read
+path takes its new terms at the start registers' D pins. No start cell is
+moved or removed. The new cells are placed in free sites beside their
+loads. Registers that launch into the other clock stand between their two
+sides, because the register port and the response crossbar are about
+420 um apart. The new registers are clocked from ungated leaves of their
+own clock and stitched into the top's chains in their clock's shares. Only
+the touched nets are routed again. The layout is then extracted as
+sign-off extracts it, repaired with every start cell locked, filled and
+written out. The record of the ECO is ``runs/eco1_1.rst``.
+
+The ECO has its own sign-off configuration, ``signoff/argus_sf_eco1.toml``,
+with the top's limits, a frozen table that holds the ports, pins, pin
+order, outline and the place of every start cell to those of the 1.1
+layout, and goals that bound the cells added and the nets routed again.
+Each top path group keeps at least the lower of its 1.1 setup margin and
++30 ps at SS.
 
