@@ -96,9 +96,9 @@ Count            27 ``VDD``, 27 ``VSS``
 ===============  ==================================================
 
 The library corners are 0.63 V at 100 C (SS), 0.70 V at 25 C (TT) and
-0.77 V at 0 C (FF). The sign-off power check read 98.46 mW at TT on the
+0.77 V at 0 C (FF). The sign-off power check read 98.43 mW at TT on the
 ``full_load`` workload, each slice counted with the 10.39 mW of its own
-testbench's ``full_load`` (run ``argus_sf_signoff_10``). The figure is an
+testbench's ``full_load`` (run ``eco1_signoff_1``). The figure is an
 estimate, because the SRAMs count only what their Liberty states.
 
 The power of each workload with gate-level activity from the routed
@@ -127,13 +127,13 @@ specification, section 11).
 =====================  =========  =============================  ==========================
 Path                   Share      Measured at full load          Run
 =====================  =========  =============================  ==========================
-bumps to slice straps  1.8%       1.06% ``VDD``, 1.02% ``VSS``   ``argus_sf_signoff_10``
+bumps to slice straps  1.8%       1.05% ``VDD``, 1.01% ``VSS``   ``eco1_signoff_1``
 inside a slice         0.6%       0.15% ``VDD``, 0.13% ``VSS``   ``sf_slice_signoff_12``
-block                  2.4%       1.21% ``VDD``, 1.15% ``VSS``   both
+block                  2.4%       1.20% ``VDD``, 1.14% ``VSS``   both
 =====================  =========  =============================  ==========================
 
-At 1.25 times full load the two levels add to 1.51% on ``VDD`` and 1.43% on
-``VSS`` against 3% (run ``ir_budget_5``). The top's worst drop is at the
+At 1.25 times full load the two levels add to 1.50% on ``VDD`` and 1.42% on
+``VSS`` against 3% (run ``ir_budget_6``). The top's worst drop is at the
 north edge above the centre, where the top's logic and clock tree are
 densest. The block leaves about 1.2% on each rail of its
 share at full load unused, but the specification gives none of it to the
@@ -308,22 +308,23 @@ function mode (section 5).
 
 The margins that the routed top leaves against these budgets and inside it
 are listed below by path group, in ps, setup at SS and hold at FF in
-function mode (run ``release_checks_3``, ``make margin-argus_sf`` on the
-parasitics of sign-off run ``argus_sf_signoff_10``). The sign-off figure
+function mode (run ``release_checks_4``, ``make margin-argus_sf`` on the
+parasitics of sign-off run ``eco1_signoff_1``). The sign-off figure
 for setup reads 0 because the scan lockup latches borrow, so these groups
 leave the latches out of setup. In shift mode every setup margin exceeds
-4 ns, and hold is +8.6 ps, on the same path as in function mode.
+4 ns, and hold is +6.7 ps, on the same path as in function mode.
 
 =========================  =======  =====  =============================================================
 Group                      Setup    Hold   Worst setup path
 =========================  =======  =====  =============================================================
-port to register           +40.4    +6.3   ``req2_data[84]`` into the crossbar's hit register for slice 4
-register to port           +146.0   +50.8  response queue 1 to ``rsp1_valid``
-register to register       +26.3    +8.6   ``snap_req`` into a counter synchroniser, 714 ps bound
-into the slices' pins      +47.6    +8.6   core reset synchroniser to ``u_slice_7/rst_n``
-out of the slices' pins    +57.4    +31.4  ``u_slice_5/rsp_valid`` into response buffer 5
-clock-gate enables         +51.0    +47.6  ``rsp1_ready`` into response queue 1's head gate
-other port and slice pins  +55.0    +6.8   ``scan_in[7]`` to ``u_slice_0/scan_in[7]``
+port to register           +33.9    +6.6   ``rsp1_ready`` into response queue 1's occupancy count
+register to port           +129.5   +50.8  response queue 1 to ``rsp1_valid``
+register to register       +31.0    +6.7   request queue 3's read pointer into the crossbar's row for
+                                           slice 6
+into the slices' pins      +43.1    +8.6   core reset synchroniser to ``u_slice_7/rst_n``
+out of the slices' pins    +57.3    +32.5  ``u_slice_5/rsp_valid`` into response buffer 5
+clock-gate enables         +36.7    +50.5  response buffer 4's head into response buffer 1's head gate
+other port and slice pins  +54.0    +7.0   ``scan_in[7]`` to ``u_slice_0/scan_in[7]``
 =========================  =======  =====  =============================================================
 
 8 Flow control
@@ -402,7 +403,7 @@ quarter load  194 to 2,336    42,283,458    ``ci10``
 -------------
 
 Every view is read back in the rule that builds it, and ``make handoff``
-fails if one read-back fails. The read-backs of run ``handoff_5`` are listed
+fails if one read-back fails. The read-backs of run ``handoff_6`` are listed
 below.
 
 ================  ==========================================================  ====================================
@@ -413,17 +414,17 @@ GDS               top cell, hierarchy, layers and outline in KLayout          on
 abstract,         linked with all three timing views under a parent netlist   707 signal pins in each, ``VDD`` and
 timing views      that places ``argus_sf`` once, and every port compared      ``VSS`` with 207 and 210 M9 shapes
                   with the abstract's and each view's pins
-timing views      clock to output at each corner, fast < typical < slow       ``rsp0_valid`` 488.0, 356.6,
-                                                                              281.3 ps at SS, TT, FF
-netlists          both linked flat with the kit's cells and SRAM              8 slices, 32 SRAMs, 91,379 cells
-SPEF              each file over its level's netlist, every net with a load   top 24,883 nets, slice 9,537, all
+timing views      clock to output at each corner, fast < typical < slow       ``rsp0_valid`` 506.7, 368.2,
+                                                                              289.6 ps at SS, TT, FF
+netlists          both linked flat with the kit's cells and SRAM              8 slices, 32 SRAMs, 91,934 cells
+SPEF              each file over its level's netlist, every net with a load   top 25,438 nets, slice 9,537, all
                   annotated                                                   loaded nets annotated
 SDC               read by sta on the netlist and parasitics, with no unknown  both modes pass
                   object, unconstrained endpoint, unclocked register or
                   input without a delay or a max delay
 ================  ==========================================================  ====================================
 
-Thirty-five drivers of the top and 19 of the slice have no load. They are
+Twenty-one drivers of the top and 19 of the slice have no load. They are
 unused input ports, unused carry outputs of adders and buffers left without
 a load by repair and scan stitching, so they have no wire and no
 parasitics.
@@ -432,7 +433,7 @@ OpenSTA passes no rising edge through an ASAP7 clock gate whose ``SE`` is
 held at 1, and it then leaves shift-mode endpoints untimed (11,168 in run
 ``handoff_1``, on the older layout ``top_route_12`` of commit c950cf9). The
 read-back therefore moves the constant of ``scan_en`` onto the ``SE`` pins of
-the 7,217 scan flops and the slices' ``scan_en`` pins, and a chip that times
+the 7,281 scan flops and the slices' ``scan_en`` pins, and a chip that times
 shift mode in OpenSTA must do the same.
 
 Each read-back was seen to fail once on a spoiled copy of its view, as

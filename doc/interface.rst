@@ -480,8 +480,10 @@ no new value.
 ``CORE_ENABLE`` becomes ``16'hFFFF`` at the third or fourth ``clk_cfg`` edge
 after the first such edge. ``enable_busy`` reads 1 from the edge before that
 until the report has been taken back. The register side answers the report
-only once its logic has left reset, so this is at most 10 ``clk_cfg`` cycles
-after the later of the two releases. Writes to ``CORE_ENABLE`` in that time
+only once its logic has left reset, so the first ``STATUS`` read that
+completes after the register logic leaves reset returns ``enable_busy`` at
+1, and the bit falls at most 10 ``clk_cfg`` cycles after the later of the
+two releases. Writes to ``CORE_ENABLE`` in that time
 are ignored. A write that was in progress is dropped if its value was not
 yet applied. A write in the first ``clk_cfg`` cycle after the register logic
 leaves reset can be overwritten by ``16'hFFFF`` when the report arrives in
