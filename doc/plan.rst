@@ -1083,5 +1083,8 @@ with the top's limits, a frozen table that holds the ports, pins, pin
 order, outline and the place of every start cell to those of the 1.1
 layout, and goals that bound the cells added and the nets routed again.
 Each top path group keeps at least the lower of its 1.1 setup margin and
-+30 ps at SS.
++30 ps at SS. The figures of sections 6 and 10 to 13 are those of release
+1.1's layout unless they name a run of release 1.2; ECO 1 moved the top
+registers' mean clock arrival from 379.7 to 380.0 ps at SS (``handoff_6``)
+and the block's idle power ratio from 12.0 to 12.2 % (``power_block_7``).
 

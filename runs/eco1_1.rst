@@ -68,8 +68,11 @@ to the patch netlist register by register.
 3 Placement, clocks and scan
 ============================
 
-Every start cell is locked around each legalisation, and the new cells go
-into free sites. Each new cell starts at the mean of what it connects to in
+The figures of this section and the next are those of run
+``eco1_route_9`` (working build at commit 21a3b86, whose ``final.def``
+equals that of release 1.2, commit 193bfd4), unless the text names another
+layout. Every start cell is locked around each legalisation, and the new
+cells go into free sites. Each new cell starts at the mean of what it connects to in
 its own clock's logic, and a register that launches into the other clock
 counts those loads too. The distance from each new cell to its loads is
 listed below.
@@ -107,6 +110,11 @@ plus 2.5 ps per micron of link of setup slack in hand.
 =========
 
 Each fix below followed a failed run of this stage, in the order found.
+The misses and the figures after each fix come from runs of the stage in
+the working build, on uncommitted states between commits 2e091fa and
+21a3b86, so they are figures of layouts older than the release. Their logs
+were overwritten by the next run, and only ``eco1_route_9`` and the two
+sign-off runs ``eco1_signoff_a`` and ``eco1_signoff_b`` have excerpts.
 
 ==============================================  ==============================================  ===================
 Miss                                            Fix                                             After
@@ -134,7 +142,8 @@ report, ``CORE_ENABLE`` kept a random value
 
 The path from the response buffers' heads to the output queues' entries,
 which the probe gate lengthens, had +105.6 ps of setup slack at SS on the
-1.1 layout and has +79.8 ps after the ECO, from
+1.1 layout (``top_route_18``) and has +79.8 ps after the ECO
+(``eco1_route_9``), from
 ``g_rsp_buffer[4].u_rsp_buffer.head_request[3]`` to
 ``g_rsp_queue[3].u_rsp_queue.g_entry[0].data_q[20]`` through
 ``eco1_probe_3_20`` in both (OpenSTA on each layout's final extraction).
