@@ -397,7 +397,12 @@ the old mask have all left their queues by then. With every response port
 taking one response per cycle, ``enable_busy`` reads 0 within 4 ``clk_cfg``
 cycles of the write. A response port held at ``rsp<p>_ready`` = 0 holds
 ``enable_busy`` at 1 for as long as an old response waits in its queue, so
-the busy time has no bound of its own.
+the busy time has no bound of its own. Once the last response pushed with
+the old mask has left its queue, ``enable_busy`` reads 0 within 4
+``clk_cfg`` cycles, because the drain count falls two ``clk_core`` edges
+after the pop, the acknowledge toggles at the edge after, and the
+acknowledge then crosses a two-flop synchroniser into ``clk_cfg``. Neither
+reset alone lengthens these bounds (section 8.4).
 
 A write to ``CORE_ENABLE`` while ``enable_busy`` is 1 is ignored, without an
 error. Bits 31:16 read 0 and ignore writes. A read returns the last written
@@ -467,10 +472,32 @@ snapshot starts by itself.
 resets are asserted together, which the block decides in the ``clk_core``
 domain: the resets count as together when at some ``clk_core`` edge the
 synchronised ``rst_core_n`` and the block's copy of ``rst_cfg_n`` in
-``clk_core`` are both asserted. Each is asserted as soon as its port is, and
-stays asserted for 2 ``clk_core`` edges after its release, so every overlap
-of the two ports counts, and so does a gap of less than 2 ``clk_core``
-cycles between the release of one and the assertion of the other.
+``clk_core`` are both asserted. Each is asserted as soon as its port is.
+The synchronised ``rst_core_n`` is released at the second or third
+``clk_core`` edge after the port's release. The copy of ``rst_cfg_n`` is
+released at the second or third ``clk_core`` edge after the register logic
+leaves reset, which is the second or third ``clk_cfg`` edge after the port's
+release. The outcome by the time between the two ports is listed below.
+
+==================================================  ===========================================
+Time between the ports                              Outcome
+==================================================  ===========================================
+overlap of any length                               together
+``rst_cfg_n`` asserted less than 1 ``clk_core``     together
+cycle after the release of ``rst_core_n``
+``rst_core_n`` asserted less than 1 ``clk_cfg``     together
+cycle after the release of ``rst_cfg_n``
+``rst_cfg_n`` asserted more than 3 ``clk_core``     never together: each reset has only its own
+cycles after the release of ``rst_core_n``          effect (section 7.1)
+``rst_core_n`` asserted more than 3 ``clk_cfg``     never together: each reset has only its own
+and 4 ``clk_core`` cycles after the release of      effect (section 7.1)
+``rst_cfg_n``
+a gap between these bounds                          either
+==================================================  ===========================================
+
+The bounds follow from the two synchronisers: the first edge at which the
+released reset reads inactive comes at least 1 cycle of its clock after
+the release, and at most 3 cycles after it.
 
 At the edge after such an edge the applied mask becomes ``16'hFFFF``, and
 the ``clk_core`` side reports the reset to the register side through a
@@ -479,15 +506,28 @@ Until the register side has taken the report, the ``clk_core`` side applies
 no new value.
 ``CORE_ENABLE`` becomes ``16'hFFFF`` at the third or fourth ``clk_cfg`` edge
 after the first such edge. ``enable_busy`` reads 1 from the edge before that
-until the report has been taken back. The register side answers the report
-only once its logic has left reset, so the first ``STATUS`` read that
-completes after the register logic leaves reset returns ``enable_busy`` at
-1, and the bit falls at most 10 ``clk_cfg`` cycles after the later of the
-two releases. Writes to ``CORE_ENABLE`` in that time
-are ignored. A write that was in progress is dropped if its value was not
-yet applied. A write in the first ``clk_cfg`` cycle after the register logic
-leaves reset can be overwritten by ``16'hFFFF`` when the report arrives in
-the same cycle, so software reads ``enable_busy`` as 0 before it writes.
+until the report has been taken back, and falls at most 10 ``clk_cfg``
+cycles after the later of the two releases. Writes to ``CORE_ENABLE`` in
+that time are ignored. A write that was in progress is dropped if its value
+was not yet applied.
+
+When the two resets overlap by 2 ``clk_core`` cycles or more, the report
+reaches the register side before its logic leaves reset. The register side
+answers it only from the first ``clk_cfg`` edge after its logic leaves
+reset, which is also the edge at which a transfer held in its setup phase
+through the reset completes (section 6.1). The answer then crosses two
+synchroniser stages into ``clk_core``, the report's withdrawal crosses two
+stages back, and the answer falls at the edge after that. ``enable_busy``
+therefore reads 1 in every ``STATUS`` read whose data is loaded at one of
+the first four ``clk_cfg`` edges after the register logic leaves reset.
+
+With a shorter overlap, or with a gap that counts as together, the report
+can reach the register side after its logic has left reset. ``enable_busy``
+can then read 0 before it reads 1, and a write taken in between is
+overwritten by ``16'hFFFF`` when the report arrives. In every case
+``CORE_ENABLE`` and the applied mask end at ``16'hFFFF``. Software therefore
+waits 10 ``clk_cfg`` cycles after the later release and reads
+``enable_busy`` as 0 before it writes.
 
 8 Concurrency
 =============
@@ -591,10 +631,24 @@ Case                                                Outcome
 ``rst_cfg_n`` during a ``CORE_ENABLE`` write        the write completes. ``CORE_ENABLE``, the request and the
                                                     synchronisers keep their values through the reset, the
                                                     value is applied and ``enable_busy`` reads 0 once the
-                                                    acknowledge has returned.
+                                                    acknowledge has returned, within the bounds of section 6.5
+                                                    counted from edge W. A ``STATUS`` read shows it from the
+                                                    first edge after the register logic leaves reset.
+``rst_cfg_n`` inside a ``CORE_ENABLE`` write's      asserted in the setup phase, before ``cfg_pready`` rises:
+transfer                                            the transfer completes at the first ``clk_cfg`` edge after
+                                                    the register logic leaves reset (section 6.1), and the
+                                                    write takes effect there like any other. It is ignored if
+                                                    ``enable_busy`` is 1, which it is only while an earlier
+                                                    write's handshake is open, and otherwise starts the
+                                                    handshake of section 6.5 with the written value.
 both resets during a ``CORE_ENABLE`` write          the write is dropped if the mask was not yet applied, and
                                                     both ``CORE_ENABLE`` and the mask end at ``16'hFFFF`` in
                                                     every case (section 7.3).
+both resets inside a ``CORE_ENABLE`` write's        the transfer completes as for ``rst_cfg_n`` alone. With an
+transfer                                            overlap of 2 ``clk_core`` cycles or more the write is
+                                                    ignored, because ``enable_busy`` is then 1 (section 7.3).
+                                                    ``CORE_ENABLE`` and the mask end at ``16'hFFFF`` in every
+                                                    case.
 ==================================================  ===========================================================
 
 8.5 Response arbitration
