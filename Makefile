@@ -138,13 +138,13 @@ margin-sf_slice: $(SLICE)/final/final.odb
 # run before the verdict.
 MARGIN_PARASITICS ?= $(CHECK_SIGNOFF)/parasitics
 TOP_MARGIN_INPUTS := $(CHECK_TOP)/final/final.v \
-                     $(SLICE_VIEWS)sf_slice_slow.lib $(SLICE_VIEWS)sf_slice_fast.lib $(SRAM_LIB_POWER)
+                     $(SLICE_SIGNOFF_VIEWS)sf_slice_slow.lib $(SLICE_SIGNOFF_VIEWS)sf_slice_fast.lib $(SRAM_LIB_POWER)
 
 margin-argus_sf: $(TOP_MARGIN_INPUTS)
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  spef=$(MARGIN_PARASITICS)/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
 	  MODE=$$mode CORNER=$$corner NETLIST=$(CHECK_TOP)/final/final.v SPEF=$$spef \
-	  SLICE_VIEWS=$(SLICE_VIEWS) SRAM_LIB=$(SRAM_LIB_POWER) \
+	  SLICE_VIEWS=$(SLICE_SIGNOFF_VIEWS) SRAM_LIB=$(SRAM_LIB_POWER) \
 	    $(PIN) $(STA) -no_splash -threads 4 -exit scripts/top_margin.tcl \
 	    > $(CHECK_TOP)/final/margin_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -h '^FIGURE\|^  from\|^  none\|^FAIL\|^top_margin' $(CHECK_TOP)/final/margin_$${mode}_$$corner.log; \

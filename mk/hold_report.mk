@@ -12,7 +12,7 @@ HOLD_SPEF_SLOW      := $(if $(HOLD_SPEF),$(HOLD_SPEF),$(HOLD_PARASITICS_DIR)/SS.
 HOLD_SPEF_FAST      := $(if $(HOLD_SPEF),$(HOLD_SPEF),$(HOLD_PARASITICS_DIR)/FF.spef)
 
 HOLD_NETLIST        ?= $(CHECK_TOP)/final/final.v
-HOLD_SLICE_VIEWS    ?= $(SLICE_VIEWS)
+HOLD_SLICE_VIEWS    ?= $(SLICE_SIGNOFF_VIEWS)
 HOLD_SRAM_LIB       ?= $(SRAM_LIB_POWER)
 HOLD_REPORT_DIR     ?= $(CHECK_TOP)/final/hold_report
 HOLD_NAMES          ?= hold[0-9]+ hold_.+ shift_hold_.+
@@ -22,7 +22,7 @@ hold-report-argus_sf:
 	@mkdir -p $(HOLD_REPORT_DIR)
 	@python3 -u scripts/hold_report.py --netlist $(HOLD_NETLIST) \
 	  --spef-slow $(HOLD_SPEF_SLOW) --spef-fast $(HOLD_SPEF_FAST) \
-	  --slice-views $(HOLD_SLICE_VIEWS) --sram-lib $(HOLD_SRAM_LIB) \
+	  --slice-views $(HOLD_SLICE_VIEWS) --slice-lef $(SLICE_LEF) --sram-lib $(HOLD_SRAM_LIB) \
 	  --hold-names $(foreach name,$(HOLD_NAMES),'$(name)') \
 	  --sta "$(PIN) $(STA) -no_splash -threads 4 -exit" \
 	  --out $(HOLD_REPORT_DIR) 2>&1 | tee $(HOLD_REPORT_DIR)/hold_report.log; \

@@ -415,6 +415,7 @@ def write_report(options, chains, netlist, macros, sessions, out_dir):
     lines.append("")
     inputs = [("netlist", options.netlist), ("parasitics, SS", options.spef_slow),
               ("parasitics, FF", options.spef_fast), ("slice views", options.slice_views),
+              ("slice abstract", options.slice_lef or os.path.join(options.slice_views, "sf_slice.lef")),
               ("SRAM view", options.sram_lib), ("cell LEFs", options.lef_dir)]
     digest = hashlib.sha256(open(options.netlist, "rb").read()).hexdigest()
     inputs += [("netlist SHA-256", digest), ("hold cell names", " ".join(options.hold_names)),
@@ -562,6 +563,7 @@ def main():
     parser.add_argument("--spef-slow", required=True)
     parser.add_argument("--spef-fast", required=True)
     parser.add_argument("--slice-views", required=True)
+    parser.add_argument("--slice-lef", help="default: sf_slice.lef in the slice views' folder")
     parser.add_argument("--sram-lib", required=True)
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
     parser.add_argument("--lef-dir", default=os.path.join(platform, "lef"))
@@ -588,7 +590,7 @@ def main():
         lefs = sorted(glob.glob(os.path.join(options.lef_dir, "*.lef")))
         if not lefs:
             raise Failure(f"no LEF in {options.lef_dir}")
-        for path in lefs + [os.path.join(options.slice_views, "sf_slice.lef")]:
+        for path in lefs + [options.slice_lef or os.path.join(options.slice_views, "sf_slice.lef")]:
             read_lef(path, macros)
         sequential = read_sequential(sorted(glob.glob(os.path.join(options.liberty_dir,
                                                                    "asap7sc7p5t_SEQ_*_FF_nldm_*.lib*"))))

@@ -16,11 +16,13 @@ build = "build"
 # Macros
 # ----------------------------------------------------------------------------
 
+# Timing views on sign-off's extraction of the slice; the abstract is the one
+# that the top's layout read
 [[macro]]
 name  = "sf_slice"
 lef   = "$build/sf_slice/views/sf_slice.lef"
 gds   = "$build/sf_slice/final/sf_slice.gds"
-lib   = { slow = "$build/sf_slice/views/sf_slice_slow.lib", typical = "$build/sf_slice/views/sf_slice_typical.lib", fast = "$build/sf_slice/views/sf_slice_fast.lib" }
+lib   = { slow = "$build/sf_slice/views_signoff/sf_slice_slow.lib", typical = "$build/sf_slice/views_signoff/sf_slice_typical.lib", fast = "$build/sf_slice/views_signoff/sf_slice_fast.lib" }
 model = ["rtl/sf_slice_queue.sv", "rtl/sf_hash.sv", "rtl/sf_slice_ctrl.sv", "rtl/sf_merge.sv", "rtl/sf_probe.sv", "rtl/sf_slice.sv"]
 
 # The Liberty copy carries the SRAM's access and standby power

@@ -48,10 +48,15 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 source $platform_dir/setRC.tcl
 
-# Timing sees the extracted wires only once they are read back
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/sf_slice_$corner.spef
-read_spef  $out_dir/sf_slice_$corner.spef
+# Parasitics from SPEF_IN where given, else from the router's extraction.
+# Timing sees extracted wires only once they are read back.
+if {[info exists ::env(SPEF_IN)]} {
+  file copy -force $::env(SPEF_IN) $out_dir/sf_slice_$corner.spef
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/sf_slice_$corner.spef
+}
+read_spef $out_dir/sf_slice_$corner.spef
 
 # The arcs carry the slice's own tree
 set_propagated_clock [all_clocks]
@@ -81,6 +86,6 @@ write_timing_model -library_name sf_slice_$corner $out_dir/sf_slice_$corner.lib
 # Obstructions follow the drawn shapes, because a blanket obstruction over
 # every layer buries the edge pins and the top's router finds no access. The
 # make rule then cuts them back around the edge pins.
-if {$corner eq "typical"} {
+if {$corner eq "typical" && ![info exists ::env(SPEF_IN)]} {
   write_abstract_lef $out_dir/sf_slice_abstract.lef
 }
