@@ -14,6 +14,7 @@ import sys
 CONTENT = [
     (r"argus_sf\.gds", "layout, merged with the slices and SRAMs"),
     (r"argus_sf\.lef", "abstract: pins, obstructions, VDD and VSS on the M9 straps"),
+    (r"argus_sf_shift_(\w+)\.lib", "timing view of the top, {0} corner, shift mode"),
     (r"argus_sf_(\w+)\.lib", "timing view of the top, {0} corner, function mode"),
     (r"argus_sf_(\w+)\.spef", "parasitics of the top, {0} corner"),
     (r"argus_sf\.v", "final netlist of the top"),

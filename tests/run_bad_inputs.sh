@@ -72,8 +72,8 @@ expect_fail power_block_annotation "pins annotated, below 95" \
   --analyzer "sta -no_init -no_splash -exit" --out "$scratch/power_block" \
   --top-netlist "$top/final/final.v" --top-spef "$top/final/final.spef" \
   --top-sdc constraints/argus_sf.func.sdc \
-  --slice-netlist "$build/sf_slice/final/final.v" --slice-spef "$build/sf_slice/final/final.spef" \
-  --slice-sdc constraints/sf_slice.func.sdc --slice-liberty "$build/sf_slice/views/sf_slice_typical.lib" \
+  --slice-netlist "$build/sf_slice/final/final.v" --slice-spef "$build/sf_slice/views_signoff/sf_slice.spef" \
+  --slice-sdc constraints/sf_slice.func.sdc --slice-liberty "$build/sf_slice/views_signoff/sf_slice_typical.lib" \
   --liberty $kit_liberty "$build/lib/fakeram7_64x256.lib"
 
 # IR budget: a sign-off report whose drop of VDD is not in the stated form
@@ -140,6 +140,27 @@ sed 's/^library (argus_sf_slow)/library (argus_sf_fast)/' \
   "$build/handoff/argus_sf_slow.lib" > "$scratch/handoff_liberty/argus_sf_fast.lib"
 expect_fail handoff_liberty "is not fast < typical < slow" handoff_check abstract liberty
 
+# Shift views: the scan ports' arcs stripped from the fast view
+handoff_copy shift argus_sf_shift_fast.lib
+python3 - "$build/handoff/argus_sf_shift_fast.lib" "$scratch/handoff_shift/argus_sf_shift_fast.lib" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+start = text.index('bus("scan_in")')
+end = text.index('bus(', start + 1) if 'bus(' in text[start + 1:] else len(text)
+body = re.sub(r'timing\(\) \{.*?\n      \}\n', '', text[start:end], flags=re.S)
+open(sys.argv[2], "w").write(text[:start] + body + text[end:])
+PYTHON
+expect_fail handoff_shift "no max path at scan_in" handoff_check shift shift
+
+# Slice views compared arc by arc: one arc left out of the new view
+python3 - "$build/sf_slice/views_signoff/sf_slice_fast.lib" "$scratch/slice_view_short.lib" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+open(sys.argv[2], "w").write(re.sub(r'\n\s*timing\(\) \{\s*related_pin : "clk_core";\s*timing_type : hold_rising;.*?\n      \}', '', text, count=1, flags=re.S))
+PYTHON
+expect_fail liberty_compare "arc in one view only" \
+  python3 scripts/liberty_compare.py "$build/sf_slice/views_signoff/sf_slice_fast.lib" "$scratch/slice_view_short.lib"
+
 # Netlist: the top's first AND2 made a cell that no library holds
 handoff_copy netlist argus_sf.v
 perl -pe '$n += s/^ AND2x2_ASAP7_75t_R (_\d+_) / AND2x9_ASAP7_75t_R $1 / if !$n' \
@@ -169,7 +190,7 @@ expect_fail flat_no_reference "name no reference register for clk_cfg" \
 sed 's/-period 714 /-period 650 /' constraints/argus_sf.func.sdc > "$scratch/top_650ps.sdc"
 expect_fail top_margin "register_to_register setup slack -" \
   env SDC="$scratch/top_650ps.sdc" MODE=func CORNER=slow NETLIST="$build/argus_sf/final/final.v" \
-  SPEF="$build/argus_sf/final/final.spef" SLICE_VIEWS="$build/sf_slice/views" \
+  SPEF="$build/argus_sf/final/final.spef" SLICE_VIEWS="$build/sf_slice/views_signoff" \
   SRAM_LIB="$build/lib/fakeram7_64x256.lib" sta -no_splash -exit scripts/top_margin.tcl
 
 # Electrical limits: the routed slice held to 150 ps of slew in a scratch SDC
@@ -187,7 +208,7 @@ head -n 100000 "$build/argus_sf/final/final.v" > "$scratch/top_cut.v"
 expect_fail hold_report_cut "the netlist is cut short" \
   python3 scripts/hold_report.py --netlist "$scratch/top_cut.v" \
   --spef-slow "$build/argus_sf/final/final.spef" --spef-fast "$build/argus_sf/final/final.spef" \
-  --slice-views "$build/sf_slice/views" --sram-lib "$build/lib/fakeram7_64x256.lib" \
+  --slice-views "$build/sf_slice/views_signoff" --slice-lef "$build/sf_slice/views/sf_slice.lef" --sram-lib "$build/lib/fakeram7_64x256.lib" \
   --out "$scratch/hold_report_cut"
 
 # Delay cells: the fast RVT library with HB2xp67 renamed

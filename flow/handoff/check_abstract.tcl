@@ -7,8 +7,12 @@ set_thread_count $::env(THREADS)
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set views        $::env(VIEWS)
-set corners      {slow typical fast}
+set corners      [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow typical fast}}]
 set failures     {}
+
+# Function views are argus_sf_CORNER, shift views argus_sf_shift_CORNER
+set mode    [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set prefix  [expr {$mode eq "func" ? "argus_sf" : "argus_sf_$mode"}]
 
 # ----------------------------------------------------------------------------
 # Views and parent netlist
@@ -18,7 +22,7 @@ read_lef $views/argus_sf.lef
 
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $views/argus_sf_$corner.lib
+  read_liberty -corner $corner $views/${prefix}_$corner.lib
 }
 
 read_verilog $::env(PARENT)
@@ -93,17 +97,17 @@ puts "FIGURE abstract_signal_pins [llength $signal_pins]"
 # Timing views
 # ----------------------------------------------------------------------------
 foreach corner $corners {
-  set pins [lsort [lmap pin [get_lib_pins -quiet argus_sf_$corner/argus_sf/*] {get_name $pin}]]
-  puts "FIGURE liberty_${corner}_pins [llength $pins]"
+  set pins [lsort [lmap pin [get_lib_pins -quiet ${prefix}_$corner/argus_sf/*] {get_name $pin}]]
+  puts "FIGURE liberty_${mode}_${corner}_pins [llength $pins]"
   if {![llength $pins]} {
-    lappend failures "no cell argus_sf in library argus_sf_$corner"
+    lappend failures "no cell argus_sf in library ${prefix}_$corner"
     continue
   }
   foreach name $ports {
-    if {$name ni $pins} { lappend failures "port $name has no pin in argus_sf_$corner" }
+    if {$name ni $pins} { lappend failures "port $name has no pin in ${prefix}_$corner" }
   }
   foreach name $pins {
-    if {$name ni $ports} { lappend failures "argus_sf_$corner pin $name is no port of the netlist" }
+    if {$name ni $ports} { lappend failures "${prefix}_$corner pin $name is no port of the netlist" }
   }
 }
 
@@ -112,7 +116,11 @@ foreach corner $corners {
 create_clock -name clk_core -period 714   [get_ports clk_core]
 create_clock -name clk_cfg  -period 10000 [get_ports clk_cfg]
 set_propagated_clock [all_clocks]
-set outputs {rsp0_valid clk_core req0_ready clk_core cfg_pready clk_cfg}
+if {$mode eq "func"} {
+  set outputs {rsp0_valid clk_core req0_ready clk_core cfg_pready clk_cfg}
+} else {
+  set outputs {scan_out[0] clk_core scan_out[7] clk_core}
+}
 foreach {port clock} $outputs {
   set_output_delay 0 -clock $clock [get_ports $port]
 }
@@ -132,6 +140,32 @@ foreach {port clock} $outputs {
   if {[dict size $times] == 3 && !([dict get $times fast] < [dict get $times typical] &&
                                    [dict get $times typical] < [dict get $times slow])} {
     lappend failures "clock to $port is not fast < typical < slow: $times"
+  }
+}
+
+# Scan ports: a shift view must time every chain end, as setup and hold at
+# scan_in and clock to output at scan_out
+if {$mode eq "shift"} {
+  set_input_delay 0 -clock clk_core [get_ports {scan_in[*]}]
+  set_output_delay 0 -clock clk_core [get_ports {scan_out[*]}]
+  foreach corner $corners {
+    set timed 0
+    foreach port [get_ports {scan_in[*] scan_out[*]}] {
+      set name [get_name $port]
+      foreach delay {max min} {
+        if {[string match scan_in* $name]} {
+          set path [find_timing_paths -from $port -corner $corner -path_delay $delay]
+        } else {
+          set path [find_timing_paths -to $port -corner $corner -path_delay $delay]
+        }
+        if {![llength $path]} {
+          lappend failures "no $delay path at $name at $corner"
+          continue
+        }
+        incr timed
+      }
+    }
+    puts "FIGURE shift_${corner}_scan_paths $timed"
   }
 }
 

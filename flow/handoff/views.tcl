@@ -11,6 +11,8 @@ set out_dir  [file normalize $::env(OUT_DIR)]
 set work_dir [file normalize $::env(WORK_DIR)]
 set corner   $::env(CORNER)
 set process  [dict get {slow SS fast FF typical TT} $corner]
+set mode     [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set library  [expr {$mode eq "func" ? "argus_sf_$corner" : "argus_sf_${mode}_$corner"}]
 
 # ----------------------------------------------------------------------------
 # Technology, cells and slices, one corner only
@@ -35,12 +37,12 @@ read_db $::env(DESIGN_DB)
 # ----------------------------------------------------------------------------
 # Constraints without port drivers
 # ----------------------------------------------------------------------------
-# The model would count the driving cell into every arc, so the function
+# The model would count the driving cell into every arc, so the mode's
 # constraints are read without their set_driving_cell lines
 set file [open $::env(SDC)]
 set lines [split [read $file] "\n"]
 close $file
-set view_sdc $work_dir/argus_sf.view_$corner.sdc
+set view_sdc $work_dir/argus_sf.view_${mode}_$corner.sdc
 set file [open $view_sdc w]
 puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
 close $file
@@ -49,13 +51,39 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 source $platform_dir/setRC.tcl
 
+# The timer passes no rising edge through an ICG whose SE is held at 1, so
+# in shift mode the constant moves from scan_en to the scan flops' SE pins
+# and the slices' scan_en pins, as the margin script and the hand-off
+# read-back do. The gates' SE pins sit at 1 on silicon, so paths from
+# scan_en to them are false.
+if {$mode eq "shift"} {
+  set gate_scan_enables {}
+  set scan_enables {}
+  foreach pin [get_pins -quiet -hierarchical */SE] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend gate_scan_enables $pin
+    } else {
+      lappend scan_enables $pin
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+  set_case_analysis 1 [get_pins -quiet -filter "direction == input" u_slice_*/scan_en]
+  if {[llength $gate_scan_enables]} {
+    set_false_path -from [get_ports scan_en] -to $gate_scan_enables
+  }
+  puts "views: scan_en held at 1 on [llength $scan_enables] scan flops, not on [llength $gate_scan_enables] clock gates"
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 # The layout's final parasitics are OpenROAD's extraction, which equals
 # sign-off's, where the router's own reads long wires faster. The kit has one
 # set of extraction rules, so every corner's file holds the same values.
-file copy -force $::env(TOP_SPEF) $out_dir/argus_sf_$corner.spef
+if {$mode eq "func"} {
+  file copy -force $::env(TOP_SPEF) $out_dir/argus_sf_$corner.spef
+}
 read_spef $out_dir/argus_sf_$corner.spef
 
 set_propagated_clock [all_clocks]
@@ -63,7 +91,7 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Timing view
 # ----------------------------------------------------------------------------
-write_timing_model -library_name argus_sf_$corner $out_dir/argus_sf_$corner.lib
+write_timing_model -library_name $library $out_dir/$library.lib
 
 # ----------------------------------------------------------------------------
 # Abstract
@@ -71,7 +99,7 @@ write_timing_model -library_name argus_sf_$corner $out_dir/argus_sf_$corner.lib
 # The die's own supply pins are only the M9 strap ends at its edges. The bumps
 # land on the straps, so each M9 strap is moved into its net's pin before the
 # abstract is written. The database is not saved.
-if {$corner eq "typical"} {
+if {$corner eq "typical" && $mode eq "func"} {
   set block [ord::get_db_block]
   foreach net_name {VDD VSS} {
     set bpin [lindex [[$block findBTerm $net_name] getBPins] 0]
