@@ -218,8 +218,28 @@ $(SLICE_VIEWS)/sf_slice_slow.insertion: $(SLICE_VIEWS)/sf_slice_slow.lib
 $(SLICE_VIEWS)/sf_slice.lef: $(SLICE_VIEWS)/sf_slice_abstract.lef scripts/lef_pin_clearance.py
 	python3 scripts/lef_pin_clearance.py $< $@ 0.018
 
+# The views above are written on the router's extraction and stay the input
+# of the top's layout stages, which built the released layouts on them. The
+# top's sign-off, its own checks and the hand-off read the views below,
+# written on OpenROAD's extraction, which equals sign-off's.
+SLICE_SIGNOFF_VIEWS := $(SLICE)/views_signoff/
+SLICE_SIGNOFF_SPEF  := $(SLICE_SIGNOFF_VIEWS)sf_slice.spef
+
+$(SLICE_SIGNOFF_SPEF): $(SLICE)/final/final.def flow/sf_slice/extract.tcl
+	@mkdir -p $(@D)
+	DEF=$(SLICE)/final/final.def SPEF=$@ \
+	  $(PIN) $(VIEWER) -no_splash -threads 4 -exit flow/sf_slice/extract.tcl > $(@D)/extract.log 2>&1
+
+$(SLICE_SIGNOFF_VIEWS)sf_slice_%.lib: $(SLICE)/final/final.odb $(SLICE_SIGNOFF_SPEF) flow/sf_slice/views.tcl | $(SLICE)/final/limits.rpt
+	DESIGN_DB=$(SLICE)/final/final.odb SDC=$(SLICE_SDC) OUT_DIR=$(@D) CORNER=$* SPEF_IN=$(SLICE_SIGNOFF_SPEF) \
+	  $(PIN) $(PNR) -exit flow/sf_slice/views.tcl > $(@D)/views_$*.log 2>&1
+
+$(SLICE_SIGNOFF_VIEWS)sf_slice_%.spef: $(SLICE_SIGNOFF_VIEWS)sf_slice_%.lib ;
+$(SLICE_SIGNOFF_VIEWS)sf_slice_%.insertion: $(SLICE_SIGNOFF_VIEWS)sf_slice_%.lib ;
+
 views-sf_slice: $(SLICE_VIEWS)/sf_slice_slow.lib $(SLICE_VIEWS)/sf_slice_fast.lib \
-                $(SLICE_VIEWS)/sf_slice_typical.lib $(SLICE_VIEWS)/sf_slice.lef
+                $(SLICE_VIEWS)/sf_slice_typical.lib $(SLICE_VIEWS)/sf_slice.lef \
+                $(foreach corner,slow typical fast,$(SLICE_SIGNOFF_VIEWS)sf_slice_$(corner).lib)
 
 .PHONY: views-sf_slice
 

@@ -20,21 +20,18 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
 
 HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/argus_sf_$(corner).lib)
+HANDOFF_SHIFT    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/argus_sf_shift_$(corner).lib)
 HANDOFF_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/argus_sf_$(corner).spef)
 HANDOFF_NETLISTS := $(HANDOFF)/argus_sf.v $(HANDOFF)/sf_slice.v
 HANDOFF_SLICE    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sf_slice_$(corner).lib $(HANDOFF)/sf_slice_$(corner).spef)
 HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/argus_sf.$(mode).sdc)
-HANDOFF_FILES    := $(HANDOFF)/argus_sf.gds $(HANDOFF)/argus_sf.lef $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
+HANDOFF_FILES    := $(HANDOFF)/argus_sf.gds $(HANDOFF)/argus_sf.lef $(HANDOFF_LIBS) $(HANDOFF_SHIFT) $(HANDOFF_SPEFS) \
                     $(HANDOFF_NETLISTS) $(HANDOFF_SLICE) $(HANDOFF_SDCS)
 
-SLICE_VIEW_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)sf_slice_$(corner).lib $(SLICE_VIEWS)sf_slice_$(corner).spef)
+# The slice's views and parasitics on sign-off's extraction
+SLICE_VIEW_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_SIGNOFF_VIEWS)sf_slice_$(corner).lib $(SLICE_SIGNOFF_VIEWS)sf_slice_$(corner).spef)
 
-# The slice's parasitics and insertion come with its timing view of the
-# same corner
-$(SLICE_VIEWS)sf_slice_%.spef: $(SLICE_VIEWS)sf_slice_%.lib ;
-$(SLICE_VIEWS)sf_slice_%.insertion: $(SLICE_VIEWS)sf_slice_%.lib ;
-
-.PHONY: handoff handoff-check-gds handoff-check-abstract handoff-check-netlist \
+.PHONY: handoff handoff-check-gds handoff-check-abstract handoff-check-shift handoff-check-netlist \
         handoff-check-parasitics handoff-check-sdc
 
 # ----------------------------------------------------------------------------
@@ -52,9 +49,17 @@ endef
 HANDOFF_CHECK_GDS = $(KLAYOUT) -zz -rd gds=$(HANDOFF)/argus_sf.gds -rd lef=$(HANDOFF)/argus_sf.lef \
   -rd platform=$(FLOW_HOME)/platforms/asap7 -r scripts/handoff_gds.py
 
-HANDOFF_CHECK_ABSTRACT = python3 scripts/handoff_parent.py $(HANDOFF)/argus_sf.v $(HANDOFF_WORK)/argus_sf_parent.v && \
-  VIEWS=$(HANDOFF) PARENT=$(HANDOFF_WORK)/argus_sf_parent.v THREADS=$(HANDOFF_THREADS) \
-  $(HANDOFF_PIN) $(PNR) -exit flow/handoff/check_abstract.tcl
+# With several corners loaded, the timer takes every arc from the first
+# view and only the delays from the others, so each view is also linked in a
+# session of its own, where a missing arc shows
+# $(call handoff_abstract,MODE)
+handoff_abstract = python3 scripts/handoff_parent.py $(HANDOFF)/argus_sf.v $(HANDOFF_WORK)/argus_sf_parent.v && \
+  for corners in "$(HANDOFF_CORNERS)" $(HANDOFF_CORNERS); do \
+    VIEWS=$(HANDOFF) PARENT=$(HANDOFF_WORK)/argus_sf_parent.v THREADS=$(HANDOFF_THREADS) MODE=$(1) CORNERS="$$corners" \
+    $(HANDOFF_PIN) $(PNR) -exit flow/handoff/check_abstract.tcl || exit 1; done
+
+HANDOFF_CHECK_ABSTRACT = $(call handoff_abstract,func)
+HANDOFF_CHECK_SHIFT    = $(call handoff_abstract,shift)
 
 HANDOFF_CHECK_NETLIST = VIEWS=$(HANDOFF) $(HANDOFF_PIN) $(STA) -no_splash -exit flow/handoff/check_netlist.tcl
 
@@ -73,6 +78,10 @@ handoff-check-gds:
 handoff-check-abstract:
 	@mkdir -p $(HANDOFF_WORK)
 	@$(call handoff_check,check_abstract,$(HANDOFF_CHECK_ABSTRACT))
+
+handoff-check-shift:
+	@mkdir -p $(HANDOFF_WORK)
+	@$(call handoff_check,check_shift,$(HANDOFF_CHECK_SHIFT))
 
 handoff-check-netlist:
 	@mkdir -p $(HANDOFF_WORK)
@@ -105,7 +114,7 @@ $(HANDOFF_SLICE) &: $(SLICE_VIEW_FILES) $(HANDOFF_NETLISTS) flow/handoff/check_p
 # Abstract, timing views and parasitics of the top, one session a corner
 # ----------------------------------------------------------------------------
 HANDOFF_VIEW_INPUTS := $(CHECK_TOP)/final/final.odb $(CHECK_TOP)/final/final.spef $(TOP_SDC) $(SLICE_LEF) \
-                       $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)sf_slice_$(corner).lib) \
+                       $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_SIGNOFF_VIEWS)sf_slice_$(corner).lib) \
                        flow/argus_sf/settings.tcl flow/handoff/views.tcl flow/handoff/check_abstract.tcl \
                        flow/handoff/check_parasitics.tcl scripts/handoff_parent.py
 
@@ -114,12 +123,24 @@ $(HANDOFF)/argus_sf.lef $(HANDOFF_LIBS) $(HANDOFF_SPEFS) &: $(HANDOFF_VIEW_INPUT
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "views of argus_sf, $$corner"; \
 	  DESIGN_DB=$(CHECK_TOP)/final/final.odb TOP_SPEF=$(CHECK_TOP)/final/final.spef SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) \
-	  SLICE_VIEWS=$(SLICE_VIEWS) CORNER=$$corner OUT_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) THREADS=$(HANDOFF_THREADS) \
+	  SLICE_VIEWS=$(SLICE_SIGNOFF_VIEWS) CORNER=$$corner OUT_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) THREADS=$(HANDOFF_THREADS) \
 	    $(HANDOFF_PIN) $(PNR) -exit flow/handoff/views.tcl > $(HANDOFF_WORK)/views_$$corner.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	done
 	@$(call handoff_check,check_abstract,$(HANDOFF_CHECK_ABSTRACT),$(HANDOFF)/argus_sf.lef $(HANDOFF_LIBS) $(HANDOFF_SPEFS))
 	@$(call handoff_check,check_parasitics_argus_sf,$(call handoff_parasitics,argus_sf),$(HANDOFF)/argus_sf.lef $(HANDOFF_LIBS) $(HANDOFF_SPEFS))
+
+# Shift-mode views on the same parasitics, from the shift constraints
+$(HANDOFF_SHIFT) &: $(HANDOFF)/argus_sf.lef $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(TOP_SHIFT_SDC)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "shift views of argus_sf, $$corner"; \
+	  DESIGN_DB=$(CHECK_TOP)/final/final.odb SDC=$(TOP_SHIFT_SDC) SLICE_LEF=$(SLICE_LEF) MODE=shift \
+	  SLICE_VIEWS=$(SLICE_SIGNOFF_VIEWS) CORNER=$$corner OUT_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) THREADS=$(HANDOFF_THREADS) \
+	    $(HANDOFF_PIN) $(PNR) -exit flow/handoff/views.tcl > $(HANDOFF_WORK)/views_shift_$$corner.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/views_shift_$$corner.log; exit 1; }; \
+	done
+	@$(call handoff_check,check_shift,$(HANDOFF_CHECK_SHIFT),$(HANDOFF_SHIFT))
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -138,7 +159,7 @@ $(HANDOFF)/argus_sf.%.sdc: constraints/argus_sf.%.sdc $(CHECK_TOP)/final/final.o
                            $(HANDOFF_NETLISTS) $(HANDOFF_SLICE) flow/handoff/sdc.tcl flow/handoff/check_sdc.tcl
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	DESIGN_DB=$(CHECK_TOP)/final/final.odb SDC=$< SPEF=$(HANDOFF)/argus_sf_slow.spef OUT_SDC=$@ \
-	SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS) THREADS=$(HANDOFF_THREADS) \
+	SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_SIGNOFF_VIEWS) THREADS=$(HANDOFF_THREADS) \
 	  $(HANDOFF_PIN) $(PNR) -exit flow/handoff/sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; rm -f $@; exit 1; }
 	@$(call handoff_check,check_sdc_$*,$(call handoff_sdc,$*),$@)
@@ -147,8 +168,8 @@ $(HANDOFF)/argus_sf.%.sdc: constraints/argus_sf.%.sdc $(CHECK_TOP)/final/final.o
 # Clock arrivals for the integration notes
 # ----------------------------------------------------------------------------
 $(HANDOFF_WORK)/clocks_%.rpt: $(HANDOFF)/argus_sf.func.sdc $(HANDOFF)/argus_sf_%.spef $(HANDOFF)/sf_slice_%.lib \
-                              $(SLICE_VIEWS)sf_slice_%.insertion flow/handoff/clocks.tcl
-	VIEWS=$(HANDOFF) CORNER=$* SLICE_INSERTION=$(SLICE_VIEWS)sf_slice_$*.insertion \
+                              $(SLICE_SIGNOFF_VIEWS)sf_slice_%.insertion flow/handoff/clocks.tcl
+	VIEWS=$(HANDOFF) CORNER=$* SLICE_INSERTION=$(SLICE_SIGNOFF_VIEWS)sf_slice_$*.insertion \
 	  $(HANDOFF_PIN) $(STA) -no_splash -exit flow/handoff/clocks.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 	grep '^FIGURE' $@.log > $@

@@ -69,9 +69,9 @@ POWER_KIT_LIB      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 POWER_CELL_LIBERTY := $(foreach vt,$(POWER_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(sort $(wildcard $(POWER_KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))))
 POWER_LIBERTY      := $(POWER_CELL_LIBERTY) $(SRAM_LIB_POWER)
 
-power-ratios: $(POWER_BENCH) $(SLICE)/final/final.odb $(SRAM_LIB_POWER)
+power-ratios: $(POWER_BENCH) $(SLICE)/final/final.odb $(SLICE_SIGNOFF_SPEF) $(SRAM_LIB_POWER)
 	python3 scripts/power_ratios.py --bench $(POWER_BENCH) --analyzer "$(POWER_ANALYZER)" \
-	  --netlist $(SLICE)/final/final.v --spef $(SLICE)/final/final.spef --sdc $(SLICE_SDC) \
+	  --netlist $(SLICE)/final/final.v --spef $(SLICE_SIGNOFF_SPEF) --sdc $(SLICE_SDC) \
 	  --liberty $(POWER_LIBERTY) --scope $(POWER_SCOPE) --seed $(POWER_SEED) \
 	  --period-ns $(SIM_PERIOD) --out $(POWER_DIR)
 
@@ -110,12 +110,12 @@ activity: $(ACTIVITY_FILES)
 # run on its own routed netlist with its own activity.
 POWER_JOBS          ?= 4
 POWER_MIN_ANNOTATED ?= 95
-POWER_SLICE_VIEW    := $(SLICE)/views/sf_slice_typical.lib
+POWER_SLICE_VIEW    := $(SLICE_SIGNOFF_VIEWS)sf_slice_typical.lib
 
-power-ratios-block: $(ACTIVITY_FILES) $(CHECK_TOP)/final/final.v $(SLICE)/final/final.v $(POWER_SLICE_VIEW) $(SRAM_LIB_POWER)
+power-ratios-block: $(ACTIVITY_FILES) $(CHECK_TOP)/final/final.v $(SLICE)/final/final.v $(SLICE_SIGNOFF_SPEF) $(POWER_SLICE_VIEW) $(SRAM_LIB_POWER)
 	taskset -c $(ACTIVITY_CORES) python3 scripts/power_ratios_block.py --activity $(ACTIVITY_DIR) \
 	  --analyzer "$(POWER_ANALYZER)" \
 	  --top-netlist $(CHECK_TOP)/final/final.v --top-spef $(CHECK_TOP)/final/final.spef --top-sdc $(TOP_SDC) \
-	  --slice-netlist $(SLICE)/final/final.v --slice-spef $(SLICE)/final/final.spef --slice-sdc $(SLICE_SDC) \
+	  --slice-netlist $(SLICE)/final/final.v --slice-spef $(SLICE_SIGNOFF_SPEF) --slice-sdc $(SLICE_SDC) \
 	  --slice-liberty $(POWER_SLICE_VIEW) --liberty $(POWER_LIBERTY) --jobs $(POWER_JOBS) \
 	  --min-annotated $(POWER_MIN_ANNOTATED) --out $(POWER_DIR)/block
