@@ -352,31 +352,45 @@ File                              Content and how it is built
 ``argus_sf.gds``                  the top's GDS, merged with the slices and SRAMs by the flow
 ``argus_sf.lef``                  abstract from the final database, with the M9 straps made
                                   the ``VDD`` and ``VSS`` pins
-``argus_sf_<corner>.lib``         timing view at SS, TT and FF from the routed top with its
-                                  parasitics, one corner a session
+``argus_sf_<corner>.lib``         function-mode timing view at SS, TT and FF from the routed
+                                  top with its parasitics, one corner a session
+``argus_sf_shift_<corner>.lib``   shift-mode timing view at SS, TT and FF, written in the same
+                                  way from the shift constraints
 ``argus_sf_<corner>.spef``        the top's final parasitics, OpenROAD's extraction, which
                                   equals sign-off's
 ``argus_sf.v``, ``sf_slice.v``    final netlists of the top and of the slice
 ``sf_slice_<corner>.lib``         the slice's own timing views, which the top's netlist
-                                  needs
-``sf_slice_<corner>.spef``        the slice's own parasitics
+                                  needs, written on OpenROAD's extraction of the slice
+``sf_slice_<corner>.spef``        the slice's own parasitics, OpenROAD's extraction, which
+                                  equals sign-off's
 ``argus_sf.<mode>.sdc``           constraints of function and shift mode, written with their
                                   values resolved
 ``manifest.txt``                  every file with its size, SHA-256 and the commits it was
                                   built from
 ================================  ==========================================================
 
-The timing views are written in function mode from the constraints without
-their ``set_driving_cell`` lines, because the model would count the driving
-cell into every arc. Each session loads one corner alone, with the slice's
-view of that corner, because a session with several corners loaded gives
-every view the slow clock-to-output.
+The timing views are written from each mode's constraints without their
+``set_driving_cell`` lines, because the model would count the driving cell
+into every arc. Each session loads one corner alone, with the slice's view
+of that corner, because a session with several corners loaded gives every
+view the slow clock-to-output. In the shift views ``scan_en`` is held at 1
+on the scan flops' ``SE`` pins and the slices' ``scan_en`` pins instead of
+at the port, for the reason given in section 9.2, and its paths to the
+clock gates' ``SE`` pins are false. Both modes' views time the scan ports:
+``scan_in`` has setup and hold arcs and ``scan_out`` clock-to-output arcs
+to ``clk_core``. Only the shift views hold setup and hold arcs at
+``scan_en``.
 
 The PDK has one set of extraction rules for all corners, so the three SPEF
 files of a level hold the same extraction, and each level's three files are
 identical. The top's are copies of its final extraction, the file that
-sign-off also extracts. The slice's come from the router's extraction
-(section 10, item 7).
+sign-off also extracts, and the slice's are OpenROAD's extraction of the
+slice's final layout, equal to its sign-off run's parasitics. The top's
+layout stages read slice views written on the router's own extraction,
+which built the released layouts. Those views differ from the hand-off's
+by at most 5.4 ps on a clock-to-output arc, 7.4 ps on a setup arc and
+6.1 ps on a hold arc, all at SS on scan ports (run ``slice_views_1``,
+``runs/slice_views_1.rst``).
 
 The constraints call a helper of the sign-off machine that picks the
 register at the mean clock arrival. The written files hold the result and
@@ -465,8 +479,8 @@ No.   Item
 3     The timing model leaves out the path exceptions that have ``-through`` or ``-to``, which
       are the bounds and false paths between ``clk_core`` and ``clk_cfg``, so the model may be
       tighter than the block on those arcs.
-4     The timing views hold function mode only. Shift-mode timing at the chip needs the
-      netlists, the SPEF and the shift constraints.
+4     Closed in release 1.2.1: the hand-off holds shift-mode timing views at the three
+      corners (section 9.1).
 5     The SRAM derating of the constraints names cells inside the slices, so the written
       constraints leave it out. The slice's own constraints hold it, and a flat analysis must
       add it.
@@ -475,8 +489,9 @@ No.   Item
       judge the rules that stock blocks break too (about 18,600 markers in 11 or 12 rules at the
       slice and about 217,000 in 17 rules at the top). The run records, sections 11.5 and
       12, list the draws that were run, and every one passed.
-7     The top's parasitics are OpenROAD's extraction, which equals sign-off's. The slice's
-      files (``sf_slice_<corner>.spef``) and its timing views still come from the router's
-      own extraction, which reads long wires faster than sign-off's (up to 17 ps on the top's
-      clock trunk). The slice's own sign-off passes with 10.2 ps of hold.
+7     Closed in release 1.2.1: the slice's files (``sf_slice_<corner>.spef``) and its timing
+      views come from OpenROAD's extraction, as the top's do, and the top's sign-off, margins,
+      hold report, flat timing and power read them. The top's layout stages still read the
+      slice views on the router's extraction that built the released layouts, and the two
+      sets differ by a few picoseconds an arc (section 9.1).
 ====  ===========================================================================================
