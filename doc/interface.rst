@@ -490,8 +490,8 @@ cycle after the release of ``rst_cfg_n``
 ``rst_cfg_n`` asserted more than 3 ``clk_core``     never together: each reset has only its own
 cycles after the release of ``rst_core_n``          effect (section 7.1)
 ``rst_core_n`` asserted more than 3 ``clk_cfg``     never together: each reset has only its own
-and 4 ``clk_core`` cycles after the release of      effect (section 7.1)
-``rst_cfg_n``
+cycles plus 4 ``clk_core`` cycles after the         effect (section 7.1)
+release of ``rst_cfg_n``
 a gap between these bounds                          either
 ==================================================  ===========================================
 
