@@ -39,7 +39,7 @@ eco1-synth: $(ECO1)/synth/argus_sf.v
 # The patched testbench on the patched RTL, in both simulators
 # ----------------------------------------------------------------------------
 # The bench's rules run inside the patched copy, on its own build folder
-ECO1_SIM_ARGS = -C $(ECO1_SRC) -f $(CURDIR)/tools/sim.mk SIM_DIR=$(CURDIR)/$(ECO1)/sim
+ECO1_SIM_ARGS = -C $(ECO1_SRC) -f $(CURDIR)/tools/sim.mk SIM_DIR=$(abspath $(ECO1))/sim
 
 eco1-sim: $(ECO1_SRC)/design.json
 	$(MAKE) -s $(ECO1_SIM_ARGS) sim-all
@@ -48,7 +48,7 @@ eco1-sim-run: $(ECO1_SRC)/design.json
 	$(MAKE) -s $(ECO1_SIM_ARGS) sim-run TEST=$(TEST) SEED=$(SEED)
 
 eco1-sim-four-state: $(ECO1_SRC)/design.json
-	$(MAKE) -s $(ECO1_SIM_ARGS) sim-poppy-all SIM_DIR=$(CURDIR)/$(ECO1)/sim_poppy
+	$(MAKE) -s $(ECO1_SIM_ARGS) sim-poppy-all SIM_DIR=$(abspath $(ECO1))/sim_poppy
 
 .PHONY: eco1-sim eco1-sim-run eco1-sim-four-state
 
