@@ -348,3 +348,64 @@ testbench, and the sign-off run is that of the ECO'd top.
        the patched RTL.
      - equivalence and the ``cells_added`` goal of the ECO'd top's
        sign-off
+
+4.1 Release 1.2.1
+-----------------
+
+A review of release 1.2 found four more items in the mask's tests and its
+specification. They are listed below in the same form. The testbench runs
+named are those of the patched testbench of release 1.2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E7
+     - With the register side's answer to the reset report not held at 0
+       in reset (mutant 106 of ``eco1_signoff_1``), the ``clk_core`` side
+       takes the report back as soon as the register logic runs, and
+       ``enable_busy`` falls one ``clk_cfg`` cycle early after a reset of
+       both. The testbench checked only that it fell in time.
+     - minor
+     - The specification, section 7.3, states that ``enable_busy`` reads 1
+       at the first four ``clk_cfg`` edges after the register logic leaves
+       reset, with the reason, and the testbench reads it at each of them.
+     - 15 trials in ``reset_both``, with a read held through the release;
+       the mutant built by hand fails them (run ``mutant_106``), and the
+       mutation draw of ``eco1_mutants_1`` no longer lists it
+   * - E8
+     - The testbench required ``enable_busy`` at 0 within 3 reads after a
+       reset, where the specification allows 10 ``clk_cfg`` cycles after the
+       later release. A correct design that took longer would fail.
+     - minor
+     - Every bound of the testbench is a time counted from the event that
+       the specification names: edge W or the departure of the last old
+       response (section 6.5), the later release (section 7.3).
+     - ``write_enable``, the held-port write and the reset trials in
+       ``random_backpressure``, ``registers``, ``reset_core``,
+       ``reset_cfg`` and ``reset_both``
+   * - E9
+     - A register reset inside a ``CORE_ENABLE`` write's transfer had no
+       stated outcome, so neither a lost write nor a write applied twice
+       would fail a test.
+     - minor
+     - The specification, section 8.4, states it for ``rst_cfg_n`` alone
+       and for both resets.
+     - 7 trials in ``reset_cfg``, and the 4 trials of ``reset_both`` that
+       hold a write through both resets
+   * - E10
+     - The specification said that the copy of ``rst_cfg_n`` in
+       ``clk_core`` stays asserted for 2 ``clk_core`` edges after its
+       release. It stays asserted until 2 ``clk_core`` edges after the
+       register logic leaves reset, so a gap of up to about 2 ``clk_cfg``
+       cycles after ``rst_cfg_n`` also counts as both resets together.
+     - minor
+     - The specification, section 7.3, lists which gaps count as together,
+       which never do, and which may go either way.
+     - 7 gap trials in ``reset_both``: 3 that must count as together, 2
+       that never may, and 2 between the bounds
