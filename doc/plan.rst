@@ -1078,6 +1078,33 @@ the touched nets are routed again. The layout is then extracted as
 sign-off extracts it, repaired with every start cell locked, filled and
 written out. The record of the ECO is ``runs/eco1_1.rst``.
 
+The patched testbench sets random masks inside the first twelve runs, so
+that the sign-off bench, the gate-level bench and the mutants see them. Its
+mask checks by run are listed below (release 1.2.1).
+
+==============================  ===============================================================
+Run                             Mask checks
+==============================  ===============================================================
+``full_load``, ``quarter``,     random masks, also in the measured window; every response
+``far_stream``                  carries the whole old or the whole new mask while
+                                ``enable_busy`` is 1, and the new one after
+``random_backpressure``,        random masks in random traffic; a write against a held port
+``hazards``
+``idle``, ``isolated``          a write with every gate closed, then lookups on every port
+``latency``, ``registers``      a disabled core's allocations still in the filter once
+                                enabled; in ``registers`` also the reset value, read-back,
+                                upper bits and a write while busy
+``reset_core``                  a core reset alone in each cycle of a write's handshake
+``reset_cfg``                   a register reset alone in each cycle of a write's handshake,
+                                and inside a write's transfer, with and without an open
+                                handshake
+``reset_both``                  both resets in each cycle of a handshake; ``enable_busy`` at
+                                each of the first four edges after the register logic leaves
+                                reset; both resets inside a write's transfer; gaps between
+                                the resets on both sides of the bounds of section 7.3 of the
+                                ports and registers document
+==============================  ===============================================================
+
 The ECO has its own sign-off configuration, ``signoff/argus_sf_eco1.toml``,
 with the top's limits, a frozen table that holds the ports, pins, pin
 order, outline and the place of every start cell to those of the 1.1
