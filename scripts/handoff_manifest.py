@@ -79,7 +79,7 @@ def main():
         "%-15s %s" % ("Layout from", "commit " + layout_commit),
         "%-15s %s" % ("Extraction", "one rule set (the kit's rcx_patterns.rules) serves every corner,"),
         "%-15s %s" % ("", "and each corner is extracted in a session of its own"),
-        "%-15s %s" % ("Timing views", "function mode, written without port driving cells, one corner a session"),
+        "%-15s %s" % ("Timing views", "function and shift mode, written without port driving cells, one corner a session"),
         "%-15s %s" % ("Read back", "every file, before this list was written"),
         "",
         "%-*s  %12s  %-64s  %s" % (width, "File", "Bytes", "SHA-256", "Content"),
