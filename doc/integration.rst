@@ -10,13 +10,15 @@ and response ports, its register port and eight hardened ``sf_slice``
 partitions with four 64x256 SRAMs each. It runs on ``clk_core`` at 1.4 GHz
 and ``clk_cfg`` at 100 MHz, from one supply pair.
 
-This datasheet describes release 1.2, the top of release 1.1 with ECO 1,
+This datasheet describes release 1.2.1, the top of release 1.1 with ECO 1,
 which adds the core enable mask (register ``CORE_ENABLE`` at 0x30 and
 ``STATUS.enable_busy``, Argus-SF ports and registers, section 6.5). The
 ECO kept the outline, the pins and their order and every cell of release
-1.1 in place. Its figures come from a clean checkout of the release, in
-which ``make -j4 signoff`` rebuilt the layouts and run ``handoff_6`` built
-the hand-off views from them with ``make handoff``. Figures that the ECO
+1.1 in place. Release 1.2.1 has the layouts of release 1.2 and times them
+on slice views from sign-off's extraction. Its figures come from a clean
+checkout of the release, in which ``make -j4 signoff`` rebuilt the layouts
+and run ``handoff_8`` built the hand-off views from them with ``make
+handoff``. Figures that the ECO
 does not change (outline, pins, supply grid, slice) are those of release
 1.1, and every figure names its run. Section 10 lists what the views leave
 out.
@@ -96,23 +98,23 @@ Count            27 ``VDD``, 27 ``VSS``
 ===============  ==================================================
 
 The library corners are 0.63 V at 100 C (SS), 0.70 V at 25 C (TT) and
-0.77 V at 0 C (FF). The sign-off power check read 98.43 mW at TT on the
+0.77 V at 0 C (FF). The sign-off power check read 98.42 mW at TT on the
 ``full_load`` workload, each slice counted with the 10.39 mW of its own
-testbench's ``full_load`` (run ``eco1_signoff_1``). The figure is an
+testbench's ``full_load`` (run ``eco1_signoff_3``). The figure is an
 estimate, because the SRAMs count only what their Liberty states.
 
 The power of each workload with gate-level activity from the routed
 netlists, and the SRAMs at the specified 2.0 mW an access every cycle and
-0.05 mW deselected, is listed below at TT (run ``power_block_7``). The
+0.05 mW deselected, is listed below at TT (run ``power_block_9``). The
 specification's section 6.3 breaks it down by unit.
 
 ============  ==========  ==========  ==========  ============
 Workload      Cells (mW)  SRAMs (mW)  Total (mW)  Cells, share
                                                   of full load
 ============  ==========  ==========  ==========  ============
-full load     45.444      48.417      93.861      100.0%
-idle          5.557       1.600       7.157       12.2%
-quarter load  7.086       3.552       10.638      15.6%
+full load     45.071      48.417      93.488      100.0%
+idle          5.543       1.600       7.143       12.3%
+quarter load  7.065       3.552       10.617      15.7%
 ============  ==========  ==========  ==========  ============
 
 3.2 IR drop
@@ -127,13 +129,13 @@ specification, section 11).
 =====================  =========  =============================  ==========================
 Path                   Share      Measured at full load          Run
 =====================  =========  =============================  ==========================
-bumps to slice straps  1.8%       1.05% ``VDD``, 1.01% ``VSS``   ``eco1_signoff_1``
+bumps to slice straps  1.8%       1.05% ``VDD``, 1.01% ``VSS``   ``eco1_signoff_3``
 inside a slice         0.6%       0.15% ``VDD``, 0.13% ``VSS``   ``sf_slice_signoff_12``
 block                  2.4%       1.20% ``VDD``, 1.14% ``VSS``   both
 =====================  =========  =============================  ==========================
 
 At 1.25 times full load the two levels add to 1.50% on ``VDD`` and 1.42% on
-``VSS`` against 3% (run ``ir_budget_6``). The top's worst drop is at the
+``VSS`` against 3% (run ``ir_budget_8``). The top's worst drop is at the
 north edge above the centre, where the top's logic and clock tree are
 densest. The block leaves about 1.2% on each rail of its
 share at full load unused, but the specification gives none of it to the
@@ -170,21 +172,21 @@ Insertion is counted from the clock pin of the block to the clock pins of
 its registers, each taken midway between its early and late arrival. The
 slices' registers add the slice's median insertion, which its timing view
 records, to the arrival at the slice's clock pin. The figures of run
-``handoff_6`` are listed below, in ps.
+``handoff_8`` are listed below, in ps.
 
 ==================================  =====================  =====================
 Sinks                               SS (min, mean, max)    FF (min, mean, max)
 ==================================  =====================  =====================
 ``clk_core``, 6,961 top registers   371.4, 380.0, 392.1    218.5, 226.8, 249.3
 ``clk_core``, 8 slice clock pins    211.3, 227.2, 249.7    131.2, 145.9, 165.3
-slice median insertion              218.0                  130.0
+slice median insertion              216.2                  129.3
 ``clk_cfg``, 328 top registers      170.1, 177.9, 286.6    91.6, 99.3, 201.4
 ==================================  =====================  =====================
 
 The top's registers and the slices' trunk are fed side by side from the
 clock pin, with no balancing cell between them. The slices' registers
-therefore clock 65.5 ps after the top's at SS and 49.2 ps after them at
-FF, so a slice never launches ahead of the top's registers that capture
+therefore clock 63.4 ps after the top's at SS and 48.4 ps after them at
+FF, on the means, so a slice never launches ahead of the top's registers that capture
 its outputs. The late ``clk_cfg`` registers are those of ECO 1, which hang
 on three leaf buffers of their own up to 325 um from the leaf that shares
 their driving net, so that no leaf which launches a crossing takes new
@@ -198,7 +200,7 @@ Every port budget of section 7 counts from the balance point of its clock,
 which is the clock arrival at the register nearest the mean arrival of the
 top's own registers, the slices counted as hardened blocks. The constraints
 name that register, and the chip's registers that talk to the block must be
-clocked at the same point. The balance points of run ``handoff_6`` are
+clocked at the same point. The balance points of run ``handoff_8`` are
 listed below.
 
 ============  ==========  ==========  ===============================================================
@@ -210,7 +212,7 @@ Clock         SS (ps)     FF (ps)     Register
 
 Flat timing of the top with its eight slices, with the budgets counted from
 these registers, meets hold by 6.7 ps at FF in both modes (run
-``flat_12``). Sign-off picks the register nearest the mean at each corner
+``flat_14``). Sign-off picks the register nearest the mean at each corner
 alone, and at FF its register clocks 13.2 ps ahead of the one named above
 (226.8 against 240.0 ps), because the register nearest the mean at SS is
 late at FF. Input hold is therefore harder in sign-off than with the
@@ -274,7 +276,7 @@ through 863 or 864 of the top's ``clk_core`` flops, its share of the top's
 ``clk_core`` flops follow the clock tree, leaf by leaf, so that 6,602 of
 their 6,904 links join two flops of one leaf buffer. Chain 0 holds 2,783
 flops and chains 1 to 7 hold 2,782 each in release 1.2 (2,775 and 2,774 in
-release 1.1), run ``release_checks_4``, so one load shifts in 27.83 us at
+release 1.1), run ``release_checks_6``, so one load shifts in 27.83 us at
 100 MHz. Every segment starts behind a lockup
 latch. The chains invert in places, because the ASAP7 scan flop has an
 inverting output, so the order and polarity of every chain must be taken
@@ -308,8 +310,9 @@ function mode (section 5).
 
 The margins that the routed top leaves against these budgets and inside it
 are listed below by path group, in ps, setup at SS and hold at FF in
-function mode (run ``release_checks_4``, ``make margin-argus_sf`` on the
-parasitics of sign-off run ``eco1_signoff_1``). The sign-off figure
+function mode (run ``release_checks_6``, ``make margin-argus_sf`` on the
+parasitics of sign-off run ``eco1_signoff_3``, with the slice views of
+sign-off's extraction). The sign-off figure
 for setup reads 0 because the scan lockup latches borrow, so these groups
 leave the latches out of setup. In shift mode every setup margin exceeds
 4 ns, and hold is +6.7 ps, on the same path as in function mode.
@@ -321,10 +324,10 @@ port to register           +33.9    +6.6   ``rsp1_ready`` into response queue 1'
 register to port           +129.5   +50.8  response queue 1 to ``rsp1_valid``
 register to register       +31.0    +6.7   request queue 3's read pointer into the crossbar's row for
                                            slice 6
-into the slices' pins      +43.1    +8.6   core reset synchroniser to ``u_slice_7/rst_n``
-out of the slices' pins    +57.3    +32.5  ``u_slice_5/rsp_valid`` into response buffer 5
+into the slices' pins      +42.5    +8.3   core reset synchroniser to ``u_slice_7/rst_n``
+out of the slices' pins    +61.9    +31.5  ``u_slice_5/rsp_valid`` into response buffer 5
 clock-gate enables         +36.7    +50.5  response buffer 4's head into response buffer 1's head gate
-other port and slice pins  +54.0    +7.0   ``scan_in[7]`` to ``u_slice_0/scan_in[7]``
+other port and slice pins  +57.4    +6.9   ``scan_in[7]`` to ``u_slice_0/scan_in[7]``
 =========================  =======  =====  =============================================================
 
 8 Flow control
@@ -417,8 +420,11 @@ quarter load  194 to 2,336    42,283,458    ``ci10``
 -------------
 
 Every view is read back in the rule that builds it, and ``make handoff``
-fails if one read-back fails. The read-backs of run ``handoff_6`` are listed
-below.
+fails if one read-back fails. The timing views of each mode are linked
+once with all three corners loaded and then once a corner alone, because
+with several corners loaded the timer takes every arc from the first view
+and only the delays from the others. The read-backs of run ``handoff_8``
+are listed below.
 
 ================  ==========================================================  ====================================
 View              Read-back                                                   Result
@@ -430,6 +436,9 @@ timing views      that places ``argus_sf`` once, and every port compared      ``
                   with the abstract's and each view's pins
 timing views      clock to output at each corner, fast < typical < slow       ``rsp0_valid`` 506.7, 368.2,
                                                                               289.6 ps at SS, TT, FF
+shift views       the same links and pin lists, clock to output at            ``scan_out[0]`` 455.2, 346.9,
+                  ``scan_out``, and a max and a min path at every scan        284.2 ps; 32 scan paths at each
+                  port and corner                                             corner
 netlists          both linked flat with the kit's cells and SRAM              8 slices, 32 SRAMs, 91,934 cells
 SPEF              each file over its level's netlist, every net with a load   top 25,438 nets, slice 9,537, all
                   annotated                                                   loaded nets annotated
@@ -459,6 +468,8 @@ View        Spoiled copy                                Finding
 GDS         the slice's GDS under the top's name        top cells are ``sf_slice``, not ``argus_sf``
 abstract    ``PIN VDD`` removed                         no ``VDD`` pin
 Liberty     the slow view under the fast view's name    clock to output is not fast < typical < slow
+shift view  the ``scan_in`` arcs taken out of the fast  no max path at ``scan_in[7]`` at fast, in the
+            shift view                                  session of the fast view alone
 netlist     one cell of the top renamed to a missing    one leaf cell has no library cell
             cell
 SPEF        the first net of the slow file removed      a loaded net has no parasitics

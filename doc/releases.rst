@@ -7,7 +7,60 @@ checkout. The current release and its results are in the README. The
 releases before it are kept below as they were recorded, newest first, and
 their figures are those of their own layouts.
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 is commit 193bfd4 (tag ``v1.2``). A clean clone of it, with an
+empty build folder, ran ``make -j4 signoff SIGNOFF_FLAGS=--record`` and
+then the own checks of the released top listed below, and CI ran
+``.ci/run`` on a separate clean clone at the same time. The rebuilt
+``final.def`` files have the SHA-256 sums 45306b85... (slice, equal to
+``slice_route_5``), 744ac242... (release 1.1 top, ``top_route_18``) and
+1d3b8752... (the ECO'd top), given whole in ``runs/runs.rst`` section 15,
+with the excerpts of every run in ``runs/excerpts``. The top's sign-off and
+own checks of this release read the slice's timing views written on the
+router's own extraction. Its results are listed below, and its figures by
+target are the 1.2 column of the README's table.
+
+===================================  ==============================================  ===========================
+Command                              Result                                          Run
+===================================  ==============================================  ===========================
+``make -j4 signoff``                 SIGNOFF PASS, ``sf_slice``, 28 checks passed    ``sf_slice_signoff_13``
+                                     SIGNOFF PASS, ``argus_sf``, 29 checks passed    ``argus_sf_signoff_11``
+                                     SIGNOFF PASS, ``argus_sf_eco1``, 30 checks      ``eco1_signoff_1``
+                                     passed, frozen and goals among them
+``make margin-argus_sf``             every group at or above its floor, hold +6.6    ``release_checks_4``
+                                     ps, both modes pass
+``make hold-report-argus_sf``        621 hold cells, 52.1 um2                        ``release_checks_4``
+``make scan-shift-argus_sf``         8 chains of 2,783 and 2,782 flops shift         ``release_checks_4``
+``make ci-share``                    96.3 % gated flops, 0.0 % SLVT                  ``release_checks_4``
+``make flat-timing``                 setup met, hold +6.7 ps at FF in both modes     ``flat_12``
+``make ir-budget``                   1.503 % VDD, 1.419 % VSS at 1.25 x full load    ``ir_budget_6``
+``make power-ratios-block``          12.2 % idle, 15.6 % quarter load                ``power_block_7``
+``make handoff``                     every view built from the ECO'd top and read    ``handoff_6``
+                                     back
+``.ci/run``                          green in 41 minutes, every bad input failed     ``ci19``
+===================================  ==============================================  ===========================
+
+A first clean checkout of commit 21a3b86, one code commit earlier, gave
+the same layouts and the same figures, and its three sign-off runs passed,
+but its CI run (``ci18``) failed on one bad input, which fed the ECO'd
+top's activity to the 1.1 netlist. Commit 193bfd4 mends the test alone.
+
+Closed in this release: the core enable mask of ECO 1, its review findings
+E1 to E6 (``doc/design_review.rst``, section 4), its sign-off
+configuration with the frozen table and size goals, the ECO stages as make
+targets, and the own checks and hand-off on the released top. Open at the
+release: the items of its README's status section and the datasheet's
+section 10.
+
+Release 1.1 rebuilds from its own commit, which stays buildable: clone the
+repository, check out commit 7f0cb49 (tag ``v1.1``), and run ``make
+signoff`` with an empty build folder. Its layouts then equal
+``slice_route_5`` and ``top_route_18`` by ``final.def``. The 1.1 top of
+this release is the same layout, and ``make signoff`` signs it off again.
+
+2 Release 1.1
 =============
 
 Release 1.1 is commit 7f0cb49. A clean clone of it, with an empty build
@@ -94,7 +147,7 @@ the repository, check out commit 8e08861 (tag ``v1.0.1``), and run
 ``make signoff`` with an empty build folder. Its layouts then equal
 ``slice_route_5`` and ``top_route_15`` by ``final.def``.
 
-2 Release 1.0.1
+3 Release 1.0.1
 ===============
 
 Release 1.0.1 is commit 8e08861. A clean clone of it ran the commands below
@@ -134,7 +187,7 @@ section at that release, the hold
 buffers themselves, which wait for a layout change, and the datasheet's
 section 10.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is commit ea497c1. A clean clone of it ran the commands below

@@ -11,7 +11,7 @@ argus_sf,exceptions,13
 argus_sf,hold_slack_ns,0.006436
 argus_sf,max_delays_ns,10.714
 argus_sf,period_ns,0.714
-argus_sf,power_mw,98.4613
+argus_sf,power_mw,98.4577
 argus_sf,setup_slack_ns,0
 argus_sf,synth_cells,19418
 argus_sf,timed_endpoints,30902
@@ -28,7 +28,7 @@ argus_sf_eco1,exceptions,13
 argus_sf_eco1,hold_slack_ns,0.006686
 argus_sf_eco1,max_delays_ns,10.714
 argus_sf_eco1,period_ns,0.714
-argus_sf_eco1,power_mw,98.4258
+argus_sf_eco1,power_mw,98.4223
 argus_sf_eco1,setup_slack_ns,0
 argus_sf_eco1,synth_cells,19708
 argus_sf_eco1,timed_endpoints,31156
