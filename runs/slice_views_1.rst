@@ -23,15 +23,16 @@ with the views of release 1.2 by ``scripts/liberty_compare.py``, which
 pairs the arcs of two views by pin, related pin, timing type and early or
 late set, and gives each table's largest change, new minus old, over its
 points. Run ``views_judge_1`` then timed the 1.1 top and the ECO'd top on
-the new views. Both ran in the shared build folder, from the working tree
+the new views (``excerpts/views_judge_1.txt``). Both ran in the shared build folder, from the working tree
 between commits 52923b1 and e9ce6d3, with the scripts as committed in
 e9ce6d3. The layouts were not run again.
 
 2 Extraction
 ============
 
-The new slice SPEF equals the parasitics of the slice's sign-off run
-``sf_slice_signoff_13`` by ``scripts/spef_compare.py``: 9,526 nets in both,
+The new slice SPEF equals the SS parasitics of the slice's last sign-off
+run in the shared build, on the same ``final.def``, by
+``scripts/spef_compare.py`` (``excerpts/slice_views_1.txt``): 9,526 nets in both,
 13,654.5 fF of capacitance (6,272.9 fF to ground, 7,381.7 fF coupling) and
 3,648,842 ohm in both. The router's file of release 1.2 has 14,736.8 fF
 with 10,176.7 fF to ground and 4,560.1 fF coupling, the difference that
