@@ -1113,5 +1113,8 @@ Each top path group keeps at least the lower of its 1.1 setup margin and
 +30 ps at SS. The figures of sections 6 and 10 to 13 are those of release
 1.1's layout unless they name a run of release 1.2; ECO 1 moved the top
 registers' mean clock arrival from 379.7 to 380.0 ps at SS (``handoff_6``)
-and the block's idle power ratio from 12.0 to 12.2 % (``power_block_7``).
+and the block's idle power ratio from 12.0 to 12.2 % (``power_block_7``). Both 1.2 runs read the slice
+views of the router's extraction. On those of sign-off's extraction, in
+release 1.2.1 (commit c656ea2), the ratio reads 12.3 % (``power_block_9``)
+and the mean arrival stays 380.0 ps (``handoff_8``).
 
