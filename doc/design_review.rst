@@ -80,7 +80,7 @@ named testbench run passes. A cover that has not yet run is marked so.
        the far slices' credit loop lengths
    * - R7
      - With a random slice per request, two queue heads meet on one slice in
-       59% of cycles and the block accepts about 3.2 requests per cycle.
+       59% of cycles and the block accepts about 2.85 requests per cycle.
      - minor
      - The full-load stream is defined so that the four ports address four
        different slices. The random figure is stated as expected behaviour.

@@ -195,8 +195,8 @@ entries) has room. A slice takes one lookup per cycle, or one update every two
 cycles, mixed freely. The block accepts four requests per cycle on the
 full-load stream, in which port p at cycle t addresses slice (2p + t) mod 8
 and half the requests are updates. With slices drawn at random, requests wait
-behind the head of their input queue and the block accepts about 3.2 requests
-per cycle. This is expected behaviour. Each response port delivers up to one
+behind the head of their input queue and the block accepts about 2.85
+requests per cycle. This is expected behaviour. Each response port delivers up to one
 response per cycle.
 
 5.3 Latency

@@ -282,8 +282,9 @@ In any cycle the four ports then address four different slices, and each
 slice receives one request every two cycles. Half the requests are updates,
 which use the bank port for two cycles, so a slice is busy at most every
 cycle and the block accepts four requests per cycle. With a random slice per
-request, two queue heads address one slice in about 59% of cycles, and the
-block accepts about 3.2 requests per cycle.
+request, a queue head also waits for earlier requests to its slice that are
+still queued behind another port's head, and the block accepts about 2.85
+requests per cycle.
 
 6 Clocks and clock gating
 =========================
