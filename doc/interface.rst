@@ -265,6 +265,8 @@ The full ``ID`` value is ``0x53460210``. ``init_done`` is 1 when every slice
 has cleared its banks. ``core_reset_seen`` is 1 from a core reset until the
 next snapshot completes in the core clock domain. ``reserved_error`` is set
 by every accepted reserved operation and cleared as described in section 6.3.
+It is set at the ``clk_core`` edge after the one that accepts the reserved
+operation.
 Reading ``SNAPSHOT`` returns ``busy`` in bit 0, the same value as
 ``STATUS.snapshot_busy``.
 
