@@ -292,7 +292,9 @@ A write takes effect, and read data is loaded, at the edge at which
 
 ``cfg_pready`` is 0 while the register logic is in reset. A transfer whose
 setup phase falls inside the reset is completed once the logic leaves reset,
-with wait states until then.
+with wait states until then. A transfer whose access phase is cut by the
+reset is completed again in the same way, so a write takes effect a second
+time.
 
 6.2 Counter snapshot
 --------------------
