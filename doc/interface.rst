@@ -621,9 +621,11 @@ Case                                                Outcome
 ``rst_core_n`` during an error clear                the clear completes and the flag is 0 until the next
                                                     reserved operation.
 ``rst_cfg_n`` during a snapshot                     the snapshot may or may not be taken. ``busy`` reads 1
-                                                    until the acknowledge has returned. The counters then show
-                                                    either the new copy with ``core_reset_seen`` at 0, or the
-                                                    previous snapshot with ``core_reset_seen`` unchanged.
+                                                    until the acknowledge has returned. ``busy`` can read 1
+                                                    for up to 8 ``clk_cfg`` cycles after the reset. The
+                                                    counters then show either the new copy with
+                                                    ``core_reset_seen`` at 0, or the previous snapshot with
+                                                    ``core_reset_seen`` unchanged.
 ``rst_cfg_n`` after a completed snapshot            no snapshot starts, whatever the toggles hold, and also
                                                     after a core reset. The counters keep the last completed
                                                     snapshot and ``core_reset_seen`` keeps its value.
