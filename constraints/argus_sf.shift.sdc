@@ -27,8 +27,19 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # ----------------------------------------------------------------------------
 # Shift mode: the reset ports drive every reset directly
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: scan flops take the chain and clock gates are held open
-set_case_analysis 1 [get_ports scan_en]
+
+# Shift mode: scan flops take the chain
+# The constant sits on the scan flops' SE pins and not on scan_en, because
+# the kit's clock gate passes no clock edge in the timer once its SE is held
+# at 1, which would leave every register behind a gate untimed. The gates'
+# SE pins are at 1 on silicon too, and are left to scan_en's timed port path
+# here, so that their clocks propagate. Read flat, this also holds the
+# slices' own scan flops.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+
+# Shift mode: each slice, read as a hardened block, shifts its chains
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "is_hierarchical == 0" u_slice_*] -filter "lib_pin_name == scan_en"]
+
 # Shift mode: the tester holds both resets released while it shifts, so the
 # reset ports reach no register or output through the test bypass
 set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n}]

@@ -25,8 +25,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # ----------------------------------------------------------------------------
 # Shift mode: the reset port drives every reset directly
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: scan flops take the chain and clock gates are held open
-set_case_analysis 1 [get_ports scan_en]
+
+# Shift mode: scan flops take the chain
+# The constant sits on the scan flops' SE pins and not on scan_en, because
+# the kit's clock gate passes no clock edge in the timer once its SE is held
+# at 1, which would leave every register behind a gate untimed. The gates'
+# SE pins are at 1 on silicon too, and are left to scan_en's timed port path
+# here, so that their clocks propagate.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads

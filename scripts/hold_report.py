@@ -333,8 +333,7 @@ def run_session(options, name, mode, corner, spef, groups, endpoints, out_dir):
         file.writelines(f"{group}\t{pin}\n" for group, pin in rows)
     environment = dict(os.environ, MODE=mode, CORNER=corner, NETLIST=options.netlist, SPEF=spef,
                        SLICE_VIEWS=options.slice_views, SRAM_LIB=options.sram_lib, ENDPOINTS=endpoint_file,
-                       HOLD_CELLS=os.path.join(out_dir, "hold_cells.txt"),
-                       LIB_COPIES=os.path.join(out_dir, "lib"), OUT=table)
+                       HOLD_CELLS=os.path.join(out_dir, "hold_cells.txt"), OUT=table)
     command = shlex.split(options.sta) + [TIMING_SCRIPT]
     print(f"hold_report: {name}, {len(rows)} endpoints, log {log}", flush=True)
     with open(log, "w") as file:

@@ -3,7 +3,7 @@
 # Worst path to each hold-cell endpoint, one mode and corner
 # ============================================================================
 
-foreach name {FLOW_HOME MODE CORNER NETLIST SPEF SLICE_VIEWS SRAM_LIB ENDPOINTS HOLD_CELLS LIB_COPIES OUT} {
+foreach name {FLOW_HOME MODE CORNER NETLIST SPEF SLICE_VIEWS SRAM_LIB ENDPOINTS HOLD_CELLS OUT} {
   if {![info exists ::env($name)]} {
     puts "FAIL hold_report: $name is not set"
     exit 1
@@ -29,29 +29,12 @@ proc measure {} {
   # --------------------------------------------------------------------------
   # Libraries of one corner
   # --------------------------------------------------------------------------
-  # The clock gate's CLK to GCLK arcs carry a when condition that the case
-  # analysis of shift mode turns false, which stops the clock at every gate.
-  # Shift mode reads copies of the sequential libraries without it.
   suppress_msg 1212
-  file mkdir $::env(LIB_COPIES)
   foreach vt_name {LVT RVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
       set path [lindex [lsort [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt_name}_${process}_nldm_*.lib*]] 0]
       if {$path eq ""} {
         error "no $group $vt_name $process library in $platform_dir/lib/NLDM"
-      }
-      if {$mode eq "shift" && $group eq "SEQ"} {
-        set file [open $path]
-        set text [read $file]
-        close $file
-        if {![regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]} {
-          error "no clock gate condition found in $path"
-        }
-        set path [file join $::env(LIB_COPIES) [file tail $path]]
-        set file [open $path.new w]
-        puts -nonewline $file $text
-        close $file
-        file rename -force $path.new $path
       }
       read_liberty $path
     }

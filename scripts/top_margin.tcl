@@ -91,32 +91,7 @@ proc measure {} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 
-  set file [open $sdc]
-  set lines [split [read $file] "\n"]
-  close $file
   set clock_gates [get_cells -quiet -filter "ref_name =~ ICG*"]
-  set gate_scan_enables [get_pins -quiet -of_objects $clock_gates -filter "lib_pin_name == SE"]
-
-  # The timer passes no rising edge through an ICG whose SE is held at 1. In
-  # shift mode the constant is moved from scan_en to the scan flops' SE pins
-  # and the slices' scan_en pins, as the hand-off check does. The clock
-  # gates' SE pins are then free, but they still sit at 1 on silicon, so
-  # their paths from scan_en are false.
-  if {[lsearch -regexp $lines {^\s*set_case_analysis 1 \[get_ports \{?scan_en\}?\]}] >= 0} {
-    set scan_enables {}
-    foreach pin [get_pins -quiet -hierarchical */SE] {
-      if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend scan_enables $pin
-      }
-    }
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 $scan_enables
-    set_case_analysis 1 [get_pins -quiet -filter "direction == input" u_slice_*/scan_en]
-    if {[llength $gate_scan_enables]} {
-      set_false_path -from [get_ports scan_en] -to $gate_scan_enables
-    }
-    puts "top_margin: scan_en held at 1 on [llength $scan_enables] scan flops, not on [llength $gate_scan_enables] clock gates"
-  }
 
   # --------------------------------------------------------------------------
   # End points

@@ -179,6 +179,13 @@ handoff_copy sdc argus_sf.func.sdc
   > "$scratch/handoff_sdc/argus_sf.func.sdc"
 expect_fail handoff_sdc "not found" handoff_check sdc sdc
 
+# Shift constraints: scan_en held at its port, as before the constant moved
+# to the scan flops' SE pins, stops the clock at every gate
+handoff_copy sdc_shift argus_sf.shift.sdc
+{ grep -v '^set_case_analysis 1 \[get_pins' "$build/handoff/argus_sf.shift.sdc"; echo 'set_case_analysis 1 [get_ports {scan_en}]'; } \
+  > "$scratch/handoff_sdc_shift/argus_sf.shift.sdc"
+expect_fail handoff_sdc_shift "check_setup -unconstrained_endpoints" handoff_check sdc sdc_shift
+
 # Flat timing: hand-off constraints that name no balance point for clk_cfg
 handoff_copy flat argus_sf.func.sdc
 grep -v 'clk_cfg.*-reference_pin' "$build/handoff/argus_sf.func.sdc" > "$scratch/handoff_flat/argus_sf.func.sdc"

@@ -50,8 +50,9 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 read_sdc $::env(SDC)
 
 # The flow times scan_en free so that shift paths get hold repair. Sign-off
-# holds scan_en constant in both modes, so its own paths are left out. Scan
-# inputs keep their setup check, which sign-off applies in function mode too.
+# holds scan_en at 0 in function mode, and only the scan flops' SE pins in
+# shift mode, so scan_en's own paths are left out. Scan inputs keep their
+# setup check, which sign-off applies in function mode too.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 

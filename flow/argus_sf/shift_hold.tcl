@@ -7,8 +7,10 @@ source [file dirname [info script]]/read_corners.tcl
 
 set out_dir [file normalize $::env(OUT_DIR)]
 
-# Sign-off holds scan_en in shift, so only the chains and the crossings are
-# timed, as there
+# The function passes time scan_en free, which repairs the shift paths of the
+# registers behind clock gates. Held at 1 here, scan_en stops the clock at
+# every gate in the timer, so this pass repairs only the chains and the
+# crossings of ungated registers, which only shift mode times.
 set_case_analysis 1 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -19,6 +19,8 @@ set start_cells [read_start_cells $::env(START_CELLS)]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
+# scan_en held at 1 stops the clock at every gate in the timer, which leaves
+# the ungated new registers and their crossings to this pass
 set_case_analysis 1 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)

@@ -52,23 +52,6 @@ foreach line [split $messages "\n"] {
 }
 puts "FIGURE sdc_${mode}_clocks [llength [all_clocks]]"
 
-# The timer passes no rising edge through an ICG whose SE is held at 1, which
-# would leave every gated register of shift mode untimed. The constant is
-# moved from scan_en to the SE pins of the scan flops and the slices' scan_en
-# pins, so that the gates pass the clock as they do in silicon.
-if {[lsearch -regexp $lines {^\s*set_case_analysis 1 \[get_ports \{?scan_en\}?\]}] >= 0} {
-  set scan_enables {}
-  foreach pin [get_pins -quiet -hierarchical */SE] {
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend scan_enables $pin
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_enables
-  set_case_analysis 1 [get_pins -quiet -filter "direction == input" u_slice_*/scan_en]
-  puts "FIGURE sdc_${mode}_scan_enables [llength $scan_enables]"
-}
-
 # ----------------------------------------------------------------------------
 # Gaps
 # ----------------------------------------------------------------------------

@@ -51,30 +51,6 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 source $platform_dir/setRC.tcl
 
-# The timer passes no rising edge through an ICG whose SE is held at 1, so
-# in shift mode the constant moves from scan_en to the scan flops' SE pins
-# and the slices' scan_en pins, as the margin script and the hand-off
-# read-back do. The gates' SE pins sit at 1 on silicon, so paths from
-# scan_en to them are false.
-if {$mode eq "shift"} {
-  set gate_scan_enables {}
-  set scan_enables {}
-  foreach pin [get_pins -quiet -hierarchical */SE] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend gate_scan_enables $pin
-    } else {
-      lappend scan_enables $pin
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_enables
-  set_case_analysis 1 [get_pins -quiet -filter "direction == input" u_slice_*/scan_en]
-  if {[llength $gate_scan_enables]} {
-    set_false_path -from [get_ports scan_en] -to $gate_scan_enables
-  }
-  puts "views: scan_en held at 1 on [llength $scan_enables] scan flops, not on [llength $gate_scan_enables] clock gates"
-}
-
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
