@@ -59,6 +59,23 @@ proc net_pins {} {
 set pins_before [net_pins]
 
 global_route -start_incremental
+
+# scan_en switches between shift and capture, so each of its loads reads it
+# behind a buffer. The scan stage joins the chains' tail flops to the port's
+# net, and a buffer beside them takes them off it.
+set scan_enable_buffer BUFx2_ASAP7_75t_R
+set scan_enable_loads {}
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    lappend scan_enable_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+if {[llength $scan_enable_loads]} {
+  insert_buffer -buffer_cell $scan_enable_buffer -load_pins [get_pins $scan_enable_loads] \
+    -buffer_name scan_enable_tail -net_name scan_enable_tail
+  puts "ECO: [llength $scan_enable_loads] scan_en loads moved behind scan_enable_tail"
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
