@@ -27,6 +27,7 @@ include tools/flat.mk
 include mk/model.mk
 include mk/hold_report.mk
 include tools/eco1.mk
+include mk/reset_levels.mk
 
 # ----------------------------------------------------------------------------
 # Entry points
@@ -49,6 +50,7 @@ help:
 	@echo "make margin-sf_slice  setup slack of the routed slice by path class"
 	@echo "make margin-argus_sf  setup and hold slack of the routed top by path group"
 	@echo "make hold-report-argus_sf  hold cells of the routed top, chained, grouped and timed"
+	@echo "make reset-levels  asynchronous reset levels used as register data or gate enables"
 
 sim: sim-all sim-sf_slice
 
@@ -167,7 +169,7 @@ ci-eco1: $(ECO1)/repair/repair.odb $(ECO1_SRC)/design.json
 
 .PHONY: ci-eco1
 
-ci: ci-function-sf_slice ci-function-argus_sf ci-sim ci-slice ci-top ci-share ci-scan ci-power ci-own-checks ci-eco1
+ci: ci-function-sf_slice ci-function-argus_sf ci-sim ci-slice ci-top ci-share ci-scan ci-power ci-own-checks ci-eco1 reset-levels
 
 # ----------------------------------------------------------------------------
 # Whole sign-off, outside CI

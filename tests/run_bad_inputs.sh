@@ -103,6 +103,17 @@ expect_fail slice_margin "flop_to_flop setup slack -" \
   env SDC="$scratch/slice_600ps.sdc" NETLIST="$build/sf_slice/final/final.v" \
   SPEF="$build/sf_slice/final/final.spef" sta -no_splash -exit scripts/slice_margin.tcl
 
+# Reset levels: a register that the reset keeps and a gate that it closes
+kit_tt=()
+for group in SEQ INVBUF SIMPLE AO OA; do
+  for vt in RVT LVT SLVT; do
+    kit_tt+=(--liberty "$(ls "${FLOW_HOME:-/opt/orfs/flow}"/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*)")
+  done
+done
+expect_fail reset_levels "reset_levels: 2 faults" \
+  python3 scripts/reset_levels.py tests/cases/reset_levels_bad.v reset_levels_bad "${kit_tt[@]}" \
+  --hold test_mode=0 --hold scan_en=0
+
 # Pending gate: a listed check that passes, and an unlisted one that fails
 printf 'flat_timing            a listed miss\n' > "$scratch/pending_listed"
 expect_fail pending_listed_pass "still lists it" \
