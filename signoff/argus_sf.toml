@@ -104,8 +104,9 @@ reason = "outside pin, released through the clk_cfg sf_reset_sync"
 [[crossing]]
 scheme = "reset"
 from   = ["u_cfg_reset.stage_2"]
+to     = ["u_counters.u_cfg_active.stage_1", "u_counters.u_cfg_active.stage_2"]
 modes  = ["func"]
-reason = "register side's reset state, asserted asynchronously into the clk_core sf_reset_sync of sf_counters"
+reason = "register side's reset state, asserted asynchronously into the two stages of the clk_core sf_reset_sync of sf_counters"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -202,6 +202,109 @@ close $cone_file
 puts "ECO: [dict size $flop_clocks] new registers, $cone_gates cone gates"
 
 # ----------------------------------------------------------------------------
+# Snapshot's reset levels
+# ----------------------------------------------------------------------------
+# core_reset_seen and the held counters' gate take the core reset and the
+# register side's reset state from stages on the ungated clock instead of
+# the levels, which fall asynchronously. The gate pins of their two cones
+# that read a level, through buffers or an even number of inverters, move
+# to the stage's output, which has the level's polarity.
+proc level_source {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver [output_iterm $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {$name in {u_core_reset.u_bypass u_counters.u_cfg_active.u_bypass}} {
+      return [list $name $inversions]
+    }
+    if {![regexp {^(INV|BUF)} [master_of $inst]]} {
+      return {}
+    }
+    if {[string match INV* [master_of $inst]]} {
+      incr inversions
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+set level_stage [dict create \
+  u_core_reset.u_bypass           [flop_output u_counters.rst_held] \
+  u_counters.u_cfg_active.u_bypass [flop_output u_counters.cfg_rst_held]]
+set level_ends [list \
+  [[register_inst u_counters.core_reset_seen] findITerm D] \
+  [[$block findInst u_counters.u_held_gate.u_icg] findITerm ENA]]
+
+# Gates of the two cones, back to registers, ports and the bypass cells
+set level_gates [dict create]
+set pending [lmap iterm $level_ends {$iterm getNet}]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  set driver [output_iterm $net]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[dict exists $level_gates [$inst getName]] || [llength [level_source $net]]} continue
+  if {[regexp {^(SDF|DFF|ICG)} [master_of $inst]] || [string match *u_bypass [$inst getName]]} continue
+  dict set level_gates [$inst getName] $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+}
+
+set level_moves {}
+dict for {name inst} $level_gates {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set source [level_source [$iterm getNet]]
+    if {![llength $source]} continue
+    lassign $source bypass inversions
+    if {$inversions % 2} {
+      error "$name/[[$iterm getMTerm] getName] reads $bypass inverted"
+    }
+    lappend level_moves [list $inst $iterm [dict get $level_stage $bypass]]
+  }
+}
+if {![llength $level_moves]} {
+  error "no gate of the snapshot's cones reads a reset level"
+}
+
+# A moved pin's gate, and every gate after it, feeds only these cones
+set forward [lsort -unique [lmap move $level_moves {[lindex $move 0] getName}]]
+set checked [dict create]
+while {[llength $forward]} {
+  set name [lindex $forward end]
+  set forward [lrange $forward 0 end-1]
+  if {[dict exists $checked $name]} continue
+  dict set checked $name 1
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach load [input_iterms [$iterm getNet]] {
+      set load_name [[$load getInst] getName]
+      if {[lsearch -exact $level_ends $load] >= 0} continue
+      if {![dict exists $level_gates $load_name]} {
+        error "gate $name of the snapshot's cones also feeds $load_name"
+      }
+      lappend forward $load_name
+    }
+  }
+}
+
+foreach move $level_moves {
+  lassign $move inst iterm stage_net
+  puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] moves from [[$iterm getNet] getName] to [$stage_net getName]"
+  $iterm disconnect
+  $iterm connect $stage_net
+}
+puts "ECO: [llength $level_moves] pins of the snapshot's cones on the registered reset stages"
+
+# ----------------------------------------------------------------------------
 # Probe masks
 # ----------------------------------------------------------------------------
 # Each queue's push bit b (mask bit b - 12) reaches three entry D pins

@@ -224,6 +224,8 @@ for {set round 0} {$round < 100} {incr round} {
     foreach b $names {
       set kb [dict get $chain_of $b]
       if {$ka == $kb} continue
+      # No swap onto a chain whose share takes no link from the flop
+      if {[dict get $distance $a,$kb] == Inf || [dict get $distance $b,$ka] == Inf} continue
       set gain [expr {[dict get $distance $a,$ka] + [dict get $distance $b,$kb] -
                       [dict get $distance $a,$kb] - [dict get $distance $b,$ka]}]
       if {$gain > 1e-6} {
