@@ -304,9 +304,11 @@ register port in and out                   ``clk_cfg``   5,000       0
 =========================================  ============  ==========  ==========  ===================
 
 In shift mode both clocks run at 10 ns, and every port takes 5,000 ps
-outside with a minimum of 0. The resets, ``test_mode`` and ``scan_en`` are
-held at 1 there, so their budgets time nothing. The resets have no budget in
-function mode (section 5).
+outside with a minimum of 0. The resets and ``test_mode`` are held at 1
+there, so their budgets time nothing. ``scan_en`` is held at 1 on the scan
+flops' ``SE`` pins instead of at its port (section 9.2), so its budget times
+the clock gates' ``SE`` pins. The resets have no budget in function mode
+(section 5).
 
 The margins that the routed top leaves against these budgets and inside it
 are listed below by path group, in ps, setup at SS and hold at FF in
@@ -376,10 +378,10 @@ The timing views are written from each mode's constraints without their
 ``set_driving_cell`` lines, because the model would count the driving cell
 into every arc. Each session loads one corner alone, with the slice's view
 of that corner, because a session with several corners loaded gives every
-view the slow clock-to-output. In the shift views ``scan_en`` is held at 1
-on the scan flops' ``SE`` pins and the slices' ``scan_en`` pins instead of
-at the port, for the reason given in section 9.2, and its paths to the
-clock gates' ``SE`` pins are false. Both modes' views time the scan ports:
+view the slow clock-to-output. The shift views hold ``scan_en`` at 1 on the
+scan flops' ``SE`` pins and the slices' ``scan_en`` pins instead of at the
+port, as the shift constraints do (section 9.2), and time its paths to the
+clock gates' ``SE`` pins. Both modes' views time the scan ports:
 ``scan_in`` has setup and hold arcs and ``scan_out`` clock-to-output arcs
 to ``clk_core``. Only the shift views hold setup and hold arcs at
 ``scan_en``.
@@ -453,11 +455,12 @@ a load by repair and scan stitching, so they have no wire and no
 parasitics.
 
 OpenSTA passes no rising edge through an ASAP7 clock gate whose ``SE`` is
-held at 1, and it then leaves shift-mode endpoints untimed (11,168 in run
-``handoff_1``, on the older layout ``top_route_12`` of commit c950cf9). The
-read-back therefore moves the constant of ``scan_en`` onto the ``SE`` pins of
-the 7,281 scan flops and the slices' ``scan_en`` pins, and a chip that times
-shift mode in OpenSTA must do the same.
+held at 1, and every register behind the gate is then untimed in shift mode.
+The shift constraints therefore hold ``scan_en`` at 1 on the ``SE`` pins of
+the scan flops and on the slices' ``scan_en`` pins, and leave the port and
+the clock gates' ``SE`` pins free. The read-back times them as written. A
+chip that times shift mode in OpenSTA must not hold ``scan_en`` at the
+block's port.
 
 Each read-back was seen to fail once on a spoiled copy of its view, as
 listed below. The bad-input tests of CI repeat these cases.

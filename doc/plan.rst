@@ -489,6 +489,19 @@ stage (section 6.2) is not bypassed in ``test_mode``. The counters then clear
 and release one edge after the rest, which matters to no test mode, because
 the block has no capture mode of its own.
 
+A synchroniser's output falls at any point of a cycle, so state that its
+reset does not clear takes it only through a stage on the ungated clock
+(release 1.3). ``core_reset_seen`` and the gate of the held counters take
+the core reset from the counters' registered stage, and the cfg reset's
+state from a stage of their own beside it. ``CORE_ENABLE`` and its request
+toggle take the register reset from a stage loaded from the first flop of
+the ``clk_cfg`` synchroniser, which falls at the edge after the assertion
+and rises with the synchronised reset. None of these stages is bypassed in
+``test_mode``. Every other use of a synchronised reset level as data is in
+a register that the reset sets, or in a clock-gate enable that it opens.
+The design of release 1.1, which ECO 1 starts from (section 16), has the
+first two uses without their stages.
+
 8.2 Each reset alone
 --------------------
 
@@ -505,9 +518,11 @@ to their defaults and leaves traffic running. It does not clear the error
 flag or the counters. The core side follows a request toggle made by the
 cfg reset without taking a snapshot, so ``core_reset_seen`` keeps its value.
 It sees the cfg reset through a reset synchroniser of its own in
-``clk_core``, whose output falls asynchronously with the reset. The state
-therefore reads inactive before the ``clk_cfg`` edge that resets the toggle,
-and two ``clk_core`` edges before the toggle can pass its own synchroniser.
+``clk_core``, whose output falls asynchronously with the reset, before the
+``clk_cfg`` edge that resets the toggle. The snapshot logic takes that
+state from a stage on the ungated clock, which reads the reset from the
+next ``clk_core`` edge on, one edge before the toggle can pass its own
+synchroniser.
 
 Neither reset alone changes ``CORE_ENABLE`` or the applied mask (release
 1.2). A core reset alone empties the output queues and clears the drain
@@ -532,7 +547,8 @@ Edge  Reached by the reset
 2     top flops, gated top flops (the gate latch passes the enable in the low phase)
       and the slice reset flop, and the counters' registered reset stage
 3     slice flops on the ungated clock, the registered reset hold of the root gate,
-      and the top's counters behind their gates, from their registered stage
+      the top's counters behind their gates and ``core_reset_seen``, from the
+      counters' registered stage
 4     slice flops behind the root gate. A response launched at edge 3 reaches the far
       link stage or the near response buffer, both still in reset. A credit pulse
       launched at edge 2 has reached the top counter at edge 3 or 4.
@@ -553,9 +569,12 @@ the stage still holds the reset for one edge, at which the counters are
 cleared once more. No request is accepted then, because ``req<p>_ready``
 stays 0 until the sweep ends, and an event register would hold one for the
 edge after in any case. At the first two edges of a
-reset the counters may still count, which is not seen at the ports, because
-the held counters are not loaded while the synchronised reset is low and the
-counters are cleared again at edge 3.
+reset the counters may still count the events registered before it. The
+held counters can be loaded there, with requests accepted before the reset
+alone, and are not loaded while the registered stage reads the reset, so
+no copy holds a count that the reset cleared. ``core_reset_seen`` is set at
+edge 3 and stays 1 after any such copy. The counters are cleared again at
+edge 3.
 
 For ``rst_cfg_n``, edge 1 may be missed and edge 2 reaches every cfg flop,
 gated or not. The cfg-side synchronisers of the two acknowledges carry the
@@ -565,9 +584,9 @@ No ``clk_core`` cycle enters the count, for the same reason as above.
 ``rst_cfg_n`` must be low for 3 edges, and the minimum is set at 4
 ``clk_cfg`` cycles. The core side's copy of the cfg reset needs the toggle to
 have passed its synchroniser, two ``clk_core`` edges after the ``clk_cfg``
-edge that reset it, before the copy is released two ``clk_core`` edges after
-the reset. Four ``clk_cfg`` cycles are 56 ``clk_core`` cycles, so the
-minimum covers it.
+edge that reset it, before the copy's registered stage is released three
+``clk_core`` edges after the reset. Four ``clk_cfg`` cycles are 56
+``clk_core`` cycles, so the minimum covers it.
 
 9 Test
 ======
@@ -575,8 +594,13 @@ minimum covers it.
 9.1 Modes
 ---------
 
-Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0 and mode ``shift``
-holds both at 1, by case analysis. The block has no capture mode of its own.
+Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0 by case analysis.
+Mode ``shift`` holds ``test_mode`` at 1, and the SE pins of the scan flops
+and the ``scan_en`` pins of the slices at 1 in place of ``scan_en`` itself.
+Held at 1, a clock gate's SE pin stops its clock in the timer, and every
+register behind the gate would go untimed. The gates' SE pins, which are at
+1 on silicon while the tester shifts, are left to ``scan_en``'s port timing.
+The block has no capture mode of its own.
 
 9.2 Scan chains
 ---------------
@@ -1058,15 +1082,17 @@ failing test, given in its commit.
 
 The core enable mask of release 1.2 was added after sign-off as an ECO of
 the top's routed layout, so that the signed-off design of release 1.1 stays
-as it is. The RTL, the testbench, the constraints and the layout scripts of
-release 1.1 are unchanged, and make still rebuilds its database. The ECO's
+as it is. The RTL and the testbench of release 1.1 are unchanged, and make
+still rebuilds its database. Release 1.3 changed its shift constraints
+(section 9.1) and added one buffer on ``scan_en`` in its last repair, which
+the ECO starts from. The ECO's
 RTL and testbench changes are the patches in ``eco/``, which make applies to
 a copy of the sources. The copy is synthesised with the release's script,
 and the ECO's layout scripts (``flow/argus_sf_eco1``) change the routed 1.1
 database, before fill, into the design of that netlist. The slice is not
 changed.
 
-The netlist change is the smallest that equals the patched RTL. The 64 new
+The netlist change is the smallest that equals the patched RTL. The 66 new
 registers and their input cones are copied from the patch netlist, each
 push net into an output queue gets one gate with its mask bit, and the read
 path takes its new terms at the start registers' D pins. No start cell is
@@ -1078,6 +1104,11 @@ own clock and stitched into the top's chains in their clock's shares. Only
 the touched nets are routed again. The layout is then extracted as
 sign-off extracts it, repaired with every start cell locked, filled and
 written out. The record of the ECO is ``runs/eco1_1.rst``.
+
+Release 1.3 mends, in the ECO, the reset levels of section 8.1. Its RTL adds
+the two stages ``cfg_rst_held`` and ``write_allowed`` as new registers, and
+the cones of ``core_reset_seen`` and of the held counters' gate take their
+stages by three moved pins (``runs/reset_levels_1.rst``).
 
 The patched testbench sets random masks inside the first twelve runs, so
 that the sign-off bench, the gate-level bench and the mutants see them. Its
