@@ -24,11 +24,13 @@ port is APB3 on ``clk_cfg`` (100 MHz), which is asynchronous to ``clk_core``.
 ``clk_core`` may stop while no request is in flight. Register accesses still
 complete, and a handshake in progress completes once ``clk_core`` runs again.
 
-This document describes release 1.2. Release 1.2 adds the core enable mask
+This document describes release 1.3. Release 1.2 added the core enable mask
 (register ``CORE_ENABLE``, bit ``STATUS.enable_busy`` and section 6.5) to
-release 1.1 and raises ``ID.version`` to ``0x02``. Everything else is as in
-release 1.1, whose design reads ``ID.version`` as ``0x01`` and has neither
-the register nor the bit.
+release 1.1 and raised ``ID.version`` to ``0x02``. Release 1.3 keeps the
+ports and registers of release 1.2 and changes only the outcome of a
+register reset inside a ``CORE_ENABLE`` write's transfer (section 8.4).
+Everything else is as in release 1.1, whose design reads ``ID.version`` as
+``0x01`` and has neither the register nor the bit.
 
 2 Ports
 =======
