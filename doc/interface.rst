@@ -27,10 +27,9 @@ complete, and a handshake in progress completes once ``clk_core`` runs again.
 This document describes release 1.3. Release 1.2 added the core enable mask
 (register ``CORE_ENABLE``, bit ``STATUS.enable_busy`` and section 6.5) to
 release 1.1 and raised ``ID.version`` to ``0x02``. Release 1.3 keeps the
-ports and registers of release 1.2 and changes only the outcome of a
-register reset inside a ``CORE_ENABLE`` write's transfer (section 8.4).
-Everything else is as in release 1.1, whose design reads ``ID.version`` as
-``0x01`` and has neither the register nor the bit.
+ports, registers and outcomes of release 1.2. Everything else is as in
+release 1.1, whose design reads ``ID.version`` as ``0x01`` and has neither
+the register nor the bit.
 
 2 Ports
 =======
@@ -645,22 +644,18 @@ Case                                                Outcome
                                                     counted from edge W. A ``STATUS`` read shows it from the
                                                     first edge after the register logic leaves reset.
 ``rst_cfg_n`` inside a ``CORE_ENABLE`` write's      asserted in the setup phase, before ``cfg_pready`` rises:
-transfer                                            the write takes effect at the edge that ends the setup
-                                                    phase, because ``CORE_ENABLE`` takes the reset only from
-                                                    the next edge on. The transfer completes at the first
-                                                    ``clk_cfg`` edge after the register logic leaves reset
-                                                    (section 6.1), and the write takes effect there again like
-                                                    any other. Each time it is ignored if ``enable_busy`` is 1,
-                                                    which it is while the handshake of an earlier write or of
-                                                    its own first effect is open, and otherwise starts the
+transfer                                            the transfer completes at the first ``clk_cfg`` edge after
+                                                    the register logic leaves reset (section 6.1), and the
+                                                    write takes effect there like any other. It is ignored if
+                                                    ``enable_busy`` is 1, which it is only while an earlier
+                                                    write's handshake is open, and otherwise starts the
                                                     handshake of section 6.5 with the written value.
 both resets during a ``CORE_ENABLE`` write          the write is dropped if the mask was not yet applied, and
                                                     both ``CORE_ENABLE`` and the mask end at ``16'hFFFF`` in
                                                     every case (section 7.3).
 both resets inside a ``CORE_ENABLE`` write's        the transfer completes as for ``rst_cfg_n`` alone. With an
-transfer                                            overlap of 2 ``clk_core`` cycles or more the completing
-                                                    write is ignored, because ``enable_busy`` is then 1
-                                                    (section 7.3).
+transfer                                            overlap of 2 ``clk_core`` cycles or more the write is
+                                                    ignored, because ``enable_busy`` is then 1 (section 7.3).
                                                     ``CORE_ENABLE`` and the mask end at ``16'hFFFF`` in every
                                                     case.
 ==================================================  ===========================================================

@@ -493,14 +493,16 @@ A synchroniser's output falls at any point of a cycle, so state that its
 reset does not clear takes it only through a stage on the ungated clock
 (release 1.3). ``core_reset_seen`` and the gate of the held counters take
 the core reset from the counters' registered stage, and the cfg reset's
-state from a stage of their own beside it. ``CORE_ENABLE`` and its request
-toggle take the register reset from a stage loaded from the first flop of
-the ``clk_cfg`` synchroniser, which falls at the edge after the assertion
-and rises with the synchronised reset. None of these stages is bypassed in
-``test_mode``. Every other use of a synchronised reset level as data is in
-a register that the reset sets, or in a clock-gate enable that it opens.
-The design of release 1.1, which ECO 1 starts from (section 16), has the
-first two uses without their stages.
+state from a stage of their own beside it. Neither stage is bypassed in
+``test_mode``. ``CORE_ENABLE`` and its request toggle (release 1.2) still
+take the synchronised register reset as same-cycle data in their load. A
+stage there must rise with the synchronised reset, so it can only follow
+the synchroniser's first flop, and a first stage that feeds a second flop
+is no synchroniser for sign-off's crossings check. Every other use of a
+synchronised reset level as data is in a register that the reset sets, or
+in a clock-gate enable that it opens. The design of release 1.1, which
+ECO 1 starts from (section 16), has the snapshot's uses without their
+stages.
 
 8.2 Each reset alone
 --------------------
@@ -1092,7 +1094,7 @@ and the ECO's layout scripts (``flow/argus_sf_eco1``) change the routed 1.1
 database, before fill, into the design of that netlist. The slice is not
 changed.
 
-The netlist change is the smallest that equals the patched RTL. The 66 new
+The netlist change is the smallest that equals the patched RTL. The 65 new
 registers and their input cones are copied from the patch netlist, each
 push net into an output queue gets one gate with its mask bit, and the read
 path takes its new terms at the start registers' D pins. No start cell is
@@ -1105,10 +1107,10 @@ the touched nets are routed again. The layout is then extracted as
 sign-off extracts it, repaired with every start cell locked, filled and
 written out. The record of the ECO is ``runs/eco1_1.rst``.
 
-Release 1.3 mends, in the ECO, the reset levels of section 8.1. Its RTL adds
-the two stages ``cfg_rst_held`` and ``write_allowed`` as new registers, and
-the cones of ``core_reset_seen`` and of the held counters' gate take their
-stages by three moved pins (``runs/reset_levels_1.rst``).
+Release 1.3 mends, in the ECO, the snapshot's reset levels of section 8.1.
+Its RTL adds the stage ``cfg_rst_held`` as a new register, and the cones of
+``core_reset_seen`` and of the held counters' gate take their stages by
+three moved pins (``runs/reset_levels_1.rst``).
 
 The patched testbench sets random masks inside the first twelve runs, so
 that the sign-off bench, the gate-level bench and the mutants see them. Its

@@ -1,25 +1,7 @@
 diff -ruN a/rtl/argus_sf.sv b/rtl/argus_sf.sv
 --- a/rtl/argus_sf.sv
 +++ b/rtl/argus_sf.sv
-@@ -64,6 +64,7 @@
-   // Reset synchronisers
-   logic core_rst_n;
-   logic cfg_rst_n;
-+  logic cfg_rst_next_n;
- 
-   sf_reset_sync u_core_reset (
-     .clk         (clk_core),
-@@ -76,7 +77,8 @@
-     .clk         (clk_cfg),
-     .rst_async_n (rst_cfg_n),
-     .test_mode   (test_mode),
--    .rst_sync_n  (cfg_rst_n)
-+    .rst_sync_n  (cfg_rst_n),
-+    .rst_next_n  (cfg_rst_next_n)
-   );
- 
-   // Port arrays
-@@ -379,6 +381,8 @@
+@@ -379,6 +379,8 @@
    logic [PORTS-1:0]               queue_can_accept;
    logic [PORTS-1:0]               queue_push;
    logic [PORTS-1:0][RSP_BITS-1:0] queue_push_data;
@@ -28,7 +10,7 @@ diff -ruN a/rtl/argus_sf.sv b/rtl/argus_sf.sv
  
    sf_sync u_broadcast_sync (
      .clk      (clk_core),
-@@ -390,6 +394,7 @@
+@@ -390,6 +392,7 @@
      .clk          (clk_core),
      .rst_n        (core_rst_n),
      .broadcast    (broadcast),
@@ -36,7 +18,7 @@ diff -ruN a/rtl/argus_sf.sv b/rtl/argus_sf.sv
      .head_request (rsp_head_request),
      .head_data    (rsp_head_data),
      .pop          (rsp_head_pop),
-@@ -407,6 +412,7 @@
+@@ -407,6 +410,7 @@
        .push       (queue_push[p]),
        .push_data  (queue_push_data[p]),
        .can_accept (queue_can_accept[p]),
@@ -44,7 +26,7 @@ diff -ruN a/rtl/argus_sf.sv b/rtl/argus_sf.sv
        .rsp_valid  (rsp_valid[p]),
        .rsp_data   (rsp_data[p]),
        .rsp_ready  (rsp_ready[p])
-@@ -420,6 +426,7 @@
+@@ -420,6 +424,7 @@
    logic                   clr_ack;
    logic                   core_reset_seen;
    logic                   reserved_error;
@@ -52,7 +34,7 @@ diff -ruN a/rtl/argus_sf.sv b/rtl/argus_sf.sv
    logic [PORTS-1:0][31:0] held_lookup;
    logic [PORTS-1:0][31:0] held_update;
  
-@@ -434,6 +441,7 @@
+@@ -434,6 +439,7 @@
      .update_accept   (update_accept),
      .reserved_accept (reserved_accept),
      .cfg_rst_n       (cfg_rst_n),
@@ -60,7 +42,7 @@ diff -ruN a/rtl/argus_sf.sv b/rtl/argus_sf.sv
      .snap_req        (snap_req),
      .snap_ack        (snap_ack),
      .clr_req         (clr_req),
-@@ -444,6 +452,30 @@
+@@ -444,6 +450,30 @@
      .held_update     (held_update)
    );
  
@@ -91,15 +73,7 @@ diff -ruN a/rtl/argus_sf.sv b/rtl/argus_sf.sv
    // Register port
    // pready is gated by the reset like the request ports' ready.
    logic pready;
-@@ -453,6 +485,7 @@
-   sf_regs u_regs (
-     .clk             (clk_cfg),
-     .rst_n           (cfg_rst_n),
-+    .rst_next_n      (cfg_rst_next_n),
-     .scan_en         (scan_en),
-     .psel            (cfg_psel),
-     .pwrite          (cfg_pwrite),
-@@ -464,11 +497,16 @@
+@@ -464,11 +494,16 @@
      .broadcast       (broadcast_cfg),
      .snap_req        (snap_req),
      .clr_req         (clr_req),
@@ -352,15 +326,7 @@ diff -ruN a/rtl/sf_pkg.sv b/rtl/sf_pkg.sv
 diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
 --- a/rtl/sf_regs.sv
 +++ b/rtl/sf_regs.sv
-@@ -8,6 +8,7 @@
- (
-   input  logic                   clk,
-   input  logic                   rst_n,
-+  input  logic                   rst_next_n,
-   input  logic                   scan_en,
- 
-   // Register port
-@@ -23,6 +24,9 @@
+@@ -23,6 +23,9 @@
    output logic                   broadcast,
    output logic                   snap_req,
    output logic                   clr_req,
@@ -370,7 +336,7 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
  
    // Status from clk_core
    input  logic                   init_done,
-@@ -30,6 +34,8 @@
+@@ -30,6 +33,8 @@
    input  logic                   reserved_error,
    input  logic                   snap_ack,
    input  logic                   clr_ack,
@@ -379,7 +345,7 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
    input  logic [PORTS-1:0][31:0] held_lookup,
    input  logic [PORTS-1:0][31:0] held_update
  );
-@@ -56,6 +62,7 @@
+@@ -56,6 +61,7 @@
    logic       is_status;
    logic       is_snapshot;
    logic       is_count;
@@ -387,7 +353,7 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
    logic       mapped;
  
    assign count_offset = paddr - REG_COUNT0;
-@@ -64,7 +71,8 @@
+@@ -64,7 +70,8 @@
    assign is_status    = paddr == REG_STATUS;
    assign is_snapshot  = paddr == REG_SNAPSHOT;
    assign is_count     = (count_offset < 8'(PORTS * 8)) & (paddr[1:0] == 2'b00);
@@ -397,7 +363,7 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
  
    // Access edge
    // The access takes effect at the edge that raises pready, which needs
-@@ -106,6 +114,47 @@
+@@ -106,6 +113,37 @@
      end
    end
  
@@ -421,22 +387,12 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
 +
 +  assign enable_busy = (enable_req != enable_ack_sync) | enable_reset_sync | enable_reset_ack;
 +
-+  // The value and its toggle keep their state through a register reset, so
-+  // their load takes the reset from a stage on the ungated clock. It follows
-+  // the synchroniser's first stage, so it rises with the synchronised reset
-+  // and falls at the edge after the assertion, never inside an edge's window.
-+  logic write_allowed;
-+
-+  always_ff @(posedge clk) begin
-+    write_allowed <= rst_next_n;
-+  end
-+
 +  always_ff @(posedge clk) begin
 +    enable_reset_ack <= enable_reset_sync & rst_n;
 +    if (enable_reset_sync) begin
 +      enable_value <= '1;
 +      enable_req   <= 1'b0;
-+    end else if (write_allowed & write & is_enable & ~enable_busy) begin
++    end else if (rst_n & write & is_enable & ~enable_busy) begin
 +      enable_value <= pwdata[CORES-1:0];
 +      enable_req   <= ~enable_req;
 +    end
@@ -445,7 +401,7 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
    // Shadow counters, copied once the acknowledge arrives
    // The held data is stable from before the acknowledge toggles until the
    // next request, so the copy needs no synchroniser of its own.
-@@ -134,7 +183,7 @@
+@@ -134,7 +172,7 @@
    // Write data bits with no register
    logic unused_write_bits;
  
@@ -454,7 +410,7 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
  
    // Read data
    logic [31:0] count_value;
-@@ -151,7 +200,7 @@
+@@ -151,7 +189,7 @@
        read_value = {31'b0, broadcast};
      end
      if (is_status) begin
@@ -463,7 +419,7 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
      end
      if (is_snapshot) begin
        read_value = {31'b0, snap_busy};
-@@ -159,6 +208,9 @@
+@@ -159,6 +197,9 @@
      if (is_count) begin
        read_value = count_value;
      end
@@ -473,29 +429,6 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
    end
  
    always_ff @(posedge clk) begin
-diff -ruN a/rtl/sf_reset_sync.sv b/rtl/sf_reset_sync.sv
---- a/rtl/sf_reset_sync.sv
-+++ b/rtl/sf_reset_sync.sv
-@@ -7,7 +7,8 @@
-   input  logic clk,
-   input  logic rst_async_n,
-   input  logic test_mode,
--  output logic rst_sync_n
-+  output logic rst_sync_n,
-+  output logic rst_next_n
- );
- 
-   logic stage_1;
-@@ -23,6 +24,9 @@
-     end
-   end
- 
-+  // The first stage, which the synchronised reset follows one edge later
-+  assign rst_next_n = stage_1;
-+
-   // Test mode hands reset control to the port. The bypass is one kit cell,
-   // kept through synthesis, so that in function mode the raw reset reaches
-   // only the two stages: out = stage_2 | (test_mode & rst_async_n). It equals
 diff -ruN a/rtl/sf_rsp_queue.sv b/rtl/sf_rsp_queue.sv
 --- a/rtl/sf_rsp_queue.sv
 +++ b/rtl/sf_rsp_queue.sv
