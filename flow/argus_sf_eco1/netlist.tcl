@@ -296,8 +296,20 @@ while {[llength $forward]} {
   }
 }
 
+# The counters' stage drives their 8 gates and 256 clears, so the moved pins
+# read it through one buffer beside it, and those paths see one more input
+# and no new wire
+set counters_stage [dict get $level_stage u_core_reset.u_bypass]
+set stage_tap [new_inst BUFx2_ASAP7_75t_R ${eco_prefix}snapshot_reset tap]
+connect $stage_tap A $counters_stage
+set stage_tap_net [new_net ${eco_prefix}snapshot_reset_y]
+connect $stage_tap Y $stage_tap_net
+
 foreach move $level_moves {
   lassign $move inst iterm stage_net
+  if {$stage_net eq $counters_stage} {
+    set stage_net $stage_tap_net
+  }
   puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] moves from [[$iterm getNet] getName] to [$stage_net getName]"
   $iterm disconnect
   $iterm connect $stage_net
@@ -537,7 +549,7 @@ set tap_master BUFx6f_ASAP7_75t_L
 set taps 0
 set tapped [dict create]
 dict for {name role} $new_cells {
-  if {$role eq "port_buffer"} continue
+  if {$role in {port_buffer tap}} continue
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [lsearch -exact $new_nets [$net getName]] >= 0} continue
