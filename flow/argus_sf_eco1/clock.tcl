@@ -146,6 +146,25 @@ proc own_leaf {clock flops index} {
   connect $buffer Y $net
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
+
+  # A leaf 314 um of wire from its net's driver read 326 ps of input slew at
+  # SS, over the 320 ps limit, so a leaf farther than 200 um takes a repeater
+  # of the same cell halfway
+  set feed [[$sibling findITerm A] getNet]
+  lassign [inst_centre [[output_iterm $feed] getInst]] feed_x feed_y
+  if {abs($feed_x - $x) + abs($feed_y - $y) > 200.0} {
+    set repeater [new_inst [master_of $sibling] eco1_${clock}_feed_$index tap]
+    set repeated [new_net eco1_${clock}_feed_net_$index]
+    $repeated setSigType CLOCK
+    connect $repeater A $feed
+    connect $repeater Y $repeated
+    [$buffer findITerm A] disconnect
+    connect $buffer A $repeated
+    $repeater setLocation [expr {round(($feed_x + $x) / 2.0 * $dbu)}] [expr {round(($feed_y + $y) / 2.0 * $dbu)}]
+    $repeater setPlacementStatus PLACED
+    puts [format "Clock: %s takes a repeater, %.1f um from its feed's driver" [$buffer getName] \
+      [expr {abs($feed_x - $x) + abs($feed_y - $y)}]]
+  }
   lock_start_cells $start_cells
   detailed_placement
   restore_start_cells $start_cells
