@@ -1110,7 +1110,9 @@ written out. The record of the ECO is ``runs/eco1_1.rst``.
 Release 1.3 mends, in the ECO, the snapshot's reset levels of section 8.1.
 Its RTL adds the stage ``cfg_rst_held`` as a new register, and the cones of
 ``core_reset_seen`` and of the held counters' gate take their stages by
-three moved pins (``runs/reset_levels_1.rst``).
+three moved pins. The two that read the counters' stage do so through one
+buffer beside it, because that stage also drives the counters' gates and
+clears (``runs/reset_levels_1.rst``).
 
 The patched testbench sets random masks inside the first twelve runs, so
 that the sign-off bench, the gate-level bench and the mutants see them. Its

@@ -88,8 +88,18 @@ cones take their stages by three pin moves in
 feeds only these cones::
 
     ECO: _21224_/A moves from _09161_ to eco1_n07276
-    ECO: _21224_/C moves from net6833 to _07193_
-    ECO: _31626_/B moves from net6833 to _07193_
+    ECO: _21224_/C moves from net6833 to eco1_snapshot_reset_y
+    ECO: _31626_/B moves from net6833 to eco1_snapshot_reset_y
+
+On ``rst_held``'s own net, which drives the counters' 8 gates and 256
+clears, the two core-reset pins left ten counter endpoints 11.5 to 23.8 ps
+above zero at the first setup repair, under its margin of 25 ps
+(``eco1_repair_diag_1``). The repair then inserted 186 buffers, and the
+ECO added 746 cells against its goal of 700 (``eco1_signoff_dev_2``). The
+same ECO without the mend resized 6 cells there and inserted none
+(``eco1_nomend_1``). The two pins now read ``rst_held`` through one buffer
+beside its driver, ``eco1_snapshot_reset``, and the repair resizes 5 cells
+and inserts none.
 
 The specification's derivations of sections 8.1 to 8.3 were read again with
 the stages. The registered ``cfg_active`` reads the reset one ``clk_core``
