@@ -7,7 +7,76 @@ checkout. The current release and its results are in the README. The
 releases before it are kept below as they were recorded, newest first, and
 their figures are those of their own layouts.
 
-1 Release 1.2
+1 Release 1.2.1
+===============
+
+Release 1.2.1 is commit c656ea2 (tag ``v1.2.1``). A clean clone of it, with
+an empty build folder, ran ``make -j4 signoff SIGNOFF_FLAGS=--record`` and
+then the own checks of the released top listed below on CPUs 0 to 7, and CI
+ran ``.ci/run`` on a separate clean clone at the same time on CPUs 8 to 14.
+The rebuilt ``final.def`` files have the SHA-256 sums 45306b85... (slice),
+744ac242... (release 1.1 top) and 1d3b8752... (the ECO'd top), all three
+equal to those of release 1.2 and given whole in ``runs/runs.rst`` section
+16, with the excerpts of every run in ``runs/excerpts``.
+
+===================================  ==============================================  ===========================
+Command                              Result                                          Run
+===================================  ==============================================  ===========================
+``make -j4 signoff``                 SIGNOFF PASS, ``sf_slice``, 28 checks passed    ``sf_slice_signoff_15``
+                                     SIGNOFF PASS, ``argus_sf``, 29 checks passed    ``argus_sf_signoff_13``
+                                     SIGNOFF PASS, ``argus_sf_eco1``, 30 checks      ``eco1_signoff_3``
+                                     passed, frozen and goals among them
+``make margin-argus_sf``             every group at or above its floor, hold +6.6    ``release_checks_6``
+                                     ps, both modes pass
+``make hold-report-argus_sf``        621 hold cells, 52.1 um2                        ``release_checks_6``
+``make scan-shift-argus_sf``         8 chains of 2,783 and 2,782 flops shift         ``release_checks_6``
+``make ci-share``                    96.3 % gated flops, 0.0 % SLVT                  ``release_checks_6``
+``make flat-timing``                 setup met, hold +6.7 ps at FF in both modes,    ``flat_14``
+                                     with the slice's new parasitics
+``make ir-budget``                   1.503 % VDD, 1.419 % VSS at 1.25 x full load    ``ir_budget_8``
+``make power-ratios-block``          12.3 % idle, 15.7 % quarter load                ``power_block_9``
+``make handoff``                     function and shift views at three corners,      ``handoff_8``
+                                     every view read back
+``.ci/run``                          green in 42 minutes, every bad input failed     ``ci21``
+===================================  ==============================================  ===========================
+
+The hand-off manifest of ``handoff_8`` names the commit "with uncommitted
+changes", because ``--record`` had written ``runs/signoff.csv`` in the
+clone before ``make handoff`` ran.
+
+A first clean checkout of commit 1331cb1, one commit earlier, gave the same
+layouts and figures, and its three sign-off runs passed
+(``sf_slice_signoff_14``, ``argus_sf_signoff_12``, ``eco1_signoff_2``), as
+did its own checks (``release_checks_5``) and its CI (``ci20``, 51 minutes
+beside the release runs on shared cores). Its hand-off manifest named
+function-mode timing views only, and commit c656ea2 changes that header
+line and nothing else.
+
+Closed in this release:
+
+- the slice's timing views and parasitics from OpenROAD's extraction, with
+  the old and new views compared arc by arc and both tops timed on them
+  (``runs/slice_views_1.rst``); the 1.1 top passes sign-off on them, no
+  margin group of it lost more than 0.9 ps, and release 1.1 stays signed
+  off at its own commit;
+- the survivor of the ECO'd top's mutation draw, and the testbench's bounds
+  on ``enable_busy``, which now equal the specification's;
+- a register reset inside a ``CORE_ENABLE`` write's transfer, and resets
+  with a gap between them, defined in the specification and tested
+  (``doc/design_review.rst``, E7 to E10);
+- shift-mode timing views of the released top in the hand-off;
+- DRC draws of the released top with seeds 1 and 2 (``drc_draws_4``).
+
+Open: the items of the README's status section at the time and the
+datasheet's section 10.
+
+Releases 1.2 and 1.1 rebuild from their own commits, which stay buildable:
+clone the repository, check out commit 193bfd4 (tag ``v1.2``) or 7f0cb49
+(tag ``v1.1``), and run ``make signoff`` with an empty build folder. Their
+layouts then equal those of this release by ``final.def``. Their sign-off
+read the slice views of the router's extraction.
+
+2 Release 1.2
 =============
 
 Release 1.2 is commit 193bfd4 (tag ``v1.2``). A clean clone of it, with an
@@ -20,7 +89,8 @@ then the own checks of the released top listed below, and CI ran
 with the excerpts of every run in ``runs/excerpts``. The top's sign-off and
 own checks of this release read the slice's timing views written on the
 router's own extraction. Its results are listed below, and its figures by
-target are the 1.2 column of the README's table.
+target are the 1.2 column of the table in the README of release 1.2.1
+(commit c656ea2).
 
 ===================================  ==============================================  ===========================
 Command                              Result                                          Run
@@ -60,7 +130,7 @@ signoff`` with an empty build folder. Its layouts then equal
 ``slice_route_5`` and ``top_route_18`` by ``final.def``. The 1.1 top of
 this release is the same layout, and ``make signoff`` signs it off again.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 is commit 7f0cb49. A clean clone of it, with an empty build
@@ -147,7 +217,7 @@ the repository, check out commit 8e08861 (tag ``v1.0.1``), and run
 ``make signoff`` with an empty build folder. Its layouts then equal
 ``slice_route_5`` and ``top_route_15`` by ``final.def``.
 
-3 Release 1.0.1
+4 Release 1.0.1
 ===============
 
 Release 1.0.1 is commit 8e08861. A clean clone of it ran the commands below
@@ -187,7 +257,7 @@ section at that release, the hold
 buffers themselves, which wait for a layout change, and the datasheet's
 section 10.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is commit ea497c1. A clean clone of it ran the commands below
