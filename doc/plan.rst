@@ -1152,5 +1152,10 @@ registers' mean clock arrival from 379.7 to 380.0 ps at SS (``handoff_6``)
 and the block's idle power ratio from 12.0 to 12.2 % (``power_block_7``). Both 1.2 runs read the slice
 views of the router's extraction. On those of sign-off's extraction, in
 release 1.2.1 (commit c656ea2), the ratio reads 12.3 % (``power_block_9``)
-and the mean arrival stays 380.0 ps (``handoff_8``).
+and the mean arrival stays 380.0 ps (``handoff_8``). Release 1.3 laid the
+ECO out again on a 1.1 layout that differs by one buffer, so those figures
+of sections 6 and 10 to 13 that name runs of release 1.1 or 1.2 come from
+the older layouts. On the layouts of release 1.3 (commit 3c855e9) the ratio
+reads 12.3 % (``power_block_10``) and the mean arrival 380.1 ps
+(``handoff_9``).
 

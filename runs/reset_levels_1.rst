@@ -39,7 +39,8 @@ the entry took exactly the two stages::
             pass unlisted/func: 0 crossings with no [[crossing]] entry
             pass reset/u_cfg_reset.stage_2: 2 crossings
 
-The narrowed entry therefore fails on nothing before the mend, and the item
+The narrowed entry therefore fails on nothing before the mend, and it
+passes after it as well (``eco1_signoff_4``, commit 3c855e9). The item
 stands in ``signoff/pending`` with a reason that starts with ``tool:``.
 
 3 Own check
@@ -55,8 +56,9 @@ opens it. Its bad input is ``tests/cases/reset_levels_bad.v``, on which it
 fails with both of its findings.
 
 Run ``reset_levels_1`` read the layouts of release 1.2.1 in the shared build
-(commit d6aa768, ``excerpts/reset_levels_1``). Run ``reset_levels_2`` is
-``make reset-levels`` on the layouts of this change.
+(commit d6aa768, ``excerpts/reset_levels_1.txt``). Run ``reset_levels_2``
+is ``make reset-levels`` on the clean clone of release 1.3 (commit 3c855e9,
+``excerpts/release_checks_7.txt``).
 
 ==============================  ====================  ====================
 Netlist                         ``reset_levels_1``    ``reset_levels_2``
@@ -85,7 +87,7 @@ counters' existing stage ``rst_held``. The new flop is a new register of
 the ECO, placed, clocked and stitched like the others. The two existing
 cones take their stages by three pin moves in
 ``flow/argus_sf_eco1/netlist.tcl``, which checks that every moved gate
-feeds only these cones::
+feeds only these cones (patch log of the clean clone of commit 3c855e9)::
 
     ECO: _21224_/A moves from _09161_ to eco1_n07276
     ECO: _21224_/C moves from net6833 to eco1_snapshot_reset_y
@@ -94,12 +96,14 @@ feeds only these cones::
 On ``rst_held``'s own net, which drives the counters' 8 gates and 256
 clears, the two core-reset pins left ten counter endpoints 11.5 to 23.8 ps
 above zero at the first setup repair, under its margin of 25 ps
-(``eco1_repair_diag_1``). The repair then inserted 186 buffers, and the
-ECO added 746 cells against its goal of 700 (``eco1_signoff_dev_2``). The
-same ECO without the mend resized 6 cells there and inserted none
-(``eco1_nomend_1``). The two pins now read ``rst_held`` through one buffer
-beside its driver, ``eco1_snapshot_reset``, and the repair resizes 5 cells
-and inserts none.
+(``eco1_repair_diag_1``, commit 3f4d58c). The repair then inserted 186
+buffers, and the ECO added 746 cells against its goal of 700
+(``eco1_signoff_dev_2``, commit 3f4d58c). The ECO of release 1.2.1
+(commit d6aa768's patch and netlist script) on the 1.1 top of commit
+3f4d58c resized 6 cells there and inserted none (``eco1_nomend_1``). The
+two pins now read ``rst_held`` through one buffer beside its driver,
+``eco1_snapshot_reset``. At commit 3c855e9 the repair resizes 4 cells and
+inserts none, and the ECO adds 537 cells (``eco1_signoff_4``).
 
 The specification's derivations of sections 8.1 to 8.3 were read again with
 the stages. The registered ``cfg_active`` reads the reset one ``clk_core``
@@ -112,7 +116,7 @@ out of reset, where a held transfer completes and writes, so a stage in
 front of it must rise with the synchronised reset and can only follow the
 synchroniser's first flop. A layout with that stage (``write_allowed``)
 failed sign-off's crossings check, because the first flop then feeds two
-flops (``eco1_signoff_dev_1``). The same layout also broke the slew limit
+flops (``eco1_signoff_dev_1``, commit 3d7038f). The same layout also broke the slew limit
 at the input of a new ``clk_cfg`` leaf buffer (333.9 ps at SS against 320).
 The stage was taken back out of the patch, and the 17 findings stand in
 ``signoff/pending``. A latch open in the high phase, or a stage on the
@@ -124,7 +128,8 @@ built.
 
 The window itself cannot be simulated with zero delay, so the bench passes
 before and after the mend alike (15 of 15 runs of the patched bench on the
-patched RTL, run ``eco1_sim_2``). The check's unknown values are exact
+patched RTL, run ``eco1_sim_2``, with the RTL patch of commit 3f4d58c, which
+later commits leave unchanged). The check's unknown values are exact
 within one cell only, it takes each reset alone, and it does not judge
 registers inside a macro or behind a gate that the reset opens. The release
 1.1 top keeps the snapshot's fault, because its RTL stays as ECO 1's start.

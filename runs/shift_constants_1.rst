@@ -20,11 +20,19 @@ each of its timing runs' ``sta.tcl``, and so timed the gated registers in
 shift mode already. The slice's sign-off on the layouts of release 1.2.1,
 run before this change in the shared build at commit d6aa768
 (``shift_baseline_1``), timed 9,732 endpoints with a shift hold of
-+10.2 ps at FF.
++10.2 ps at FF. With the new constraints it times 9,749, the 17 more being
+the clock gates' ``SE`` pins, and the shift hold is unchanged
+(``sf_slice_signoff_16``, commit 3c855e9).
 
-Run ``shift_constants_1`` read the final netlists of the slice and of the
-ECO'd top with OpenROAD's extraction and the kit's FF libraries in OpenSTA,
-once with each set of constraints (``excerpts/shift_constants_1.txt``):
+Run ``shift_constants_2`` read the final netlists of the slice and of the
+ECO'd top of release 1.3 (clean clone of commit 3c855e9) with OpenROAD's
+extraction and the kit's FF libraries in OpenSTA, once with the shift
+constraints of release 1.2.1 (commit d6aa768) and once with those of
+release 1.3 (``excerpts/shift_constants_2.txt``). Run
+``shift_constants_1`` had given the same counts on an intermediate layout
+of the ECO'd top (the working tree before commit e5e4936, with the ECO patch
+of 3d7038f, ``excerpts/shift_constants_1.txt``), with +6.1 ps of hold at
+the top under the new constraints.
 
 ===========================  ======================  ======================
 Shift mode at FF             release constraints     constraints now
@@ -32,7 +40,7 @@ Shift mode at FF             release constraints     constraints now
 ``sf_slice`` unconstrained   3,649 endpoints         none
 ``sf_slice`` worst hold      +6.0 ps                 +10.2 ps
 top unconstrained            8,984 endpoints         none
-top worst hold               +8.3 ps                 +6.1 ps
+top worst hold               +8.3 ps                 +5.2 ps
 ===========================  ======================  ======================
 
 2 Change
@@ -50,7 +58,8 @@ the released layouts stay as they were built.
 
 With ``scan_en`` no longer constant in shift mode, sign-off's port-buffer
 check found that the port drove two scan-segment tail flops of the top
-directly. The top's last repair (``flow/argus_sf/eco_extracted.tcl``) now
+directly (``top_signoff_dev_1``, on the 1.1 top of release 1.2.1 with
+the constraints of commit e5e4936). The top's last repair (``flow/argus_sf/eco_extracted.tcl``) now
 puts a buffer beside them. The slice passed that check.
 
 3 Check
