@@ -226,7 +226,8 @@ margin.
 
 The resets are listed below. Each is asserted asynchronously and released
 through a synchroniser in its own clock domain, and each minimum length is
-counted with that clock running.
+counted with that clock running. ``clk_core`` must also run from the
+assertion of ``rst_cfg_n`` until the register logic has left reset.
 
 ==============  ============  ==========================
 Reset           Domain        Minimum length

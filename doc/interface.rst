@@ -21,8 +21,10 @@ order, port 0 first.
 
 All request and response ports run on ``clk_core`` (1.4 GHz). The register
 port is APB3 on ``clk_cfg`` (100 MHz), which is asynchronous to ``clk_core``.
-``clk_core`` may stop while no request is in flight. Register accesses still
-complete, and a handshake in progress completes once ``clk_core`` runs again.
+``clk_core`` may stop while no request is in flight. It must run from the
+assertion of ``rst_cfg_n`` until the register logic has left reset. Register
+accesses still complete, and a handshake in progress completes once
+``clk_core`` runs again.
 
 This document describes release 1.3. Release 1.2 added the core enable mask
 (register ``CORE_ENABLE``, bit ``STATUS.enable_busy`` and section 6.5) to
