@@ -79,8 +79,8 @@ named testbench run passes. A cover that has not yet run is marked so.
      - ``far_stream``, ``latency``, and the slice's ``lookup_stream`` at
        the far slices' credit loop lengths
    * - R7
-     - With a random slice per request, two queue heads meet on one slice in
-       59% of cycles and the block accepts about 2.85 requests per cycle.
+     - With a random slice per request, the block accepts about 2.85
+       requests per cycle.
      - minor
      - The full-load stream is defined so that the four ports address four
        different slices. The random figure is stated as expected behaviour.
