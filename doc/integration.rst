@@ -270,8 +270,10 @@ hands the block's resets to the reset ports directly. Capture with
 ``test_mode`` at 1 and ``scan_en`` at 0 is not a timed mode.
 
 Scan is full, and every flop but the eight flops of the top's four reset
-synchronisers is on a chain. The counts below are those of release 1.1,
-and ECO 1 added 64 flops (65 from release 1.3) in the shares of their own clocks. The block has 8 chains from ``scan_in[k]`` to
+synchronisers and, from release 1.4, the falling-edge stage of the register
+reset in the ``CORE_ENABLE`` load is on a chain. The counts below are those
+of release 1.1, and ECO 1 added 64 flops (65 from release 1.3) in the shares
+of their own clocks. The block has 8 chains from ``scan_in[k]`` to
 ``scan_out[k]``. Chain k runs through chain k of the slices S0 to S7, then
 through 863 or 864 of the top's ``clk_core`` flops, its share of the top's
 ``clk_cfg`` flops and a tail flop beside ``scan_out[k]``. The top's

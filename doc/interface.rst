@@ -649,15 +649,22 @@ Case                                                Outcome
 transfer                                            the transfer completes at the first ``clk_cfg`` edge after
                                                     the register logic leaves reset (section 6.1), and the
                                                     write takes effect there like any other. It is ignored if
-                                                    ``enable_busy`` is 1, which it is only while an earlier
-                                                    write's handshake is open, and otherwise starts the
-                                                    handshake of section 6.5 with the written value.
+                                                    ``enable_busy`` is 1, and otherwise starts the handshake
+                                                    of section 6.5 with the written value. Asserted after the
+                                                    falling ``clk_cfg`` edge of the setup phase, the reset
+                                                    can also let the write take effect whole at the edge that
+                                                    ends the setup phase, as in the row above, so that the
+                                                    completion after the reset finds ``enable_busy`` at 1 or
+                                                    writes the same value again. ``CORE_ENABLE`` and the
+                                                    applied mask end at the written value in every case.
 both resets during a ``CORE_ENABLE`` write          the write is dropped if the mask was not yet applied, and
                                                     both ``CORE_ENABLE`` and the mask end at ``16'hFFFF`` in
                                                     every case (section 7.3).
 both resets inside a ``CORE_ENABLE`` write's        the transfer completes as for ``rst_cfg_n`` alone. With an
 transfer                                            overlap of 2 ``clk_core`` cycles or more the write is
                                                     ignored, because ``enable_busy`` is then 1 (section 7.3).
+                                                    A write that took effect at the end of the setup phase is
+                                                    one during both resets, as in the row above.
                                                     ``CORE_ENABLE`` and the mask end at ``16'hFFFF`` in every
                                                     case.
 ==================================================  ===========================================================
@@ -684,7 +691,8 @@ functional    0              0            ``clk_core`` 1.4 GHz, ``clk_cfg`` 100 
 shift         1              1            both at 100 MHz from the tester, in phase
 ============  =============  ===========  ======================================
 
-Every flop except the two reset synchronisers is on a scan chain. Chain k
+Every flop except the two reset synchronisers and the falling-edge stage of
+the register reset in the ``CORE_ENABLE`` load is on a scan chain. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]`` through the top and chain k of
 every slice. Chains invert in places, because the ASAP7 scan flop has an
 inverting output. The length and polarity of each chain are taken from the

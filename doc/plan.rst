@@ -494,15 +494,15 @@ reset does not clear takes it only through a stage on the ungated clock
 (release 1.3). ``core_reset_seen`` and the gate of the held counters take
 the core reset from the counters' registered stage, and the cfg reset's
 state from a stage of their own beside it. Neither stage is bypassed in
-``test_mode``. ``CORE_ENABLE`` and its request toggle (release 1.2) still
-take the synchronised register reset as same-cycle data in their load. A
-stage there must rise with the synchronised reset, so it can only follow
-the synchroniser's first flop, and a first stage that feeds a second flop
-is no synchroniser for sign-off's crossings check. Every other use of a
-synchronised reset level as data is in a register that the reset sets, or
-in a clock-gate enable that it opens. The design of release 1.1, which
-ECO 1 starts from (section 16), has the snapshot's uses without their
-stages.
+``test_mode``. The load of ``CORE_ENABLE`` and its request toggle takes
+the register reset from a stage on the falling edge of ``clk_cfg``
+(release 1.4), so that all 17 flops follow one sample of it. The stage
+rises half a cycle after the synchronised reset, so a transfer held through
+the reset still takes effect at the first edge out of reset, and it is not
+on a scan chain. Every other use of a synchronised reset level as data is in
+a register that the reset sets, or in a clock-gate enable that it opens. The
+design of release 1.1, which ECO 1 starts from (section 16), has the
+snapshot's uses without their stages.
 
 8.2 Each reset alone
 --------------------
@@ -607,7 +607,8 @@ The block has no capture mode of its own.
 9.2 Scan chains
 ---------------
 
-Scan is full. Every flop except the reset synchronisers is a scan flop
+Scan is full. Every flop except the reset synchronisers and the
+falling-edge stage of section 8.1 is a scan flop
 (ASAP7 SDFH, output QN, so chains invert in places). Each slice has eight
 balanced chains. The top has eight chains, and chain k runs from
 ``scan_in[k]`` through chain k of S0 to S7 in order, then through the top's
@@ -1102,7 +1103,9 @@ moved or removed. The new cells are placed in free sites beside their
 loads. Registers that launch into the other clock stand between their two
 sides, because the register port and the response crossbar are about
 420 um apart. The new registers are clocked from ungated leaves of their
-own clock and stitched into the top's chains in their clock's shares. Only
+own clock and stitched into the top's chains in their clock's shares, all
+but the falling-edge stage of the register reset (section 8.1), which keeps
+its plain flop and stays off the chains. Only
 the touched nets are routed again. The layout is then extracted as
 sign-off extracts it, repaired with every start cell locked, filled and
 written out. The record of the ECO is ``runs/eco1_1.rst``.
@@ -1112,7 +1115,9 @@ Its RTL adds the stage ``cfg_rst_held`` as a new register, and the cones of
 ``core_reset_seen`` and of the held counters' gate take their stages by
 three moved pins. The two that read the counters' stage do so through one
 buffer beside it, because that stage also drives the counters' gates and
-clears (``runs/reset_levels_1.rst``).
+clears (``runs/reset_levels_1.rst``). Release 1.4 adds, in the same way,
+the falling-edge stage ``enable_live`` in front of the load of
+``CORE_ENABLE`` (``runs/core_enable_load_1.rst``).
 
 The patched testbench sets random masks inside the first twelve runs, so
 that the sign-off bench, the gate-level bench and the mutants see them. Its

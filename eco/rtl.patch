@@ -363,7 +363,7 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
  
    // Access edge
    // The access takes effect at the edge that raises pready, which needs
-@@ -106,6 +113,37 @@
+@@ -106,6 +113,49 @@
      end
    end
  
@@ -387,12 +387,24 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
 +
 +  assign enable_busy = (enable_req != enable_ack_sync) | enable_reset_sync | enable_reset_ack;
 +
++  // The synchronised reset falls at any point of a cycle, and a register
++  // reset keeps the value and the toggle. Their load therefore takes the
++  // reset from one stage on the falling edge, so that all 17 flops follow one
++  // sample of it. The stage rises half a cycle after the reset is released,
++  // so a transfer held through the reset still loads at the first edge out
++  // of reset.
++  logic enable_live;
++
++  always_ff @(negedge clk) begin
++    enable_live <= rst_n;
++  end
++
 +  always_ff @(posedge clk) begin
 +    enable_reset_ack <= enable_reset_sync & rst_n;
 +    if (enable_reset_sync) begin
 +      enable_value <= '1;
 +      enable_req   <= 1'b0;
-+    end else if (rst_n & write & is_enable & ~enable_busy) begin
++    end else if (enable_live & write & is_enable & ~enable_busy) begin
 +      enable_value <= pwdata[CORES-1:0];
 +      enable_req   <= ~enable_req;
 +    end
@@ -401,7 +413,7 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
    // Shadow counters, copied once the acknowledge arrives
    // The held data is stable from before the acknowledge toggles until the
    // next request, so the copy needs no synchroniser of its own.
-@@ -134,7 +172,7 @@
+@@ -134,7 +184,7 @@
    // Write data bits with no register
    logic unused_write_bits;
  
@@ -410,7 +422,7 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
  
    // Read data
    logic [31:0] count_value;
-@@ -151,7 +189,7 @@
+@@ -151,7 +201,7 @@
        read_value = {31'b0, broadcast};
      end
      if (is_status) begin
@@ -419,7 +431,7 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
      end
      if (is_snapshot) begin
        read_value = {31'b0, snap_busy};
-@@ -159,6 +197,9 @@
+@@ -159,6 +209,9 @@
      if (is_count) begin
        read_value = count_value;
      end

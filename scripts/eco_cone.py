@@ -189,11 +189,13 @@ def main():
     if lost:
         raise Failure(f"{len(lost)} start registers are not in the patch netlist, e.g. {lost[0]}")
 
-    # Clock of each new register, straight from its port
+    # Clock of each new register, straight from its port. A rising-edge
+    # register takes the scan flop; a falling-edge one keeps its cell and
+    # stays off the chains, since every chain shifts on the rising edge.
     flop_clock = {}
     for name in new_registers:
         master, pins = cells[name]
-        if not master.startswith("DFFHQN"):
+        if not master.startswith(("DFFHQN", "DFFLQN")):
             raise Failure(f"new register {name} is a {master}")
         clock = pins["CLK"][0]
         if port_bits.get(clock) != "input":
@@ -265,7 +267,8 @@ def main():
     for name in new_registers:
         master, pins = cells[name]
         vt = master.rsplit("_", 1)[1]
-        lines.append(["flop", name, args.scan_flop.format(vt=vt), flop_clock[name]])
+        placed = args.scan_flop.format(vt=vt) if master.startswith("DFFHQN") else master
+        lines.append(["flop", name, placed, flop_clock[name]])
         lines.append(["pin", name, "D", *reference(pins["D"][0])])
         lines.append(["pin", name, "QN", "new", net_name(pins["QN"][0])])
     for name in sorted(copied):
@@ -295,6 +298,9 @@ def main():
         ends[kind] += 1
     print("eco_cone: %d new registers (%s)" % (len(new_registers),
           ", ".join(f"{count} on {clock}" for clock, count in sorted(by_clock.items()))))
+    for name in new_registers:
+        if cells[name][0].startswith("DFFLQN"):
+            print(f"eco_cone: falling-edge register {name} stays off the scan chains")
     print("eco_cone: %d gates copied (%s)" % (len(copied),
           ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))))
     print("eco_cone: cone inputs %s" % ", ".join(f"{count} {kind}" for kind, count in sorted(ends.items())))

@@ -161,7 +161,19 @@ proc nearest_in_share {share x y} {
   list $best_distance $best_index
 }
 
-set total [expr {[tcl::mathop::+ {*}$start_lengths] + [dict size $flop_clocks]}]
+# Only new scan flops join the chains. A new register without a scan input
+# (the falling-edge stage of the register reset) stays off them, as the
+# reset synchronisers do.
+set scan_flops [dict create]
+dict for {name clock} $flop_clocks {
+  if {[[$block findInst $name] findITerm SI] ne "NULL"} {
+    dict set scan_flops $name $clock
+  } else {
+    puts "Scan: $name has no scan input and stays off the chains"
+  }
+}
+
+set total [expr {[tcl::mathop::+ {*}$start_lengths] + [dict size $scan_flops]}]
 set floor_length [expr {$total / $scan_chains}]
 set floors {}
 set ceilings {}
@@ -174,7 +186,7 @@ foreach length $start_lengths {
 }
 
 set pairs {}
-dict for {name clock} $flop_clocks {
+dict for {name clock} $scan_flops {
   lassign [inst_centre [$block findInst $name]] x y
   for {set k 0} {$k < $scan_chains} {incr k} {
     lappend pairs [list $name $k [lindex [nearest_in_share [dict get [lindex $chains $k] $clock] $x $y] 0]]
@@ -190,12 +202,12 @@ foreach pair [lsort -real -index 2 $pairs] {
     set count [expr {[lindex $taken $j] + ($j == $k)}]
     incr short [expr {max(0, [lindex $floors $j] - $count)}]
   }
-  if {$short > [dict size $flop_clocks] - [dict size $chain_of] - 1} continue
+  if {$short > [dict size $scan_flops] - [dict size $chain_of] - 1} continue
   dict set chain_of $name $k
   lset taken $k [expr {[lindex $taken $k] + 1}]
 }
-if {[dict size $chain_of] != [dict size $flop_clocks]} {
-  error "[dict size $chain_of] of [dict size $flop_clocks] new registers found a chain"
+if {[dict size $chain_of] != [dict size $scan_flops]} {
+  error "[dict size $chain_of] of [dict size $scan_flops] new registers found a chain"
 }
 
 # The greedy choice leaves the last flops far from their shares; moves and
@@ -240,7 +252,7 @@ for {set round 0} {$round < 100} {incr round} {
 }
 
 set scan_report {}
-dict for {name clock} $flop_clocks {
+dict for {name clock} $scan_flops {
   set flop [$block findInst $name]
   lassign [inst_centre $flop] x y
   set best_chain [dict get $chain_of $name]
@@ -286,8 +298,8 @@ set lengths [lmap chain $chains {chain_length $chain}]
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 set added [expr {[tcl::mathop::+ {*}$lengths] - [tcl::mathop::+ {*}$start_lengths]}]
 puts "Scan: top segments of [join $lengths /] flops after the ECO, $added added"
-if {$added != [dict size $flop_clocks]} {
-  error "the chains took $added flops, not [dict size $flop_clocks]"
+if {$added != [dict size $scan_flops]} {
+  error "the chains took $added flops, not [dict size $scan_flops]"
 }
 if {$spread > 1} {
   error "the chains differ by $spread flops"
