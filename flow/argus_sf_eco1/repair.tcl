@@ -145,7 +145,11 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "ECO: $port_delays delay cells behind port buffers"
 
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+# Hold repair keeps setup at the top's floor of 30 ps. Without that bound a
+# hold buffer went on a 1.1 net that rsp2_ready shares with its response
+# queue's write pointer and head gate, and left both at about 26 ps at SS.
+set hold_setup_floor 30
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor -hold_missed_only
 set_dont_use [get_lib_cells $hold_cells]
 
 # Request crossings of the snapshot and the clear
