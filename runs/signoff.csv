@@ -20,19 +20,19 @@ argus_sf_eco1,bench_lookup_latency_cycles,8
 argus_sf_eco1,bench_requests_per_kcycle,4000
 argus_sf_eco1,bench_steady_from_ns,3245
 argus_sf_eco1,bench_steady_to_ns,5387
-argus_sf_eco1,cell_area_um2,4395
+argus_sf_eco1,cell_area_um2,4393.84
 argus_sf_eco1,core_area_um2,124878
 argus_sf_eco1,die_area_um2,127074
 argus_sf_eco1,excepted_endpoints,622
 argus_sf_eco1,exceptions,14
-argus_sf_eco1,hold_slack_ns,0.005237
+argus_sf_eco1,hold_slack_ns,0.006702
 argus_sf_eco1,max_delays_ns,10.714
 argus_sf_eco1,period_ns,0.714
-argus_sf_eco1,power_mw,98.4254
+argus_sf_eco1,power_mw,98.4244
 argus_sf_eco1,setup_slack_ns,0
-argus_sf_eco1,synth_cells,19713
-argus_sf_eco1,timed_endpoints,31297
-argus_sf_eco1,wire_length_um,372562
+argus_sf_eco1,synth_cells,19726
+argus_sf_eco1,timed_endpoints,31298
+argus_sf_eco1,wire_length_um,371951
 sf_slice,bench_steady_from_ns,2394
 sf_slice,bench_steady_to_ns,5250
 sf_slice,cell_area_um2,1352
