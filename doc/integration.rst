@@ -10,16 +10,16 @@ and response ports, its register port and eight hardened ``sf_slice``
 partitions with four 64x256 SRAMs each. It runs on ``clk_core`` at 1.4 GHz
 and ``clk_cfg`` at 100 MHz, from one supply pair.
 
-This datasheet describes release 1.3, the top of release 1.1 with ECO 1,
+This datasheet describes release 1.4, the top of release 1.1 with ECO 1,
 which adds the core enable mask (register ``CORE_ENABLE`` at 0x30 and
 ``STATUS.enable_busy``, Argus-SF ports and registers, section 6.5). The
 ECO kept the outline, the pins and their order and every cell of release
-1.1 in place. Release 1.3 carries the snapshot's registered reset stages in
-the ECO and holds the shift constants on the scan flops' ``SE`` pins, and
-it times both levels on slice views from sign-off's extraction. Its figures
-come from a clean checkout of the release, in which ``make -j4 signoff``
-rebuilt the layouts and run ``handoff_9`` built the hand-off views from
-them with ``make handoff``. Figures that the ECO
+1.1 in place. The ECO carries the registered reset stages of the snapshot
+and of the ``CORE_ENABLE`` load, the shift constants are held on the scan
+flops' ``SE`` pins, and both levels are timed on slice views from
+sign-off's extraction. The figures come from a clean checkout of release
+1.4, in which ``make -j4 signoff`` rebuilt the layouts and run
+``handoff_10`` built the hand-off views from them with ``make handoff``. Figures that the ECO
 does not change (outline, pins, supply grid, slice) are those of release
 1.1, and every figure names its run. Section 10 lists what the views leave
 out.
@@ -101,21 +101,21 @@ Count            27 ``VDD``, 27 ``VSS``
 The library corners are 0.63 V at 100 C (SS), 0.70 V at 25 C (TT) and
 0.77 V at 0 C (FF). The sign-off power check read 98.42 mW at TT on the
 ``full_load`` workload, each slice counted with the 10.39 mW of its own
-testbench's ``full_load`` (run ``eco1_signoff_4``). The figure is an
+testbench's ``full_load`` (run ``eco1_signoff_5``). The figure is an
 estimate, because the SRAMs count only what their Liberty states.
 
 The power of each workload with gate-level activity from the routed
 netlists, and the SRAMs at the specified 2.0 mW an access every cycle and
-0.05 mW deselected, is listed below at TT (run ``power_block_10``). The
+0.05 mW deselected, is listed below at TT (run ``power_block_11``). The
 specification's section 6.3 breaks it down by unit.
 
 ============  ==========  ==========  ==========  ============
 Workload      Cells (mW)  SRAMs (mW)  Total (mW)  Cells, share
                                                   of full load
 ============  ==========  ==========  ==========  ============
-full load     45.075      48.417      93.492      100.0%
+full load     45.073      48.417      93.490      100.0%
 idle          5.547       1.600       7.147       12.3%
-quarter load  7.069       3.552       10.621      15.7%
+quarter load  7.068       3.552       10.620      15.7%
 ============  ==========  ==========  ==========  ============
 
 3.2 IR drop
@@ -130,13 +130,13 @@ specification, section 11).
 =====================  =========  =============================  ==========================
 Path                   Share      Measured at full load          Run
 =====================  =========  =============================  ==========================
-bumps to slice straps  1.8%       1.05% ``VDD``, 1.01% ``VSS``   ``eco1_signoff_4``
+bumps to slice straps  1.8%       1.05% ``VDD``, 1.00% ``VSS``   ``eco1_signoff_5``
 inside a slice         0.6%       0.15% ``VDD``, 0.13% ``VSS``   ``sf_slice_signoff_12``
 block                  2.4%       1.20% ``VDD``, 1.14% ``VSS``   both
 =====================  =========  =============================  ==========================
 
 At 1.25 times full load the two levels add to 1.50% on ``VDD`` and 1.42% on
-``VSS`` against 3% (run ``ir_budget_9``). The top's worst drop is at the
+``VSS`` against 3% (run ``ir_budget_10``). The top's worst drop is at the
 north edge above the centre, where the top's logic and clock tree are
 densest. The block leaves about 1.2% on each rail of its
 share at full load unused, but the specification gives none of it to the
@@ -173,20 +173,20 @@ Insertion is counted from the clock pin of the block to the clock pins of
 its registers, each taken midway between its early and late arrival. The
 slices' registers add the slice's median insertion, which its timing view
 records, to the arrival at the slice's clock pin. The figures of run
-``handoff_9`` are listed below, in ps.
+``handoff_10`` are listed below, in ps.
 
 ==================================  =====================  =====================
 Sinks                               SS (min, mean, max)    FF (min, mean, max)
 ==================================  =====================  =====================
-``clk_core``, 6,962 top registers   371.6, 380.1, 392.3    218.5, 226.9, 249.4
+``clk_core``, 6,962 top registers   371.5, 380.0, 392.0    218.5, 226.8, 249.4
 ``clk_core``, 8 slice clock pins    211.3, 227.2, 249.7    131.2, 145.9, 165.3
 slice median insertion              216.2                  129.3
-``clk_cfg``, 328 top registers      169.2, 175.9, 285.0    91.3, 97.9, 193.3
+``clk_cfg``, 329 top registers      169.9, 176.8, 287.6    91.6, 98.4, 195.2
 ==================================  =====================  =====================
 
 The top's registers and the slices' trunk are fed side by side from the
 clock pin, with no balancing cell between them. The slices' registers
-therefore clock 63.3 ps after the top's at SS and 48.3 ps after them at
+therefore clock 63.4 ps after the top's at SS and 48.4 ps after them at
 FF, on the means, so a slice never launches ahead of the top's registers that capture
 its outputs. The late ``clk_cfg`` registers are those of ECO 1, which hang
 on three leaf buffers of their own up to 314 um from the leaf that shares
@@ -201,21 +201,21 @@ Every port budget of section 7 counts from the balance point of its clock,
 which is the clock arrival at the register nearest the mean arrival of the
 top's own registers, the slices counted as hardened blocks. The constraints
 name that register, and the chip's registers that talk to the block must be
-clocked at the same point. The balance points of run ``handoff_9`` are
+clocked at the same point. The balance points of run ``handoff_10`` are
 listed below.
 
 ============  ==========  ==========  ===============================================================
 Clock         SS (ps)     FF (ps)     Register
 ============  ==========  ==========  ===============================================================
-``clk_core``  380.1       231.0       ``g_link[0].g_far.u_req_link.data_out[52]$_DFF_P_``
-``clk_cfg``   173.9       95.8        ``u_regs.shadow_update[121]$_DFF_P_``
+``clk_core``  380.1       239.7       ``u_counters.held_lookup[36]$_DFF_P_``
+``clk_cfg``   174.6       96.1        ``u_regs.shadow_update[121]$_DFF_P_``
 ============  ==========  ==========  ===============================================================
 
 Flat timing of the top with its eight slices, with the budgets counted from
-these registers, meets hold by 5.3 ps at FF in both modes (run
-``flat_15``). Sign-off picks the register nearest the mean at each corner
-alone, and at FF its register clocks 4.1 ps ahead of the one named above
-(226.9 against 231.0 ps), because the register nearest the mean at SS is
+these registers, meets hold by 6.8 ps at FF in both modes (run
+``flat_16``). Sign-off picks the register nearest the mean at each corner
+alone, and at FF its register clocks 12.9 ps ahead of the one named above
+(226.8 against 239.7 ps), because the register nearest the mean at SS is
 late at FF. Input hold is therefore harder in sign-off than with the
 constraints named here, and sign-off meets it (section 7). Where the chip's registers that drive the block's inputs are clocked
 ahead of the balance point, the difference must be added to their hold
@@ -280,8 +280,8 @@ through 863 or 864 of the top's ``clk_core`` flops, its share of the top's
 ``clk_core`` flops follow the clock tree, leaf by leaf, so that 6,602 of
 their 6,904 links join two flops of one leaf buffer. Chain 0 holds 2,783
 flops and chains 1 to 7 hold 2,782 each in release 1.2 (2,775 and 2,774 in
-release 1.1). In release 1.3 chains 0 and 2 hold 2,783 and the others
-2,782, run ``release_checks_7``, so one load shifts in 27.83 us at
+release 1.1). In release 1.4 chains 5 and 6 hold 2,783 and the others
+2,782, run ``release_checks_8``, so one load shifts in 27.83 us at
 100 MHz. Every segment starts behind a lockup
 latch. The chains invert in places, because the ASAP7 scan flop has an
 inverting output, so the order and polarity of every chain must be taken
@@ -317,25 +317,25 @@ the clock gates' ``SE`` pins. The resets have no budget in function mode
 
 The margins that the routed top leaves against these budgets and inside it
 are listed below by path group, in ps, setup at SS and hold at FF in
-function mode (run ``release_checks_7``, ``make margin-argus_sf`` on the
-parasitics of sign-off run ``eco1_signoff_4``, with the slice views of
+function mode (run ``release_checks_8``, ``make margin-argus_sf`` on the
+parasitics of sign-off run ``eco1_signoff_5``, with the slice views of
 sign-off's extraction). The sign-off figure
 for setup reads 0 because the scan lockup latches borrow, so these groups
 leave the latches out of setup. In shift mode every setup margin exceeds
 2.8 ns, the least from ``scan_en`` to a clock gate's ``SE`` pin, and hold
-is +5.2 ps, on the same path as in function mode.
+is +6.6 ps, on the same path as in function mode.
 
 =========================  =======  =====  =============================================================
 Group                      Setup    Hold   Worst setup path
 =========================  =======  =====  =============================================================
-port to register           +34.6    +8.2   ``rsp1_ready`` into response queue 1's occupancy count
-register to port           +127.0   +49.2  response queue 1 to ``rsp1_valid``
-register to register       +31.2    +5.2   request queue 3's read pointer into the crossbar's row for
+port to register           +42.4    +6.6   ``rsp1_ready`` into response queue 1's occupancy count
+register to port           +126.3   +50.7  response queue 1 to ``rsp1_valid``
+register to register       +31.3    +6.8   request queue 3's read pointer into the crossbar's row for
                                            slice 6
 into the slices' pins      +42.5    +8.3   core reset synchroniser to ``u_slice_7/rst_n``
-out of the slices' pins    +61.9    +30.8  ``u_slice_5/rsp_valid`` into response buffer 5
-clock-gate enables         +36.1    +51.8  response buffer 4's head into response buffer 1's head gate
-other port and slice pins  +57.7    +8.4   ``scan_in[7]`` to ``u_slice_0/scan_in[7]``
+out of the slices' pins    +62.0    +30.4  ``u_slice_5/rsp_valid`` into response buffer 5
+clock-gate enables         +34.1    +49.5  response buffer 4's head into response buffer 1's head gate
+other port and slice pins  +60.3    +6.9   ``scan_in[7]`` to ``u_slice_0/scan_in[7]``
 =========================  =======  =====  =============================================================
 
 8 Flow control
@@ -431,7 +431,7 @@ Every view is read back in the rule that builds it, and ``make handoff``
 fails if one read-back fails. The timing views of each mode are linked
 once with all three corners loaded and then once a corner alone, because
 with several corners loaded the timer takes every arc from the first view
-and only the delays from the others. The read-backs of run ``handoff_9``
+and only the delays from the others. The read-backs of run ``handoff_10``
 are listed below.
 
 ================  ==========================================================  ====================================
@@ -442,13 +442,13 @@ GDS               top cell, hierarchy, layers and outline in KLayout          on
 abstract,         linked with all three timing views under a parent netlist   707 signal pins in each, ``VDD`` and
 timing views      that places ``argus_sf`` once, and every port compared      ``VSS`` with 207 and 210 M9 shapes
                   with the abstract's and each view's pins
-timing views      clock to output at each corner, fast < typical < slow       ``rsp0_valid`` 506.7, 368.2,
-                                                                              289.6 ps at SS, TT, FF
-shift views       the same links and pin lists, clock to output at            ``scan_out[0]`` 455.2, 346.9,
+timing views      clock to output at each corner, fast < typical < slow       ``rsp0_valid`` 508.3, 369.7,
+                                                                              291.0 ps at SS, TT, FF
+shift views       the same links and pin lists, clock to output at            ``scan_out[0]`` 455.4, 347.0,
                   ``scan_out``, and a max and a min path at every scan        284.2 ps; 32 scan paths at each
                   port and corner                                             corner
-netlists          both linked flat with the kit's cells and SRAM              8 slices, 32 SRAMs, 91,934 cells
-SPEF              each file over its level's netlist, every net with a load   top 25,438 nets, slice 9,537, all
+netlists          both linked flat with the kit's cells and SRAM              8 slices, 32 SRAMs, 91,914 cells
+SPEF              each file over its level's netlist, every net with a load   top 25,418 nets, slice 9,537, all
                   annotated                                                   loaded nets annotated
 SDC               read by sta on the netlist and parasitics, with no unknown  both modes pass
                   object, unconstrained endpoint, unclocked register or

@@ -26,10 +26,10 @@ assertion of ``rst_cfg_n`` until the register logic has left reset. Register
 accesses still complete, and a handshake in progress completes once
 ``clk_core`` runs again.
 
-This document describes release 1.3. Release 1.2 added the core enable mask
+This document describes release 1.4. Release 1.2 added the core enable mask
 (register ``CORE_ENABLE``, bit ``STATUS.enable_busy`` and section 6.5) to
-release 1.1 and raised ``ID.version`` to ``0x02``. Release 1.3 keeps the
-ports, registers and outcomes of release 1.2. Everything else is as in
+release 1.1 and raised ``ID.version`` to ``0x02``. Releases 1.3 and 1.4 keep
+its ports and registers. Everything else is as in
 release 1.1, whose design reads ``ID.version`` as ``0x01`` and has neither
 the register nor the bit.
 
@@ -650,13 +650,13 @@ transfer                                            the transfer completes at th
                                                     the register logic leaves reset (section 6.1), and the
                                                     write takes effect there like any other. It is ignored if
                                                     ``enable_busy`` is 1, and otherwise starts the handshake
-                                                    of section 6.5 with the written value. Asserted after the
-                                                    falling ``clk_cfg`` edge of the setup phase, the reset
-                                                    can also let the write take effect whole at the edge that
-                                                    ends the setup phase, as in the row above, so that the
-                                                    completion after the reset finds ``enable_busy`` at 1 or
-                                                    writes the same value again. ``CORE_ENABLE`` and the
-                                                    applied mask end at the written value in every case.
+                                                    of section 6.5 with the written value. Asserted in the
+                                                    last half cycle before the edge that ends the setup
+                                                    phase, the reset can also let the write take effect whole
+                                                    at that edge, as in the row above, so that the completion
+                                                    after the reset finds ``enable_busy`` at 1 or writes the
+                                                    same value again. ``CORE_ENABLE`` and the applied mask
+                                                    end at the written value in every case.
 both resets during a ``CORE_ENABLE`` write          the write is dropped if the mask was not yet applied, and
                                                     both ``CORE_ENABLE`` and the mask end at ``16'hFFFF`` in
                                                     every case (section 7.3).

@@ -1095,10 +1095,11 @@ and the ECO's layout scripts (``flow/argus_sf_eco1``) change the routed 1.1
 database, before fill, into the design of that netlist. The slice is not
 changed.
 
-The netlist change is the smallest that equals the patched RTL. The 65 new
-registers and their input cones are copied from the patch netlist, each
-push net into an output queue gets one gate with its mask bit, and the read
-path takes its new terms at the start registers' D pins. No start cell is
+The netlist change is the smallest that equals the patched RTL. The 66 new
+registers (65 up to release 1.3) and their input cones are copied from the
+patch netlist, each push net into an output queue gets one gate with its
+mask bit, and the read path takes its new terms at the start registers' D
+pins. No start cell is
 moved or removed. The new cells are placed in free sites beside their
 loads. Registers that launch into the other clock stand between their two
 sides, because the register port and the response crossbar are about
@@ -1157,10 +1158,10 @@ registers' mean clock arrival from 379.7 to 380.0 ps at SS (``handoff_6``)
 and the block's idle power ratio from 12.0 to 12.2 % (``power_block_7``). Both 1.2 runs read the slice
 views of the router's extraction. On those of sign-off's extraction, in
 release 1.2.1 (commit c656ea2), the ratio reads 12.3 % (``power_block_9``)
-and the mean arrival stays 380.0 ps (``handoff_8``). Release 1.3 laid the
-ECO out again on a 1.1 layout that differs by one buffer, so those figures
+and the mean arrival stays 380.0 ps (``handoff_8``). Releases 1.3 and 1.4
+laid the ECO out again, on a 1.1 layout that differs by one buffer, so those figures
 of sections 6 and 10 to 13 that name runs of release 1.1 or 1.2 come from
-the older layouts. On the layouts of release 1.3 (commit 3c855e9) the ratio
-reads 12.3 % (``power_block_10``) and the mean arrival 380.1 ps
-(``handoff_9``).
+the older layouts. On the layouts of release 1.4 (commit ccb4443) the ratio
+reads 12.3 % (``power_block_11``) and the mean arrival 380.0 ps
+(``handoff_10``).
 

@@ -7,7 +7,72 @@ checkout. The current release and its results are in the README. The
 releases before it are kept below as they were recorded, newest first, and
 their figures are those of their own layouts.
 
-1 Release 1.2.1
+1 Release 1.3
+=============
+
+Release 1.3 is commit 3c855e9 (tag ``v1.3``). A clean clone of it, with an
+empty build folder, ran ``make -j4 signoff SIGNOFF_FLAGS=--record`` and
+then the own checks of the released top listed below on CPUs 0 to 7, and CI
+ran ``.ci/run`` on a separate clean clone at the same time on CPUs 8 to 14.
+The rebuilt ``final.def`` files have the SHA-256 sums 45306b85... (slice,
+unchanged), c6f9f278... (release 1.1 top with the ``scan_en`` buffer) and
+620d9723... (the ECO'd top), given whole in ``runs/runs.rst`` section 17,
+with the excerpts of every run in ``runs/excerpts``.
+
+===================================  ==============================================  ===========================
+Command                              Result                                          Run
+===================================  ==============================================  ===========================
+``make -j4 signoff``                 SIGNOFF PASS, ``sf_slice``, 28 checks passed    ``sf_slice_signoff_16``
+                                     SIGNOFF PASS, ``argus_sf``, 29 checks passed    ``argus_sf_signoff_14``
+                                     SIGNOFF PASS, ``argus_sf_eco1``, 30 checks      ``eco1_signoff_4``
+                                     passed, frozen and goals among them
+``make margin-argus_sf``             every group at or above its floor, hold +5.2    ``release_checks_7``
+                                     ps, both modes pass
+``make hold-report-argus_sf``        608 hold cells, 51.0 um2                        ``release_checks_7``
+``make scan-shift-argus_sf``         8 chains of 2,783 and 2,782 flops shift         ``release_checks_7``
+``make ci-share``                    96.3 % gated flops, 0.0 % SLVT                  ``release_checks_7``
+``make flat-timing``                 setup met, hold +5.3 ps at FF in both modes,    ``flat_15``
+                                     gated registers timed in shift
+``make ir-budget``                   1.503 % VDD, 1.419 % VSS at 1.25 x full load    ``ir_budget_9``
+``make power-ratios-block``          12.3 % idle, 15.7 % quarter load                ``power_block_10``
+``make handoff``                     function and shift views at three corners,      ``handoff_9``
+                                     every view read back, the shift constraints
+                                     read as written
+``make reset-levels``                slice passes; both tops fail by their rows in   ``reset_levels_2``
+                                     ``signoff/pending`` (3 and 17 findings)
+``.ci/run``                          green in 32 minutes, every bad input failed     ``ci23``
+===================================  ==============================================  ===========================
+
+The hand-off manifest of ``handoff_9`` names the commit "with uncommitted
+changes", because ``--record`` had written ``runs/signoff.csv`` in the
+clone before ``make handoff`` ran.
+
+A first clean clone of commit 9a6369a, one commit earlier, passed the slice
+and the 1.1 top, and its ECO'd top failed sign-off's slew limit at a new
+``clk_cfg`` leaf buffer (``rel13_attempt_1``); commit 3c855e9 gives that
+leaf a repeater. CI on that clone passed (``ci22``).
+
+Closed in this release:
+
+- a reset in the capture cycle of a snapshot: ``core_reset_seen`` and the
+  held counters' clock gate take both resets through registered stages,
+  mended in ECO 1 (``runs/reset_levels_1.rst``), and a structural check of
+  reset levels stands in for sign-off's crossings check, which does not
+  judge reset-domain crossings;
+- shift mode with the clock stopped at every clock gate in OpenSTA: the
+  shift constraints of both levels hold the scan flops' ``SE`` pins, and
+  the hand-off read-back, margins, hold report and flat timing time what
+  sign-off times (``runs/shift_constants_1.rst``); ``scan_en`` reaches the
+  top's tail flops behind a buffer;
+- the specification's random-slice rate (about 2.85 requests per cycle), the
+  edge that sets ``reserved_error``, a transfer whose access phase a reset
+  cuts, whether ``clk_core`` may stop, and the bound on ``SNAPSHOT.busy``
+  after a register reset.
+
+Open: ``CORE_ENABLE``'s load, the items of section 3 and the datasheet's
+section 10.
+
+2 Release 1.2.1
 ===============
 
 Release 1.2.1 is commit c656ea2 (tag ``v1.2.1``). A clean clone of it, with
@@ -76,7 +141,7 @@ clone the repository, check out commit 193bfd4 (tag ``v1.2``) or 7f0cb49
 layouts then equal those of this release by ``final.def``. Their sign-off
 read the slice views of the router's extraction.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 is commit 193bfd4 (tag ``v1.2``). A clean clone of it, with an
@@ -130,7 +195,7 @@ signoff`` with an empty build folder. Its layouts then equal
 ``slice_route_5`` and ``top_route_18`` by ``final.def``. The 1.1 top of
 this release is the same layout, and ``make signoff`` signs it off again.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is commit 7f0cb49. A clean clone of it, with an empty build
@@ -217,7 +282,7 @@ the repository, check out commit 8e08861 (tag ``v1.0.1``), and run
 ``make signoff`` with an empty build folder. Its layouts then equal
 ``slice_route_5`` and ``top_route_15`` by ``final.def``.
 
-4 Release 1.0.1
+5 Release 1.0.1
 ===============
 
 Release 1.0.1 is commit 8e08861. A clean clone of it ran the commands below
@@ -257,7 +322,7 @@ section at that release, the hold
 buffers themselves, which wait for a layout change, and the datasheet's
 section 10.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is commit ea497c1. A clean clone of it ran the commands below
