@@ -18,7 +18,7 @@ ECO kept the outline, the pins and their order and every cell of release
 and of the ``CORE_ENABLE`` load, the shift constants are held on the scan
 flops' ``SE`` pins, and both levels are timed on slice views from
 sign-off's extraction. The figures come from a clean checkout of release
-1.4, in which ``make -j4 signoff`` rebuilt the layouts and run
+1.4 (commit ccb4443), in which ``make -j4 signoff`` rebuilt the layouts and run
 ``handoff_10`` built the hand-off views from them with ``make handoff``. Figures that the ECO
 does not change (outline, pins, supply grid, slice) are those of release
 1.1, and every figure names its run. Section 10 lists what the views leave

@@ -63,15 +63,17 @@ The stage is a new register of the ECO. Synthesis maps it to
 ``DFFLQNx1``, and the cone script keeps that cell rather than the scan flop,
 since ASAP7's chains shift on the rising edge. The stage is clocked from the
 ECO's own ``clk_cfg`` leaf with the other new ``clk_cfg`` registers, and the
-scan step leaves it off the chains (patch log)::
+scan step leaves it off the chains (patch log of ``eco1_route_12``, commit
+ccb4443, ``excerpts/eco1_route_12.txt``)::
 
     eco_cone: falling-edge register u_regs.enable_live$_DFF_N_ stays off the scan chains
     Clock: u_regs.enable_live$_DFF_N_ on eco1_clk_cfg_leaf_net_0, fanout 1, 3.9 um
     Scan: u_regs.enable_live$_DFF_N_ has no scan input and stays off the chains
 
 ECO 1 ran again from the routed top of release 1.1 with the new patch. The
-resynthesised ECO logic has 66 new registers and 216 copied gates, against
-65 and 218 in release 1.3.
+resynthesised ECO logic has 66 new registers and 216 copied gates (cone log
+of ``eco1_route_11`` and ``eco1_route_12``, commits 0082f10 and ccb4443),
+against 65 and 218 in release 1.3 (``eco1_route_10``, commit 3c855e9).
 
 The first layout of the mend, ``eco1_route_11`` (working build, commit
 0082f10), passed sign-off (``eco1_signoff_dev_3``: 31 checks, 532 cells
@@ -90,7 +92,8 @@ SS). The net also feeds the read pointer of that queue, whose hold read
 +15.5 ps at FF through the buffer, about +4 ps without its 11.4 ps. The
 hold repair had no setup bound, so it took the shared net. Commit ccb4443
 gives it ``-setup_margin 30``, the floor of the setup groups. The repair
-then met hold with 48 buffers (46 before), none on that net, and
+then met hold with 48 buffers, none on that net (46 in ``eco1_route_11``,
+read from its repair log before the working build was laid out again), and
 ``eco1_route_12`` is the layout that the release rebuilt from a clean
 clone, with the same ``final.def`` as the working build.
 
@@ -108,7 +111,8 @@ nets routed again                        817                  819
 
 The ``eco1_route_11`` figures are from ``eco1_margin_dev_1`` and
 ``eco1_signoff_dev_3``, those of ``eco1_route_12`` from the release's
-``release_checks_8`` and ``eco1_signoff_5``.
+``release_checks_8`` and ``eco1_signoff_5`` (commit ccb4443), and its
+layout log lines are in ``excerpts/eco1_route_12.txt``.
 
 4 Checks
 ========
